@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was corrected before the RTL was written. A second review of the plan added the findings D1 to D5, and the partition port ``ev_stamp`` and the start tag came from it. The last column names the test or run that covers each finding, and whether it has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A hand-off to a channel that tracks another signal left the old loop state in ``u_loop_ram``. An epoch event of the old signal, still queued, then wrote NCO words derived from the old signal over the new ones, about 4 kHz off.
+     - serious
+     - Every start, from the acquisition link or the host, goes through the loop engine. It clears the loop state, discards the queued event and increments the channel's generation, which every event carries. Events of an old generation are dropped.
+     - Bench run ``handoff``: a hand-off to a tracking channel with its event queued. The first next words after the start must derive from the hand-off.
+   * - R2
+     - The 60 um spine band carried about 240 signals on about 250 tracks at the cut beside the centre region, 126% after the usual global-route adjustments.
+     - serious
+     - The band is 100 um high. Sample and event index wires were removed, each half shares one dump return, and scan pins sit below their group. About 130 signals cross that cut against about 475 tracks.
+     - Top-level global route with zero overflow, with the congestion map in ``runs/``. Not run yet.
+   * - R3
+     - AXI4-Lite ran on the internal divided clock with no clock leaving the block, so a host on the other core_clk phase had 0.7 ns of an 8 ns budget.
+     - serious
+     - axi_clk is forwarded on ``s_axi_aclk``, a generated clock on that port, and every ``s_axi_*`` delay counts from its edge at the pin.
+     - Sign-off timing of ``s_axi_*`` against ``s_axi_aclk`` in ``func`` at both corners (not run yet), and the bench assertion that AXI outputs change only after ``s_axi_aclk`` edges, in every run.
+   * - R4
+     - A five-word measurement record could be read across a loop engine update, mixing two epochs. At ten fixes a second that happens about once every 14 s.
+     - serious
+     - A read of a record's first word copies the record into a snapshot, interlocked with the loop engine's record writes. The other four words come from the snapshot.
+     - Bench runs ``workload`` and ``host``: every record read is compared whole with one epoch of the model.
+   * - R5
+     - Cancellation in strict epoch order used a strong pseudolite's dump from the previous code period when its epoch fell just after the served channel's. A third of the interference stayed, or doubled at a data bit change.
+     - serious
+     - Each strong channel contributes its dump whose epoch is nearest the served epoch, and the service waits for it when needed. The wait depends only on dump completion and has fixed limits (D2).
+     - Bench run ``cancel``: two strong channels with epochs just before and just after a weak channel's. The corrected results must equal the model's.
+   * - R6
+     - In ``scan_shift`` the group's registered reset input was an ordinary scan flop, so a shifted 0 reset the group and emptied chains 8 to 11.
+     - serious
+     - The group's ``rst_n`` enters through a ``trk_reset_sync`` that ``test_mode`` holds inactive. No reset station is on a scan chain.
+     - Scan shift simulation through every chain with patterns that put a 0 and a 1 in every position. Not run yet, because the chains are not stitched.
+   * - R7
+     - Two 784 um SRAMs side by side did not fit the 1,300 um centre region.
+     - serious
+     - The centre SRAMs are stacked two by two with a 40 um pin channel in each stack, pins facing the loop engine.
+     - Floorplan check in CI (macros inside their region, orientation, halos) and the top placement run.
+   * - R8
+     - 17,000 cells with a third of them scan flops cannot take 0.40 mm2, so 52% utilization and the 5:1 outline could not both hold at the first group size.
+     - serious
+     - Group area re-estimated from Liberty areas at about 1.5 mm2 of core. The outline is derived at RTL freeze from placed areas.
+     - Utilization per group on the placed design, and the outline derivation in the plan at RTL freeze.
+   * - R9
+     - An SRAM clock offset of -0.8 ns left the macros' data-input hold at about zero at the slow corner, and negative anywhere in the allowed landing range.
+     - minor
+     - SRAM clocks are planned 1.0 ns early.
+     - Offset table script (planned against achieved) and hold at the SRAM pins in sign-off at both corners. Not run yet.
+   * - D1
+     - Events stamped on arrival at the top did not carry the sample of the epoch. Nine channels of one group with epochs on one sample got stamps up to 19 samples apart (about 144 m), and a lone event jittered by one sample.
+     - serious
+     - Each group counts samples, and the event carries the low 8 bits of its epoch's index on the new partition output ``ev_stamp``. The top extends it to the full index.
+     - Bench run ``workload``: every record's epoch index equals the model's.
+   * - D2
+     - A served channel waited forever for the dump of a strong channel that was stopped, restarted or never started. If epochs were served strictly in order the whole bank stopped.
+     - serious
+     - The wait ends when a nearer dump can no longer come (``T >= 2E - e1 + 256``) or at 24,000 samples after the served epoch, and the strong channel then contributes nothing. Waiting events never block ready ones.
+     - Bench run ``cancel``: a strong channel stopped while a weak channel waits.
+   * - D3
+     - A hand-off carried a code phase with no sample reference. A start delayed by 36 queued services began about 41 chips away from the signal.
+     - serious
+     - A hand-off carries a 16-bit sample tag. The channel starts at ``S = A + 4096 m`` with its phases advanced from the tag to ``S``.
+     - Bench runs ``workload`` and ``handoff``: hand-offs issued while other services run, with records equal to the model's.
+   * - D4
+     - Cancellation applies the raw prompt of a strong channel without the carrier phase difference between the two channels. At a 250 Hz difference the leakage turns 90 degrees per epoch, and fixed coefficients double the interference two epochs later.
+     - serious
+     - Still open. Each dump record carries the carrier phase at its window start (bits 255 to 240), so the rotation can be added in the loop engine without a change to the partition. The correction itself is not built.
+     - Listed as a known miss. No test yet.
+   * - D5
+     - Coefficient writes that follow a bank swap request could corrupt the bank in use or the finished set.
+     - serious
+     - The swap's write response is held until the loop engine has changed banks, and the slave takes no other write meanwhile.
+     - Bench run ``host``: a swap followed at once by coefficient writes.
