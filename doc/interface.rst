@@ -1,7 +1,7 @@
 Interface and behaviour
 =======================
 
-Madoc-TRK tracks up to 36 signals at once. Each channel wipes its own carrier off a common complex baseband stream, correlates the result with a local copy of its spreading code at five code offsets, and hands the sums to a central loop engine once per code period. The loop engine closes the carrier and code loops, writes new NCO words back to the channel and leaves a measurement record for the host. This page gives every rule that is visible at the ports of ``madoc_trk`` and of the partition ``trk_group``, and the arithmetic that fixes each result to the bit. The reference model in ``model/`` implements the same rules.
+Madoc-TRK tracks up to ``CHANNELS`` signals at once (24 with two engines a group, up to 48 with four). Each channel wipes its own carrier off a common complex baseband stream, correlates the result with a local copy of its spreading code at five code offsets, and hands the sums to a central loop engine once per code period. The loop engine closes the carrier and code loops, writes new NCO words back to the channel and leaves a measurement record for the host. This page gives every rule that is visible at the ports of ``madoc_trk`` and of the partition ``trk_group``, and the arithmetic that fixes each result to the bit. The reference model in ``model/`` implements the same rules.
 
 Numbers are two's complement where signed. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity. Widths wrap unless a rule says otherwise.
 
@@ -15,14 +15,14 @@ Sizes
      - Value
      - Meaning
    * - ``ENGINES``
-     - 3
-     - correlator engines per group (package ``trk_pkg``)
+     - 2
+     - correlator engines per group (package ``trk_pkg``), set from the first synthesis count
    * - ``GROUP_CHANNELS``
-     - 9
+     - 6
      - channels per group, ``3 * ENGINES``
    * - ``CHANNELS``
-     - 36
-     - channels in the bank
+     - 24
+     - channels in the bank, ``4 * GROUP_CHANNELS``
    * - ``GROUP_READ_LATENCY``
      - 4
      - core_clk cycles from ``dr_valid`` to ``dr_data`` at the partition pins
@@ -36,7 +36,7 @@ Sizes
      - 128
      - least lead of the start sample over the sample count when the start is sent
 
-Channel ``n`` (0 to 35) is local channel ``l = n mod 9`` of group ``g = n / 9``. Local channel ``l`` is served by engine ``l / 3`` of its group.
+Channel ``n`` (0 to ``CHANNELS - 1``) is local channel ``l = n mod GROUP_CHANNELS`` of group ``g = n / GROUP_CHANNELS``. Local channel ``l`` is served by engine ``l / 3`` of its group.
 
 Samples and the sample count
 ----------------------------
@@ -236,9 +236,11 @@ Every input of ``trk_group`` is registered at its pin and every output comes fro
      - [21:20] generation
      - Stops the channel at once. No record or event follows for its window in progress.
 
-A group accepts a start go only after a start phase and a start rate. The top sends the three writes of a start in that order, to one group, with no other start to that group in between. The top never sends a code image read and a code image write to one group in the same cycle. Host writes to the code RAM have priority over window refills, which use the remaining cycles. A refill has at least 64 chips of slack, so a code rate below 2^22 never lets a tap read a stale word. Rewriting the image of a code that a channel is using leaves that channel's chips undefined for two words.
+A channel write at the pins in cycle ``c`` takes effect after every sample at the pins before cycle ``c`` and before every sample at the pins in cycle ``c`` or later. Other kinds, and writes to a local channel above ``GROUP_CHANNELS - 1``, are ignored. From a start go on, the channel is inactive until its start sample, and a window in progress ends at the go without a record. An event carries the channel's generation at its epoch.
 
-The dump buffer has separate write and read ports. A read and a write of the same word in one cycle cannot occur, because the drain that writes a record waits one cycle when the read port addresses the word it would write. Such a read returns the word's old contents.
+A group accepts a start go only after a start phase and a start rate. The top sends the three writes of a start in that order, to one group, with no other start to that group in between. The top never sends a code image read and a code image write to one group in the same cycle. Host writes to the code RAM have priority over window refills, which use the remaining cycles. A refill has at least 61 chips of slack, so a code rate below 2^22 never lets a tap read a stale word, provided that code image reads to a group come at most once every eight cycles. Rewriting the image of a code that a channel is using leaves that channel's chips undefined for two words.
+
+The dump buffer has separate write and read ports. A read and a write of the same word in one cycle cannot occur, because the drain waits one cycle for each cycle in which the read port addresses the word it would write. Such a read returns the word's old contents.
 
 Top-level ports
 ---------------
@@ -363,7 +365,7 @@ The slave takes one write and one read at a time. A write completes when both th
      - ``COEF``
      - WO
      - Coefficient word ``w`` (0 to 255): low half at ``0x1000 + 8w``, high half at ``0x1004 + 8w``. A write of the high half writes the 64-bit word into the bank that is not in use. Reads return zero.
-   * - 0x4000 to 0x43BC
+   * - 0x4000 to 0x4000 + 20 * ``CHANNELS`` - 4
      - ``MEAS``
      - RO
      - Measurement record word ``m`` (0 to 4) of channel ``n`` at ``0x4000 + 4 * (5n + m)``
@@ -393,7 +395,7 @@ The loop engine takes starts and stops before queued epochs. For a start of chan
 4. advances the phases to ``S``: carrier phase ``= (4096 * m * F) mod 2^32``, and code phase ``= (P + 4096 * m * R) mod (1023 * 2^22)``;
 5. sends start phase, start rate and start go to the channel's group, with the new generation and the low 16 bits of ``S``.
 
-A stop increments the generation, discards the queued event and known epochs, and sends a stop to the group. A start or stop of a channel number above 35 is ignored.
+A stop increments the generation, discards the queued event and known epochs, and sends a stop to the group. A start or stop of a channel number above ``CHANNELS - 1`` is ignored.
 
 Acquisition hand-off
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 package trk_pkg;
 
   // bank size
-  localparam int ENGINES = 3;
+  localparam int ENGINES = 2;
   localparam int GROUPS = 4;
   localparam int GROUP_CHANNELS = 3 * ENGINES;
   localparam int CHANNELS = GROUPS * GROUP_CHANNELS;
@@ -16,6 +16,7 @@ package trk_pkg;
 
   // fixed latencies in core_clk cycles
   localparam int GROUP_READ_LATENCY = 4;
+  localparam int LOOP_READ_LATENCY = GROUP_READ_LATENCY + 6;
 
   // code length in chips
   localparam int CODE_CHIPS = 1023;
