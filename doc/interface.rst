@@ -370,7 +370,7 @@ The slave takes one write and one read at a time. A write completes when both th
      - RO
      - Measurement record word ``m`` (0 to 4) of channel ``n`` at ``0x4000 + 4 * (5n + m)``
 
-Registers reset to zero. A start, stop or code write that arrives while another one is still in progress waits, so these commands keep their order.
+Registers reset to zero. Bits that the table does not name read as zero and ignore writes. Write-only registers read as zero, and writes to read-only registers are ignored, except that a write of any value clears ``OVERFLOW`` or ``OVERRUN``. ``MEAS`` addresses above the last channel read as zero. The low half of a ``COEF`` word is held in one staging register until a high half is written. A ``COEF_BANK`` write with [0] = 0 does nothing and answers at once. ``CODE_READ_LO`` and ``CODE_READ_HI`` read from the group in ``CODE_ADDR`` [9:8], whatever [15] holds. A start, stop or code write that arrives while another one is still in progress waits, so these commands keep their order.
 
 Measurement reads
 ~~~~~~~~~~~~~~~~~
@@ -385,7 +385,7 @@ The loop engine reads coefficients from the bank in use and the host writes the 
 Starts and stops
 ----------------
 
-A start names a channel, a code number, a code phase, a carrier frequency, a code rate and a 16-bit tag. The phase and frequencies hold at the sample whose index has the tag as its low 16 bits, and which is at most 65,535 samples before the sample count when the loop engine takes the start. That index is ``A``. The carrier phase at ``A`` is zero.
+A start names a channel, a code number, a code phase, a carrier frequency, a code rate and a 16-bit tag. The phase and frequencies hold at the sample whose index has the tag as its low 16 bits, and which is the latest such index at or below ``T - 1``, with ``T`` read when the loop engine takes the start. That index is ``A``. The carrier phase at ``A`` is zero.
 
 The loop engine takes starts and stops before queued epochs. For a start of channel ``n`` it:
 
@@ -395,7 +395,7 @@ The loop engine takes starts and stops before queued epochs. For a start of chan
 4. advances the phases to ``S``: carrier phase ``= (4096 * m * F) mod 2^32``, and code phase ``= (P + 4096 * m * R) mod (1023 * 2^22)``;
 5. sends start phase, start rate and start go to the channel's group, with the new generation and the low 16 bits of ``S``.
 
-A stop increments the generation, discards the queued event and known epochs, and sends a stop to the group. A start or stop of a channel number above ``CHANNELS - 1`` is ignored.
+A stop increments the generation, discards the queued event and known epochs, and sends a stop to the group. A start or stop of a channel number above ``CHANNELS - 1`` is taken and then ignored, so its write response returns.
 
 Acquisition hand-off
 ~~~~~~~~~~~~~~~~~~~~
@@ -421,9 +421,11 @@ Cancellation
 For the served channel ``c`` with epoch ``E``, each enabled strong channel ``s`` other than ``c`` contributes the raw prompt of one of its dump records. That record is the one whose epoch ``Es`` is nearest to ``E`` among all of ``s``'s epochs in its current generation, the earlier one on a tie. It is found as follows, with ``e1`` the latest known epoch of ``s``:
 
 * If some known epoch of ``s`` is at or after ``E``, the nearest known epoch is taken.
-* Otherwise the event waits. It stops waiting when an epoch of ``s`` at or after ``E`` becomes known, and the nearest known epoch is then taken. Where ``s`` has a known epoch, it also stops when ``T >= 2E - e1 + 256``, and ``e1`` is then taken. In any case it stops when ``T >= E + 24000 + 256``, and ``s`` then contributes nothing unless an epoch of ``s`` no later than ``E + 24000`` is known, in which case the nearest known one is taken.
+* Otherwise the event waits. It stops waiting when an epoch of ``s`` at or after ``E`` becomes known, and the nearest known epoch is then taken. Where ``s`` has a known epoch, it also stops when ``T >= 2E - e1 + 256``, and ``e1`` is then taken. In any case it stops when ``T >= E + 24000 + 256``, and ``s`` then contributes the nearest of its known epochs that lie within 24,000 samples of ``E``, or nothing where none does.
 
-A start or stop of ``s`` discards its known epochs. The prompt of ``s`` is its accumulators 4 and 5 (``PI``, ``PQ``). The served channel's coefficients are words ``5c`` to ``5c + 4`` of the bank in use. Word ``5c + t`` holds [15:0] ``ki0``, [31:16] ``kq0``, [47:32] ``ki1``, [63:48] ``kq1``, signed, for the first and second strong channel and tap ``t``. Each tap's I and Q sums ``(XI, XQ)`` are corrected, for each contributing strong channel ``j``, in the order first then second:
+An epoch becomes known when its event reaches the loop engine and is not dropped. At most 255 samples pass between an epoch and that moment. A start or stop of ``s`` discards its known epochs, but a record already chosen for a waiting service is kept. A strong channel number above ``CHANNELS - 1`` counts as disabled. ``STRONG``, the gains and the bank in use are read when a service starts.
+
+A strong channel that is enabled but not running makes every other channel's service wait the full limit, so services fall behind and events replace each other (``OVERRUN``). The host must clear a strong channel's enable before it stops that channel. The prompt of ``s`` is its accumulators 4 and 5 (``PI``, ``PQ``). The served channel's coefficients are words ``5c`` to ``5c + 4`` of the bank in use. Word ``5c + t`` holds [15:0] ``ki0``, [31:16] ``kq0``, [47:32] ``ki1``, [63:48] ``kq1``, signed, for the first and second strong channel and tap ``t``. Each tap's I and Q sums ``(XI, XQ)`` are corrected, for each contributing strong channel ``j``, in the order first then second:
 
 * ``XI = XI - ((ki*PI - kq*PQ) >>> 15)``
 * ``XQ = XQ - ((ki*PQ + kq*PI) >>> 15)``

@@ -1,0 +1,219 @@
+Plan
+====
+
+Madoc-TRK is the tracking bank of a harbor positioning receiver. It correlates a 40 Msps, 4-bit complex baseband stream against the codes of up to 36 GNSS satellites and quay-side pseudolites, closes each channel's carrier and code loops, and leaves measurement records for the navigation processor. It is built in IHP SG13G2 for 133 MHz at the slow corner (1.08 V, 125 C) and sits in a long strip between the acquisition engine to the north and the navigation processor to the south. The behaviour at the ports is specified in :doc:`interface`. This page gives the structure, the floorplan, the clocks and the budgets that the implementation is held to.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instance
+     - Contents
+   * - top ``madoc_trk``
+     -
+     - sample FIFO, broadcast spine, loop engine, host interface, acquisition link, clock muxes and divider, reset stations, four SRAMs
+   * - partition ``trk_group``
+     - ``u_group0`` to ``u_group3``
+     - ``ENGINES`` correlator engines of three channels each, code store, dump store, two SRAMs
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock
+     - Function
+   * - ``trk_engine``
+     - group
+     - core_clk
+     - Three channels in rotation through a three-stage ring (read, update, write-back), one channel-sample per cycle
+   * - ``trk_code_store``
+     - group
+     - core_clk
+     - Code RAM ``u_code_ram`` with host writes, code reads and window refills
+   * - ``trk_dump_store``
+     - group
+     - core_clk
+     - Staged dump record per channel, drained to the dump RAM ``u_dump_ram``, events and dump reads
+   * - ``trk_sample_fifo``
+     - top
+     - samp_clk, core_clk
+     - Sample input register and 8-entry asynchronous FIFO with Gray pointers
+   * - ``trk_spine``
+     - top
+     - core_clk
+     - Sample broadcast, channel-write arbitration, dump reads and event return, through station registers in the spine band
+   * - ``trk_loop_engine``
+     - top
+     - core_clk
+     - Starts and stops, event queue, cancellation, discriminators, loop filters, write-back and measurement records, with ``u_coef_ram0``, ``u_coef_ram1``, ``u_loop_ram`` and ``u_meas_ram``
+   * - ``trk_host``
+     - top
+     - axi_clk
+     - AXI4-Lite slave and register file
+   * - ``trk_acq_link``
+     - top
+     - core_clk
+     - Hand-off receiver
+
+Sizing
+------
+
+An engine serves three channels and takes one sample every three cycles, so at 133 MHz it takes 44.33 Msps. That is 0.8% above the 44.0 Msps that 40 Msps with 10% to spare needs. ``ENGINES`` sets the bank's size: 3 gives 9 channels a group and 36 in all.
+
+The loop engine must serve every channel between two of its epochs. Its worst case is all 36 channels with one epoch, which at about 250 cycles a service takes 9,000 cycles (68 us), against a 1 ms code period. A service that waits for a strong channel's dump ends at the latest 24,256 samples after its epoch, and the 36 services ahead of it add 3,000 samples, so the write-back lands about 27,300 samples after the epoch, well before the next one at 40,000. A start waits behind at most the same 36 services and 128 samples of margin, which the 4,096-sample start delay covers.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Level
+     - Contents
+   * - ``u_code_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - group
+     - 16 codes of 1,023 chips, 16 words each
+   * - ``u_dump_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - group
+     - 2 banks of 16 channel slots of 8 words
+   * - ``u_coef_ram0``, ``u_coef_ram1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - top
+     - coefficient banks, 5 words a channel
+   * - ``u_loop_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - top
+     - loop state, 4 words a channel
+   * - ``u_meas_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - top
+     - measurement records, 5 words a channel, written on core_clk and read on axi_clk
+
+The macros' ``A_DLY`` and ``B_DLY`` are tied high and their BIST inputs inactive inside the wrappers. Clock-to-output is 5.15 to 5.29 ns at the slow corner, so every SRAM output is registered next to the macro before any logic.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - core_clk
+     - pin, through ``u_core_clock_mux`` (scan_clk in ``test_mode``)
+     - 7.518 ns
+     - groups, spine, loop engine, FIFO read side
+   * - axi_clk
+     - ``u_axi_clock_div``, a clock gate on the core_clk root enabled every second cycle
+     - 15.036 ns
+     - host interface, ``u_meas_ram`` port B
+   * - s_axi_aclk
+     - axi_clk forwarded to the output port
+     - 15.036 ns
+     - the host's side of every ``s_axi_*`` port
+   * - samp_clk
+     - pin, through ``u_samp_clock_mux``
+     - 25 ns
+     - sample input register and FIFO write side
+   * - scan_clk
+     - pin
+     - 40 ns
+     - every register in ``scan_shift``
+
+core_clk and axi_clk are synchronous and timed both ways. samp_clk is asynchronous to both, and its only crossing is the FIFO. The modes are ``func`` and ``scan_shift``.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+core_clk enters at the south edge of the centre region. A balanced trunk runs east and west along the spine band to each group's ``core_clk`` pin and to the top's own regions, and each group builds its own tree. The insertion delay limit of 5.1 ns is shared as 2.6 ns from the pin to a group pin, 2.0 ns inside a group and 0.5 ns of margin. Registers without a scheduled offset stay within 0.7 ns of each other across the top and all four groups.
+
+.. list-table:: Scheduled offsets (all early)
+   :header-rows: 1
+
+   * - Sinks
+     - Offset
+     - Reason
+   * - ``u_code_ram`` clock, each group
+     - -1.0 ns
+     - read clock-to-output, and data-input hold of the macro
+   * - ``u_dump_ram`` both clocks, each group
+     - -1.0 ns
+     - as above
+   * - ``u_coef_ram0``, ``u_coef_ram1``, ``u_loop_ram`` clocks
+     - -1.0 ns
+     - as above
+   * - ``u_meas_ram`` port A clock
+     - -1.0 ns
+     - data-input hold of the macro
+
+Each offset is at most 1.5 ns and must land within 0.25 ns of plan at the slow corner. Offsets on the engine's ring registers are not planned, because skew moves slack between the ring's three stages but not around the loop, and every offset costs hold at the fast corner.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM read
+     - 5.3 ns clock-to-output, 5% derate, 0.23 ns uncertainty and the register's setup leave about 1.3 ns without an offset and 2.3 ns with the -1.0 ns offset.
+   * - SRAM input hold
+     - Data-input hold is 1.03 to 1.09 ns at the slow corner and about 0.41 ns at the fast one. A register's 0.35 ns clock-to-output and the -1.0 ns offset cover it at slow, and the offset, about -0.45 ns at fast, covers it there. The write path keeps about 5.4 ns.
+   * - partition boundary
+     - Launch register to group input register in one cycle, with spine stations at most 1.2 mm apart in the band.
+   * - ports
+     - Sample bus 2 to 11 ns after the samp_clk edge at the pin. AXI 6.8 ns against ``s_axi_aclk`` at its pin. Acquisition link 3.0 ns against core_clk.
+   * - hold buffers
+     - Under 8% of cell area in each level.
+   * - static IR drop
+     - 3% per rail for the chip, shared as 1.5% at the top and 1.5% inside each group, because the drops of the two levels add.
+
+Floorplan
+---------
+
+The die is a 5:1 rectangle with its long axis east-west, because the neighbours fix its height. The sample bus enters on the west edge, AXI4-Lite on the south edge and the acquisition link on the north edge.
+
+.. list-table:: First floorplan
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - First size
+   * - west pocket (sample FIFO, samp_clk tree)
+     - west end, south
+     - 120 x 300 um
+   * - ``u_group0``, ``u_group1``
+     - west half, 30 um channel between them
+     - 1,300 x 1,150 um each
+   * - centre region (loop engine, host, acquisition link, four SRAMs, clock root)
+     - centre, full height
+     - about 1,070 um wide
+   * - ``u_group2``, ``u_group3``
+     - east half, 30 um channel between them
+     - as above
+   * - spine band
+     - south edge, full length, under the groups
+     - 100 um high
+   * - die
+     -
+     - about 6,450 x 1,290 um
+
+Inside a group the code RAM sits along the north edge in R0 with its pins facing south, and the dump RAM along the south edge in MX with its pins facing north. The engines lie between them and the port registers along the south edge, facing the spine band, where every group pin is placed. The centre SRAMs are stacked because two 784 um macros do not fit side by side: ``u_coef_ram0`` above ``u_coef_ram1`` at the north edge in R0, and ``u_meas_ram`` at the south edge with ``u_loop_ram`` above it in MX, each stack with a 40 um pin channel and the loop engine between the stacks.
+
+Groups route signals on Metal1 to Metal5, with their grid on Metal5 and TopMetal1. The top routes signals up to TopMetal1, so no top-level signal crosses a group, and every east-west signal runs in the spine band on Metal3 and Metal5. The chip's TopMetal2 straps cross the block.
+
+Power grid
+~~~~~~~~~~
+
+Each group has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are its supply pins. The top has Metal1 rails and Metal5 straps in its own regions, vertical TopMetal1 straps, and the chip's horizontal TopMetal2 straps across the whole block, joined to every group's TopMetal1 pins.
