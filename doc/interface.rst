@@ -3,7 +3,7 @@ Interface and behaviour
 
 Madoc-TRK tracks up to ``CHANNELS`` signals at once (24 with two engines a group, up to 48 with four). Each channel wipes its own carrier off a common complex baseband stream, correlates the result with a local copy of its spreading code at five code offsets, and hands the sums to a central loop engine once per code period. The loop engine closes the carrier and code loops, writes new NCO words back to the channel and leaves a measurement record for the host. This page gives every rule that is visible at the ports of ``madoc_trk`` and of the partition ``trk_group``, and the arithmetic that fixes each result to the bit. The reference model in ``model/`` implements the same rules.
 
-Numbers are two's complement where signed. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity. Widths wrap unless a rule says otherwise.
+Numbers are two's complement where signed. Sample indices are 32 bits wide and are compared by their difference modulo 2^32, read as signed. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity. Widths wrap unless a rule says otherwise.
 
 Sizes
 -----
@@ -430,7 +430,7 @@ A strong channel that is enabled but not running makes every other channel's ser
 * ``XI = XI - ((ki*PI - kq*PQ) >>> 15)``
 * ``XQ = XQ - ((ki*PQ + kq*PI) >>> 15)``
 
-Products and sums are exact, and the corrected sums are kept to 26 bits.
+Products and sums are exact, and the corrected sums wrap to 26 bits.
 
 Discriminators
 ~~~~~~~~~~~~~~
