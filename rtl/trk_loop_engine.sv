@@ -242,6 +242,9 @@ module trk_loop_engine
   logic        cordic_start;
   logic signed [27:0] cordic_start_x;
   logic signed [27:0] cordic_start_y;
+  logic        cordic_launch;
+  logic signed [27:0] cordic_operand_x;
+  logic signed [27:0] cordic_operand_y;
   logic        cordic_done;
   logic signed [27:0] cordic_x;
   logic signed [15:0] cordic_z;
@@ -819,12 +822,30 @@ module trk_loop_engine
     endcase
   end
 
+  // operand register
+  // The magnitude and sign fold of a 26-bit tap does not fit in front of the first rotation, so the
+  // rotation starts one cycle after the operand is taken.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_launch <= 1'b0;
+    end else begin
+      cordic_launch <= cordic_start;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (cordic_start) begin
+      cordic_operand_x <= cordic_start_x;
+      cordic_operand_y <= cordic_start_y;
+    end
+  end
+
   trk_cordic u_cordic (
     .clk     (core_clk),
     .rst_n   (rst_n),
-    .start   (cordic_start),
-    .start_x (cordic_start_x),
-    .start_y (cordic_start_y),
+    .start   (cordic_launch),
+    .start_x (cordic_operand_x),
+    .start_y (cordic_operand_y),
     .done    (cordic_done),
     .x       (cordic_x),
     .z       (cordic_z)
