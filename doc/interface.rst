@@ -196,7 +196,7 @@ Every input of ``trk_group`` is registered at its pin and every output comes fro
      - A write, at most one every three cycles. The kinds are in the table below.
    * - ``ev_valid``, ``ev_chan[3:0]``, ``ev_bank``, ``ev_gen[1:0]``, ``ev_stamp[7:0]``
      - out
-     - One cycle per completed dump record. The stamp is the low 8 bits of the epoch's stamp. At most 255 samples pass between an epoch and its event.
+     - One cycle per completed dump record. The stamp is the low 8 bits of the epoch's stamp. At most 200 samples pass between an epoch and its event.
    * - ``dr_valid``, ``dr_addr[9:0]``, ``dr_data[31:0]``
      - in, out
      - A read in cycle ``c`` returns its word on ``dr_data`` in cycle ``c + 4``, at most one read a cycle. ``dr_addr[9]`` = 0 reads dump buffer word ``dr_addr[7:0]``. ``dr_addr[9]`` = 1 reads code image word ``dr_addr[8:1]``, chips 0 to 31 where ``dr_addr[0]`` = 0 and chips 32 to 63 where it is 1. ``dr_data`` is zero in every cycle that returns no word, so the top can OR the returns of two groups.
@@ -370,7 +370,7 @@ The slave takes one write and one read at a time. A write completes when both th
      - RO
      - Measurement record word ``m`` (0 to 4) of channel ``n`` at ``0x4000 + 4 * (5n + m)``
 
-Registers reset to zero. Bits that the table does not name read as zero and ignore writes. Write-only registers read as zero, and writes to read-only registers are ignored, except that a write of any value clears ``OVERFLOW`` or ``OVERRUN``. ``MEAS`` addresses above the last channel read as zero. The low half of a ``COEF`` word is held in one staging register until a high half is written. A ``COEF_BANK`` write with [0] = 0 does nothing and answers at once. ``CODE_READ_LO`` and ``CODE_READ_HI`` read from the group in ``CODE_ADDR`` [9:8], whatever [15] holds. A start, stop or code write that arrives while another one is still in progress waits, so these commands keep their order.
+Registers reset to zero. Bits that the table does not name read as zero and ignore writes, and address bits 1:0 are ignored. Write-only registers read as zero, and writes to read-only registers are ignored, except that a write of any value clears ``OVERFLOW`` or ``OVERRUN``. ``MEAS`` addresses above the last channel read as zero. The low half of a ``COEF`` word is held in one staging register until a high half is written. A ``COEF_BANK`` write with [0] = 0 does nothing and answers at once. The response of a clear or of a ``COEF`` high-half write comes once the clear or the write is done. ``CODE_READ_LO`` and ``CODE_READ_HI`` read from the group in ``CODE_ADDR`` [9:8], whatever [15] holds. A start, stop or code write that arrives while another one is still in progress waits, so these commands keep their order.
 
 Measurement reads
 ~~~~~~~~~~~~~~~~~
@@ -489,7 +489,7 @@ Each reset is asserted asynchronously and released through a reset station in ea
      - Every register of the core_clk and axi_clk domains, including the groups, the FIFO's read side and, through its station, the FIFO's write side. Every channel stops, every count and register returns to zero, and ``s_axi_aclk`` stops. Memory contents are kept.
    * - ``samp_rst_n``
      - 100 ns
-     - The sample input register and the FIFO's write side and, through its station, its read side, so the FIFO is empty. Channels keep their state and idle until samples arrive again. ``T`` keeps its value.
+     - The sample input register and the FIFO's write side and, through its station, its read side, so the FIFO is empty. Channels keep their state and idle until samples arrive again. ``T`` and ``OVERFLOW`` keep their values.
 
 100 ns covers four ``samp_clk`` periods and thirteen core_clk periods, enough for each station to see the reset. While ``rst_n`` or its release holds a domain in reset, ``acq_ready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. While ``samp_rst_n`` or its release holds the write side in reset, no sample is taken. Each station releases two to three cycles of its own clock after its reset input rises.
 
@@ -508,7 +508,7 @@ Requests that meet
    * - Host reads a record that the loop engine is writing
      - Word 0 waits for the record write to complete, and the snapshot holds the whole new record. A record write waits while a snapshot is copied.
    * - Write and read of one measurement word in one cycle
-     - Cannot occur, because record writes and snapshot copies exclude each other.
+     - Cannot occur, because record writes and every host read of the measurement memory exclude each other.
    * - Dump buffer word written and read in one cycle
      - The drain waits one cycle.
    * - Host code write and loop engine write-back to one group
