@@ -43,7 +43,7 @@ Samples and the sample count
 
 A sample is a pair of signed 4-bit values (``samp_i``, ``samp_q``), taken on each rising edge of ``samp_clk`` while ``samp_rst_n`` is high. Samples pass through an 8-entry FIFO to the core_clk domain. A sample that arrives while the FIFO is full is dropped and counted in ``OVERFLOW``.
 
-After a reset the first sample taken is the one on the third rising edge of ``samp_clk`` after the later of ``rst_n`` and ``samp_rst_n`` rises, where that reset rises at least 2 ns before the next edge. Every later edge takes one sample. A sample taken on an edge is written into the FIFO on the next edge of ``samp_clk``, so the last sample before ``samp_clk`` stops stays in the input register, and a sample reaches the count ``T`` at most eight core_clk cycles after it is written.
+After a reset the first sample taken is the one on the third rising edge of ``samp_clk`` after the later of ``rst_n`` and ``samp_rst_n`` rises, where that reset rises at least 2 ns before the next edge. Every later edge takes one sample. A sample taken on an edge is written into the FIFO on the next edge of ``samp_clk``, so the last sample before ``samp_clk`` stops stays in the input register, and a sample reaches the count ``T`` after the FIFO and the spine stations, about ten core_clk cycles after it is written when the FIFO holds no other sample.
 
 The broadcast spine takes at most one sample from the FIFO every three core_clk cycles and sends it to all four groups in the same cycle. The sample count ``T`` is the number of samples broadcast since ``rst_n`` was released. The sample broadcast as the ``k``-th after reset has index ``k`` (the first has index 0). Every group sees every sample, so all indices are common to the whole bank. An engine therefore takes at most one sample every three cycles, which is 44.33 Msps at 133 MHz.
 
