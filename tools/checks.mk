@@ -1,0 +1,40 @@
+# runs alone with make -f tools/checks.mk, or included by the Makefile
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= 4
+
+kit_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+    sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    sg13g2_stdcell/verilog/sg13g2_udp.v \
+    sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+check_sim = poppy sim --seed 1 --threads $(CHECKS_THREADS) $(kit_models)
+
+.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top
+
+# reset from x on the RTL
+# RESET_CASE is a folder of RTL files that replace those of the same name
+RESET_CASE ?=
+reset_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+reset_rtl = $(foreach file,$(reset_files),$(or $(if $(RESET_CASE),$(wildcard $(RESET_CASE)/$(notdir $(file)))),$(file)))
+
+reset-sim:
+	SIMULATE="$(check_sim) --top reset_tb" \
+	    tests/reset/run.sh $(CHECKS_BUILD)/$(if $(RESET_CASE),$(notdir $(RESET_CASE)),reset) $(reset_rtl)
+
+# scan shift through every chain of the placed netlists
+# the kit's specify blocks hold only zero delays and are left out
+# SCAN_CASE is a folder whose edit.py spoils the trk_group netlist
+SCAN_CASE ?=
+scan_sim = SIMULATE="$(check_sim) -nospecify --top scan_tb" $(if $(SCAN_CASE),SCAN_EDIT=$(SCAN_CASE)/edit.py)
+
+scan-sim: scan-sim-group scan-sim-top
+
+scan-sim-group:
+	$(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/$(if $(SCAN_CASE),$(notdir $(SCAN_CASE)),scan_group) \
+	    build/group/4_place.v build/group/4_place.log
+
+scan-sim-top:
+	$(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top \
+	    build/top/4_place.v build/top/4_place.log build/group/4_place.v
