@@ -6,6 +6,35 @@ synth = "build/synth/trk_group/trk_group.v"
 def = "build/group/final/trk_group.def"
 gds = "build/group/final/trk_group.gds"
 
+# ports
+# The spine's station registers own 5.0 ns of each boundary cycle, which leaves the group 2.29 ns
+# from pin to pin register after uncertainty (plan, Budgets). In scan shift a tester owns 16 ns.
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["smp_*", "cw_*", "dr_valid", "dr_addr*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.3, 5.0]
+
+[[timing.port]]
+name = ["ev_*", "dr_data*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["smp_*", "cw_*", "dr_valid", "dr_addr*", "scan_in*"]
+modes = ["scan_shift"]
+input_ns = [1.0, 16.0]
+
+[[timing.port]]
+name = ["ev_*", "dr_data*", "scan_out*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 16.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

@@ -1,0 +1,119 @@
+include tools/tools.mk
+
+BUILD := build
+SIGNOFF := signoff
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+GROUP_RTL := $(call design_files,designs/trk_group.json)
+TOP_RTL := $(call design_files,design.json)
+FLOW_COMMON := flow/load.tcl flow/scan_rules.tcl
+
+GROUP_NETLIST := $(BUILD)/synth/trk_group/trk_group.v
+TOP_NETLIST := $(BUILD)/synth/madoc_trk/madoc_trk.v
+GROUP_SDC := constraints/trk_group.func.sdc
+TOP_SDC := constraints/madoc_trk.func.sdc
+GROUP_LEF := $(BUILD)/group/abstract/trk_group.lef
+GROUP_TIMING := $(BUILD)/group/abstract/trk_group_slow.lib
+
+.PHONY: all synth-group synth-top floorplan-group floorplan-top place-group place-top \
+        check-floorplan check-floorplan-top early ci-flow equivalence-group test model clean FORCE
+
+all: place-group place-top
+
+# A stage runs again only when the digest of its inputs changes. The digest file is
+# rewritten only when its content differs, so make sees its date move only then.
+define digest
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# synthesis
+synth-group: $(GROUP_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(BUILD)/synth/trk_group/inputs.sha256: FORCE
+	$(call digest,$(GROUP_RTL) $(GROUP_SDC) tools/synth.tcl)
+$(GROUP_NETLIST): $(BUILD)/synth/trk_group/inputs.sha256
+	$(call synthesize,trk_group,$(@D),$(GROUP_RTL),$(GROUP_SDC),,)
+
+$(BUILD)/synth/madoc_trk/inputs.sha256: $(GROUP_TIMING) FORCE
+	$(call digest,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(GROUP_TIMING))
+$(TOP_NETLIST): $(BUILD)/synth/madoc_trk/inputs.sha256
+	$(call synthesize,madoc_trk,$(@D),$(TOP_RTL),$(TOP_SDC),trk_group,$(GROUP_TIMING))
+
+# layout, one folder a level: $(call layout_level,FOLDER,LEVEL,NETLIST,SDC,BLOCK_LEF,BLOCK_LIB)
+define layout_level
+$(BUILD)/$(1)/env = FLOW_LEVEL=$(2) FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$(3) FLOW_SDC="$(4)" \
+    FLOW_BLOCK_LEF="$(5)" FLOW_BLOCK_LIB="$(6)" FLOW_THREADS=$(LAYOUT_THREADS)
+
+$(BUILD)/$(1)/1_floorplan.sha256: $(3) $(5) $(6) FORCE
+	$$(call digest,$(3) $(4) $(5) $(6) $(FLOW_COMMON) flow/$(2).tcl flow/floorplan.tcl)
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=netlist $$(call layout,flow/floorplan.tcl,$$(@D)/1_floorplan.log)
+
+$(BUILD)/$(1)/2_scan.sha256: $(BUILD)/$(1)/1_floorplan.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/1_floorplan.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/scan.tcl)
+$(BUILD)/$(1)/2_scan.odb: $(BUILD)/$(1)/2_scan.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=1_floorplan $$(call layout,flow/scan.tcl,$$(@D)/2_scan.log)
+
+$(BUILD)/$(1)/3_grid.sha256: $(BUILD)/$(1)/2_scan.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/2_scan.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/grid.tcl)
+$(BUILD)/$(1)/3_grid.odb: $(BUILD)/$(1)/3_grid.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=2_scan $$(call layout,flow/grid.tcl,$$(@D)/3_grid.log)
+
+$(BUILD)/$(1)/4_place.sha256: $(BUILD)/$(1)/3_grid.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/3_grid.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/place.tcl)
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=3_grid $$(call layout,flow/place.tcl,$$(@D)/4_place.log)
+endef
+
+$(eval $(call layout_level,group,trk_group,$(GROUP_NETLIST),$(GROUP_SDC),,))
+$(eval $(call layout_level,top,madoc_trk,$(TOP_NETLIST),$(TOP_SDC),$(GROUP_LEF),$(GROUP_TIMING)))
+
+floorplan-group: $(BUILD)/group/1_floorplan.odb
+floorplan-top: $(BUILD)/top/1_floorplan.odb
+place-group: $(BUILD)/group/4_place.odb
+place-top: $(BUILD)/top/4_place.odb
+
+# the partition as the top sees it; each corner's timing view comes from a session of its own
+$(GROUP_LEF) $(GROUP_TIMING): $(BUILD)/group/4_place.odb flow/abstract.tcl
+	$($(BUILD)/group/env) FLOW_INPUT=4_place FLOW_CORNER=slow $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_slow.log)
+	$($(BUILD)/group/env) FLOW_INPUT=4_place FLOW_CORNER=typ $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_typ.log)
+	$($(BUILD)/group/env) FLOW_INPUT=4_place FLOW_CORNER=fast $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_fast.log)
+
+# floorplan and scan rules on the placed design
+check-floorplan: $(BUILD)/group/4_place.odb
+	$($(BUILD)/group/env) FLOW_INPUT=4_place $(call layout,scripts/check_floorplan.tcl,$(BUILD)/group/check_floorplan.log)
+	@grep -E '^(FAIL|PASS|    )' $(BUILD)/group/check_floorplan.log
+
+check-floorplan-top: $(BUILD)/top/4_place.odb
+	$($(BUILD)/top/env) FLOW_INPUT=4_place $(call layout,scripts/check_floorplan.tcl,$(BUILD)/top/check_floorplan.log)
+	@grep -E '^(FAIL|PASS|    )' $(BUILD)/top/check_floorplan.log
+
+# constraints and placement before routing, a level at a time
+early: $(BUILD)/group/4_place.odb
+	signoff run $(SIGNOFF)/trk_group.toml --early $(BUILD)/group/4_place.def
+	if [ -f $(BUILD)/top/4_place.def ]; then \
+	    signoff run $(SIGNOFF)/madoc_trk.toml --early $(BUILD)/top/4_place.def; \
+	else \
+	    $(MAKE) synth-top && signoff run $(SIGNOFF)/madoc_trk.toml --early $(TOP_NETLIST); \
+	fi
+
+ci-flow: place-group check-floorplan
+
+equivalence-group: $(BUILD)/group/4_place.odb
+	$(call equivalence,trk_group,$(BUILD)/equivalence/trk_group,$(BUILD)/group/4_place.v,$(BUILD)/synth/trk_group,$(GROUP_RTL),core_clk)
+
+# what CI runs
+test:
+	scripts/test.sh
+
+model:
+	python3 model/gen_cases.py
+
+include tools/checks.mk
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/group $(BUILD)/top $(BUILD)/equivalence
+
+FORCE:

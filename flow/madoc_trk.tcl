@@ -1,0 +1,86 @@
+# floorplan
+# West to east: the sample pocket, two partitions with a channel, the centre column, two more
+# partitions. The centre column is sized from the top's own cells, scan flops counted, and SRAMs
+# at 52% of the top's own area, which also holds the spine band under the partitions.
+set CORE_UTILIZATION 52
+set CORE_MARGIN 10
+set DIE_AREA {}
+set BAND_HEIGHT 100
+set POCKET {120 300}
+set COLUMNS {
+    {pocket 120}
+    {u_group0 partition}
+    {channel 30}
+    {u_group1 partition}
+    {centre fill}
+    {u_group2 partition}
+    {channel 30}
+    {u_group3 partition}
+}
+set UTILIZATION_RANGE {45 58}
+
+# macros
+# pattern, master, edge, orientation, region; a second macro on the same edge is stacked inward
+# with a pin channel between the two
+set MACRO_PLACE_HALO {20 20}
+set MACRO_STACK_CHANNEL 40
+set MACROS {
+    {*u_coef_ram0* RM_IHPSG13_1P_256x64_c2_bm_bist north R0 centre}
+    {*u_coef_ram1* RM_IHPSG13_1P_256x64_c2_bm_bist north R0 centre}
+    {*u_meas_ram* RM_IHPSG13_2P_256x32_c2_bm_bist south MX centre}
+    {*u_loop_ram* RM_IHPSG13_1P_256x64_c2_bm_bist south MX centre}
+}
+
+# pins
+set IO_PLACER_H Metal3
+set IO_PLACER_V Metal4
+set PIN_MIN_DISTANCE 0.96
+set PIN_REGIONS {
+    {left {12 300} {samp_clk samp_rst_n samp_i[*] samp_q[*]}}
+    {bottom {region centre} {core_clk rst_n s_axi_* scan_clk test_mode scan_en
+                             scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}}
+    {top {region centre} {acq_*}}
+    {bottom {region u_group0} {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}}
+    {bottom {region u_group1} {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}}
+    {bottom {region u_group2} {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}}
+    {bottom {region u_group3} {scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}}
+}
+
+# power grid
+# layer, width and pitch of the straps; the chip's TopMetal2 straps cross the whole block and
+# land on every partition's TopMetal1 supply pins
+set PDN_RAIL_WIDTH 0.44
+set PDN_STRAPS {
+    {TopMetal1 5.0 75.6}
+    {TopMetal2 5.0 75.6}
+}
+set PDN_CONNECTS {
+    {Metal1 TopMetal1}
+    {TopMetal1 TopMetal2}
+}
+set PDN_PIN_LAYERS {TopMetal2}
+set PDN_METAL5_WIDTH 2.2
+set PDN_SRAM_METAL5_PITCH 20.0
+set PDN_SRAM_METAL5_OFFSET 5.0
+set PDN_PARTITION_CELLS {trk_group}
+set PDN_PARTITION_CONNECT {TopMetal1 TopMetal2}
+
+# routing
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER TopMetal1
+
+# scan
+# Reset stations and the first stage of every synchronizer stay off the chains. The sample
+# side shifts on a chain of its own, chain 16, because samp_clk is asynchronous to core_clk.
+set SCAN_DOMAINS {
+    {samp_clk 1}
+    {{core_clk axi_clk} 3}
+}
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set SCAN_FIRST_CHAIN 16
+set SCAN_EXCLUDE {*reset_sync* *_sync.stage1*}
+set SCAN_BAND_HEIGHT 30.24
+
+# placement
+set PLACE_DENSITY 0.60

@@ -1,0 +1,128 @@
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/scan_rules.tcl
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set inst [$iterm getInst]
+        set net [odb::dbNet_create $::block "[$inst getName].[[$iterm getMTerm] getName]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# first placement, for the chain order
+global_placement -density $PLACE_DENSITY
+
+# scan chains
+# Each clock domain of SCAN_DOMAINS gets its own chains, so no chain crosses between
+# asynchronous clocks. A domain's flops are dealt into vertical strips of equal count, one
+# chain each, and every strip is walked in bands of rows, turning at each band. A chain's last
+# flop drives its scan_out port, which the RTL ties low until stitching.
+set unstitched {}
+foreach inst [$block getInsts] {
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in ne "NULL" && [$scan_in getNet] eq "NULL"} {
+        dict set unstitched [$inst getName] $inst
+    }
+}
+set band [expr {int($SCAN_BAND_HEIGHT * $dbu)}]
+set port_index $SCAN_FIRST_CHAIN
+foreach domain $SCAN_DOMAINS {
+    lassign $domain clocks chains
+    set flops {}
+    foreach register [all_registers -clock $clocks -cells] {
+        set name [[sta::sta_to_db_inst $register] getName]
+        if {[dict exists $unstitched $name]} {
+            set inst [dict get $unstitched $name]
+            dict unset unstitched $name
+            lassign [$inst getLocation] x y
+            lappend flops [list $inst $x $y]
+        }
+    }
+    set flops [lsort -integer -index 1 $flops]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * [llength $flops] / $chains}]
+        set last [expr {($chain + 1) * [llength $flops] / $chains - 1}]
+        set ordered {}
+        foreach flop [lrange $flops $first $last] {
+            lassign $flop inst x y
+            set row [expr {$y / $band}]
+            lappend ordered [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+        }
+        set ordered [lsort -integer -index 1 $ordered]
+        set ordered [lsort -integer -index 2 $ordered]
+
+        set head [$block findBTerm "$SCAN_IN_PORT\[$port_index\]"]
+        set previous [$head getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "$SCAN_IN_PORT\[$port_index\]"]
+            $head connect $previous
+        }
+        foreach flop $ordered {
+            set inst [lindex $flop 0]
+            [$inst findITerm SCD] connect $previous
+            set previous [net_of [$inst findITerm Q]]
+        }
+
+        set tail [$block findBTerm "$SCAN_OUT_PORT\[$port_index\]"]
+        set tied [$tail getNet]
+        if {$tied ne "NULL"} {
+            foreach iterm [$tied getITerms] {
+                set driver [$iterm getInst]
+                if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sg13g2_tielo"} {
+                    odb::dbInst_destroy $driver
+                }
+            }
+            $tail disconnect
+            if {[llength [$tied getITerms]] == 0} {
+                odb::dbNet_destroy $tied
+            }
+        }
+        $tail connect $previous
+        puts "scan: chain $port_index holds [llength $ordered] flops of $clocks"
+        incr port_index
+    }
+}
+if {[dict size $unstitched]} {
+    error "[dict size $unstitched] scan flops belong to no scan domain, such as [lindex [dict keys $unstitched] 0]"
+}
+
+# placement with the chains
+global_placement -incremental -timing_driven -density $PLACE_DENSITY
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+global_connect
+check_supplies
+
+# timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} > $results/4_place.paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack > $results/4_place.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/4_place.electrical.rpt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+
+# open ends
+with_output_to_variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
+if {[string trim $setup_report] ne ""} {
+    puts $setup_report
+    error "timing setup is incomplete"
+}
+
+# supplies reach the placed cells
+check_power_grid -net VDD -error_file $results/4_place.VDD.rpt
+check_power_grid -net VSS -error_file $results/4_place.VSS.rpt
+
+save_stage 4_place
+write_verilog $results/4_place.v
