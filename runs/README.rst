@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Slacks are at the slow corner with OCV and the specified uncertainty, after the stage named. Hold is read with ideal clocks until the clock tree exists. Overflow is the placer's final density overflow until a global route exists. Area is standard cells and macros in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - both
+     - synthesis
+     - -0.46
+     -
+     -
+     -
+     -
+     - 755,436 (group, three engines)
+     - ``01_engines.rst``
+   * - G1
+     - trk_group
+     - placement
+     - -1.96
+     - -62.63
+     - +0.23
+     - 0.099
+     -
+     - 755,436
+     - ``02_group_placement.rst``
+   * - G2
+     - trk_group
+     - placement
+     - +1.17
+     - 0
+     - +0.25
+     - 0.099
+     -
+     - 579,841
+     - ``02_group_placement.rst``
+   * - G3
+     - trk_group
+     - placement
+     - +1.48
+     - 0
+     - +0.33
+     - 0.0997
+     -
+     - 688,534 placed
+     - ``02_group_placement.rst``
+   * - T0
+     - madoc_trk
+     - synthesis
+     - -2.07
+     -
+     -
+     -
+     -
+     - 26,190 cells
+     - ``03_top_synthesis.rst``
+   * - T1
+     - madoc_trk
+     - placement
+     - -3.56
+     - -17.74
+     - -0.05
+     - 0.099
+     -
+     - 25,937 cells
+     - ``04_top_placement.rst``
+   * - T2
+     - madoc_trk
+     - placement
+     - +0.31
+     - 0
+     - -0.05
+     - 0.099
+     -
+     - 26,906 cells
+     - ``04_top_placement.rst``
