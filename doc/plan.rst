@@ -209,6 +209,18 @@ The die is a 5:1 rectangle with its long axis east-west, because the neighbours 
      -
      - about 6,450 x 1,290 um
 
+Sizes from the first placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The group's size follows from its synthesized area (run G3). The group holds 390,154 um2 of standard cells and 189,447 um2 of SRAM. Swapping its 6,020 flops for scan flops adds 14.5 um2 each, giving 477,623 um2 of cells. At 52% the core is (477,623 + 189,447) / 0.52 = 1.283 mm2, which in the planned 1300:1150 shape is 1204.32 x 1065.96 um after snapping to the 0.48 um site and the 3.78 um row. With 10.08 um and 11.34 um margins the group's die is 1224.48 x 1088.64 um. Placed utilization, with repair buffers, is 53.9%.
+
+The top's columns from west to east are the 120 um pocket, two groups with a 30 um channel, the centre column and two more groups with a 30 um channel. The core height is the 100 um band plus the group's height, 1190.70 um after snapping. The centre column holds the top's own logic and SRAMs at 52%, less what the band and the pocket take: ((589,796 + 375,808) / 0.52 - 100 x 4,957.92 - 120 x 300) / 1190.7 = 1,115.04 um, wider than the 824 um that one SRAM with two 20 um halos needs. The die is 6213.12 x 1213.38 um, 5.1:1. These sizes hold until RTL freeze, when the outline is derived again from the placed areas.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every path across a group's edge runs between a spine station register and a pin register of the group in one cycle. Outside the group it needs about 2.5 ns at the slow corner: 0.4 ns of clock-to-output, up to 1.2 mm of repeated wire in the band (about 1.1 ns) and 0.7 ns of skew. Inside it needs about 0.5 ns for a port buffer, a short wire and setup. The group's constraints give the outside 5.0 ns as input and output delay, which leaves 7.518 - 5.0 - 0.23 = 2.29 ns inside, so both sides keep margin and the pin registers must stay at the pins. The minimum delays are 0.3 ns in and 0 ns out, counted from the mean clock arrival. In ``scan_shift`` a tester is taken to own 16 ns of the 40 ns period.
+
 Inside a group the code RAM sits along the north edge in R0 with its pins facing south, and the dump RAM along the south edge in MX with its pins facing north. The engines lie between them and the port registers along the south edge, facing the spine band, where every group pin is placed. The centre SRAMs are stacked because two 784 um macros do not fit side by side: ``u_coef_ram0`` above ``u_coef_ram1`` at the north edge in R0, and ``u_meas_ram`` at the south edge with ``u_loop_ram`` above it in MX, each stack with a 40 um pin channel and the loop engine between the stacks.
 
 Groups route signals on Metal1 to Metal5, with their grid on Metal5 and TopMetal1. The top routes signals up to TopMetal1, so no top-level signal crosses a group, and every east-west signal runs in the spine band on Metal3 and Metal5. The chip's TopMetal2 straps cross the block.
@@ -216,4 +228,4 @@ Groups route signals on Metal1 to Metal5, with their grid on Metal5 and TopMetal
 Power grid
 ~~~~~~~~~~
 
-Each group has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are its supply pins. The top has Metal1 rails and Metal5 straps in its own regions, vertical TopMetal1 straps, and the chip's horizontal TopMetal2 straps across the whole block, joined to every group's TopMetal1 pins.
+Each group has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are its supply pins. In the current layout the rows are fed straight from TopMetal1 straps at a 75.6 um pitch, and Metal5 straps at a 20 um pitch cross only the SRAMs, because the grid generator could not join Metal5 straps to the rails beside the macros. This departs from the plan and is listed as open in ``signoff/pending``. The top has Metal1 rails and Metal5 straps in its own regions, vertical TopMetal1 straps, and the chip's horizontal TopMetal2 straps across the whole block, joined to every group's TopMetal1 pins.
