@@ -114,42 +114,54 @@ module trk_engine
   endfunction
 
   // channel writes: next words, start, stop
-  function automatic void apply_write(
-    inout channel_t   state,
-    inout control_t   control,
-    input logic       write_next,
-    input logic       write_go,
-    input logic       write_stop,
+  function automatic channel_t written_state(
+    input channel_t    state,
+    input logic        write_next,
+    input logic        write_go,
+    input logic        write_stop,
     input logic [63:0] data,
     input logic [63:0] phase,
     input logic [63:0] rate
   );
+    written_state = state;
     if (write_go) begin
-      state.carrier_phase = phase[31:0];
-      state.code_phase = phase[63:32];
-      state.carrier_freq = rate[31:0];
-      state.code_rate = rate[63:32];
-      state.next_freq = rate[31:0];
-      state.next_rate = rate[63:32];
-      state.code_number = data[19:16];
-      state.generation = data[21:20];
-      state.start_sample = data[15:0];
-      state.window_phase = phase[31:16];
-      state.bank = 1'b0;
-      state.accumulator = '0;
-      control.active = 1'b0;
-      control.armed = 1'b1;
-      control.fill_pending = 1'b0;
-      control.window_loaded = 2'b00;
+      written_state.carrier_phase = phase[31:0];
+      written_state.code_phase = phase[63:32];
+      written_state.carrier_freq = rate[31:0];
+      written_state.code_rate = rate[63:32];
+      written_state.next_freq = rate[31:0];
+      written_state.next_rate = rate[63:32];
+      written_state.code_number = data[19:16];
+      written_state.generation = data[21:20];
+      written_state.start_sample = data[15:0];
+      written_state.window_phase = phase[31:16];
+      written_state.bank = 1'b0;
+      written_state.accumulator = '0;
     end
     if (write_next) begin
-      state.next_freq = data[31:0];
-      state.next_rate = data[63:32];
+      written_state.next_freq = data[31:0];
+      written_state.next_rate = data[63:32];
     end
     if (write_stop) begin
-      state.generation = data[21:20];
-      control.active = 1'b0;
-      control.armed = 1'b0;
+      written_state.generation = data[21:20];
+    end
+  endfunction
+
+  function automatic control_t written_control(
+    input control_t control,
+    input logic     write_go,
+    input logic     write_stop
+  );
+    written_control = control;
+    if (write_go) begin
+      written_control.active = 1'b0;
+      written_control.armed = 1'b1;
+      written_control.fill_pending = 1'b0;
+      written_control.window_loaded = 2'b00;
+    end
+    if (write_stop) begin
+      written_control.active = 1'b0;
+      written_control.armed = 1'b0;
     end
   endfunction
 
@@ -266,8 +278,10 @@ module trk_engine
       state0_next.bank = ~state2.bank;
       state0_next.window_phase = state2.carrier_phase[31:16];
     end
-    apply_write(state0_next, control0_next, first_next, first_go, first_stop, first_data, staged_phase, staged_rate);
-    apply_write(state0_next, control0_next, second_next, second_go, second_stop, second_data, staged_phase, staged_rate);
+    state0_next = written_state(state0_next, first_next, first_go, first_stop, first_data, staged_phase, staged_rate);
+    control0_next = written_control(control0_next, first_go, first_stop);
+    state0_next = written_state(state0_next, second_next, second_go, second_stop, second_data, staged_phase, staged_rate);
+    control0_next = written_control(control0_next, second_go, second_stop);
   end
 
   assign record_valid = epoch2;
