@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - A hand-off to a channel that tracks another signal left the old loop state in ``u_loop_ram``. An epoch event of the old signal, still queued, then wrote NCO words derived from the old signal over the new ones, about 4 kHz off.
      - serious
      - Every start, from the acquisition link or the host, goes through the loop engine. It clears the loop state, discards the queued event and increments the channel's generation, which every event carries. Events of an old generation are dropped.
-     - Bench run ``handoff``: a hand-off to a tracking channel with its event queued. The first next words after the start must derive from the hand-off.
+     - Bench run ``handoff``: a hand-off to a tracking channel with its event queued. The first next words after the start must derive from the hand-off. Passes.
    * - R2
      - The 60 um spine band carried about 240 signals on about 250 tracks at the cut beside the centre region, 126% after the usual global-route adjustments.
      - serious
@@ -26,32 +26,32 @@ The plan was reviewed against the requirements before design work began. Each fi
      - AXI4-Lite ran on the internal divided clock with no clock leaving the block, so a host on the other core_clk phase had 0.7 ns of an 8 ns budget.
      - serious
      - axi_clk is forwarded on ``s_axi_aclk``, a generated clock on that port, and every ``s_axi_*`` delay counts from its edge at the pin.
-     - Sign-off timing of ``s_axi_*`` against ``s_axi_aclk`` in ``func`` at both corners (not run yet), and the bench assertion that AXI outputs change only after ``s_axi_aclk`` edges, in every run.
+     - Sign-off timing of ``s_axi_*`` against ``s_axi_aclk`` in ``func`` at both corners (not run yet), and the bench assertion that AXI outputs change only after ``s_axi_aclk`` edges, which holds in every run.
    * - R4
      - A five-word measurement record could be read across a loop engine update, mixing two epochs. At ten fixes a second that happens about once every 14 s.
      - serious
      - A read of a record's first word copies the record into a snapshot, interlocked with the loop engine's record writes. The other four words come from the snapshot.
-     - Bench runs ``workload`` and ``host``: every record read is compared whole with one epoch of the model.
+     - Bench runs ``workload`` and ``host``: every record read is compared whole with one epoch of the model. Both pass, and the host run saw six reads overlap a record write.
    * - R5
      - Cancellation in strict epoch order used a strong pseudolite's dump from the previous code period when its epoch fell just after the served channel's. A third of the interference stayed, or doubled at a data bit change.
      - serious
      - Each strong channel contributes its dump whose epoch is nearest the served epoch, and the service waits for it when needed. The wait depends only on dump completion and has fixed limits (D2).
-     - Bench run ``cancel``: two strong channels with epochs just before and just after a weak channel's. The corrected results must equal the model's.
+     - Bench run ``cancel``: two strong channels with epochs just before and just after a weak channel's. The corrected results must equal the model's. Passes.
    * - R6
      - In ``scan_shift`` the group's registered reset input was an ordinary scan flop, so a shifted 0 reset the group and emptied chains 8 to 11.
      - serious
      - The group's ``rst_n`` enters through a ``trk_reset_sync`` that ``test_mode`` holds inactive. No reset station is on a scan chain.
-     - Scan shift simulation through every chain with patterns that put a 0 and a 1 in every position. Not run yet, because the chains are not stitched.
+     - Scan shift simulation through every chain with patterns that put a 0 and a 1 in every position, with both resets pulsed during the shift. Passes on the placed netlists (4 group chains, 20 top chains), and fails when a station is put on a chain.
    * - R7
      - Two 784 um SRAMs side by side did not fit the 1,300 um centre region.
      - serious
      - The centre SRAMs are stacked two by two with a 40 um pin channel in each stack, pins facing the loop engine.
-     - Floorplan check in CI (macros inside their region, orientation, halos) and the top placement run.
+     - Floorplan check in CI (macros inside their region, orientation, halos) and the top placement run T2. Both pass.
    * - R8
      - 17,000 cells with a third of them scan flops cannot take 0.40 mm2, so 52% utilization and the 5:1 outline could not both hold at the first group size.
      - serious
      - Group area re-estimated from Liberty areas at about 1.5 mm2 of core. The outline is derived at RTL freeze from placed areas.
-     - Utilization per group on the placed design, and the outline derivation in the plan at RTL freeze.
+     - Utilization per group on the placed design (53.9% in run G3), and the outline derivation in the plan, to be repeated at RTL freeze.
    * - R9
      - An SRAM clock offset of -0.8 ns left the macros' data-input hold at about zero at the slow corner, and negative anywhere in the allowed landing range.
      - minor
@@ -61,17 +61,17 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Events stamped on arrival at the top did not carry the sample of the epoch. Nine channels of one group with epochs on one sample got stamps up to 19 samples apart (about 144 m), and a lone event jittered by one sample.
      - serious
      - Each group counts samples, and the event carries the low 8 bits of its epoch's index on the new partition output ``ev_stamp``. The top extends it to the full index.
-     - Bench run ``workload``: every record's epoch index equals the model's.
+     - Bench run ``workload``: every record's epoch index equals the model's. Passes.
    * - D2
      - A served channel waited forever for the dump of a strong channel that was stopped, restarted or never started. If epochs were served strictly in order the whole bank stopped.
      - serious
      - The wait ends when a nearer dump can no longer come (``T >= 2E - e1 + 256``) or at 24,000 samples after the served epoch, and the strong channel then contributes nothing. Waiting events never block ready ones.
-     - Bench run ``cancel``: a strong channel stopped while a weak channel waits.
+     - Bench run ``cancel``: a strong channel stopped while a weak channel waits. Passes.
    * - D3
      - A hand-off carried a code phase with no sample reference. A start delayed by 36 queued services began about 41 chips away from the signal.
      - serious
      - A hand-off carries a 16-bit sample tag. The channel starts at ``S = A + 4096 m`` with its phases advanced from the tag to ``S``.
-     - Bench runs ``workload`` and ``handoff``: hand-offs issued while other services run, with records equal to the model's.
+     - Bench runs ``workload`` and ``handoff``: hand-offs issued while other services run, with records equal to the model's. Both pass.
    * - D4
      - Cancellation applies the raw prompt of a strong channel without the carrier phase difference between the two channels. At a 250 Hz difference the leakage turns 90 degrees per epoch, and fixed coefficients double the interference two epochs later.
      - serious
@@ -81,4 +81,4 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Coefficient writes that follow a bank swap request could corrupt the bank in use or the finished set.
      - serious
      - The swap's write response is held until the loop engine has changed banks, and the slave takes no other write meanwhile.
-     - Bench run ``host``: a swap followed at once by coefficient writes.
+     - Bench run ``host``: a swap followed at once by coefficient writes. Passes.
