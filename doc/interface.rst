@@ -361,6 +361,14 @@ The slave takes one write and one read at a time. A write completes when both th
      - ``CODE_READ_HI``
      - RO
      - chips 32 to 63, as above
+   * - 0x0054
+     - ``DUMP_ADDR``
+     - RW
+     - [7:0] dump buffer word, [9:8] group
+   * - 0x0058
+     - ``DUMP_READ``
+     - RO
+     - the dump buffer word in ``DUMP_ADDR``, read from that group. The records hold all five taps, of which only three reach the measurement records, so firmware reads the very early and very late taps here (for multipath monitoring).
    * - 0x1000 to 0x17FC
      - ``COEF``
      - WO
@@ -514,7 +522,7 @@ Requests that meet
    * - Host code write and loop engine write-back to one group
      - The spine sends one write per group every three cycles, alternating between the two sources while both wait.
    * - Host code read and loop engine dump read
-     - The loop engine's read goes first. Each group returns one read a cycle.
+     - The loop engine's read goes first. Each group returns one read a cycle. ``DUMP_READ`` is served the same way.
    * - Coefficient write after a swap
      - Goes to the bank that has left use (see Coefficient banks).
    * - Sample arriving at a full FIFO

@@ -150,11 +150,11 @@ module madoc_trk (
   logic [7:0]  host_code_write_address;
   logic [63:0] host_code_write_data;
   logic        host_code_write_done;
-  logic        host_code_read_valid;
-  logic [1:0]  host_code_read_group;
-  logic [8:0]  host_code_read_address;
-  logic [31:0] host_code_read_data;
-  logic        host_code_read_done;
+  logic        host_read_valid;
+  logic [1:0]  host_read_group;
+  logic [9:0]  host_read_address;
+  logic [31:0] host_read_data;
+  logic        host_read_done;
 
   trk_spine u_spine (
     .core_clk                (core_clock),
@@ -197,11 +197,11 @@ module madoc_trk (
     .host_code_write_address (host_code_write_address),
     .host_code_write_data    (host_code_write_data),
     .host_code_write_done    (host_code_write_done),
-    .host_code_read_valid    (host_code_read_valid),
-    .host_code_read_group    (host_code_read_group),
-    .host_code_read_address  (host_code_read_address),
-    .host_code_read_data     (host_code_read_data),
-    .host_code_read_done     (host_code_read_done)
+    .host_read_valid    (host_read_valid),
+    .host_read_group    (host_read_group),
+    .host_read_address  (host_read_address),
+    .host_read_data     (host_read_data),
+    .host_read_done     (host_read_done)
   );
 
   // correlator groups
@@ -380,11 +380,11 @@ module madoc_trk (
     .host_code_write_address      (host_code_write_address),
     .host_code_write_data         (host_code_write_data),
     .host_code_write_done         (host_code_write_done),
-    .host_code_read_valid         (host_code_read_valid),
-    .host_code_read_group         (host_code_read_group),
-    .host_code_read_address       (host_code_read_address),
-    .host_code_read_data          (host_code_read_data),
-    .host_code_read_done          (host_code_read_done),
+    .host_read_valid         (host_read_valid),
+    .host_read_group         (host_read_group),
+    .host_read_address       (host_read_address),
+    .host_read_data          (host_read_data),
+    .host_read_done          (host_read_done),
     .snapshot_request             (snapshot_request),
     .snapshot_grant               (snapshot_grant),
     .meas_read_enable             (meas_read_enable),

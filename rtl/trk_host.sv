@@ -58,11 +58,11 @@ module trk_host
   output logic [7:0]  host_code_write_address,
   output logic [63:0] host_code_write_data,
   input  logic        host_code_write_done,
-  output logic        host_code_read_valid,
-  output logic [1:0]  host_code_read_group,
-  output logic [8:0]  host_code_read_address,
-  input  logic [31:0] host_code_read_data,
-  input  logic        host_code_read_done,
+  output logic        host_read_valid,
+  output logic [1:0]  host_read_group,
+  output logic [9:0]  host_read_address,
+  input  logic [31:0] host_read_data,
+  input  logic        host_read_done,
 
   output logic        snapshot_request,
   input  logic        snapshot_grant,
@@ -90,6 +90,8 @@ module trk_host
   localparam logic [15:0] CODE_DATA_HI_ADDRESS = 16'h0048;
   localparam logic [15:0] CODE_READ_LO_ADDRESS = 16'h004c;
   localparam logic [15:0] CODE_READ_HI_ADDRESS = 16'h0050;
+  localparam logic [15:0] DUMP_ADDR_ADDRESS = 16'h0054;
+  localparam logic [15:0] DUMP_READ_ADDRESS = 16'h0058;
   localparam logic [4:0]  COEF_REGION = 5'b00010;
   localparam logic [5:0]  MEAS_REGION = 6'b010000;
   localparam logic [7:0]  MEAS_WORDS = 8'(5 * CHANNELS);
@@ -250,6 +252,8 @@ module trk_host
   // register file
   logic [7:0]  code_word;
   logic [1:0]  code_group;
+  logic [7:0]  dump_word;
+  logic [1:0]  dump_group;
   logic        code_broadcast;
   logic [31:0] code_data_lo;
   logic [31:0] code_data_hi;
@@ -272,6 +276,8 @@ module trk_host
       code_word <= '0;
       code_group <= '0;
       code_broadcast <= 1'b0;
+      dump_word <= '0;
+      dump_group <= '0;
       code_data_lo <= '0;
       code_data_hi <= '0;
       host_code_write_groups <= '0;
@@ -306,6 +312,10 @@ module trk_host
             code_group <= write_data[9:8];
             code_broadcast <= write_data[15];
           end
+          DUMP_ADDR_ADDRESS: begin
+            dump_word <= write_data[7:0];
+            dump_group <= write_data[9:8];
+          end
           CODE_DATA_LO_ADDRESS: code_data_lo <= write_data;
           CODE_DATA_HI_ADDRESS: begin
             code_data_hi <= write_data;
@@ -337,7 +347,8 @@ module trk_host
   logic [31:0] register_value;
 
   assign read_register = {read_address, 2'b00};
-  assign read_code = read_register == CODE_READ_LO_ADDRESS || read_register == CODE_READ_HI_ADDRESS;
+  assign read_code = read_register == CODE_READ_LO_ADDRESS || read_register == CODE_READ_HI_ADDRESS
+                  || read_register == DUMP_READ_ADDRESS;
 
   always_comb begin
     case (read_register)
@@ -353,6 +364,7 @@ module trk_host
       START_CARR_FREQ_ADDRESS: register_value = host_start_carrier_frequency;
       START_CODE_RATE_ADDRESS: register_value = host_start_code_rate;
       CODE_ADDR_ADDRESS: register_value = {16'd0, code_broadcast, 5'd0, code_group, code_word};
+      DUMP_ADDR_ADDRESS: register_value = {22'd0, dump_group, dump_word};
       CODE_DATA_LO_ADDRESS: register_value = code_data_lo;
       CODE_DATA_HI_ADDRESS: register_value = code_data_hi;
       default: register_value = '0;
@@ -395,9 +407,9 @@ module trk_host
       s_axi_arready <= 1'b0;
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
-      host_code_read_valid <= 1'b0;
-      host_code_read_group <= '0;
-      host_code_read_address <= '0;
+      host_read_valid <= 1'b0;
+      host_read_group <= '0;
+      host_read_address <= '0;
       meas_channel <= '0;
       meas_base <= '0;
       meas_word <= '0;
@@ -425,8 +437,14 @@ module trk_host
           meas_channel <= meas_channel_next;
           meas_base <= meas_base_next;
           meas_word <= 3'(meas_index - meas_base_next);
-          host_code_read_group <= code_group;
-          host_code_read_address <= {code_word, read_register == CODE_READ_HI_ADDRESS};
+          // group reads: code image half-words, or dump buffer words for the taps that no record carries
+          if (read_register == DUMP_READ_ADDRESS) begin
+            host_read_group <= dump_group;
+            host_read_address <= {2'b00, dump_word};
+          end else begin
+            host_read_group <= code_group;
+            host_read_address <= {1'b1, code_word, read_register == CODE_READ_HI_ADDRESS};
+          end
           if (read_code) begin
             read_state <= READ_CODE;
           end else if (read_meas) begin
@@ -439,15 +457,15 @@ module trk_host
         end
 
         READ_CODE: begin
-          if (host_code_read_valid) begin
-            if (host_code_read_done) begin
-              host_code_read_valid <= 1'b0;
-              s_axi_rdata <= host_code_read_data;
+          if (host_read_valid) begin
+            if (host_read_done) begin
+              host_read_valid <= 1'b0;
+              s_axi_rdata <= host_read_data;
               s_axi_rvalid <= 1'b1;
               read_state <= READ_RESPONSE;
             end
-          end else if (!host_code_read_done) begin
-            host_code_read_valid <= 1'b1;
+          end else if (!host_read_done) begin
+            host_read_valid <= 1'b1;
           end
         end
 

@@ -45,11 +45,11 @@ module trk_spine
   input  logic [7:0]  host_code_write_address,
   input  logic [63:0] host_code_write_data,
   output logic        host_code_write_done,
-  input  logic        host_code_read_valid,
-  input  logic [1:0]  host_code_read_group,
-  input  logic [8:0]  host_code_read_address,
-  output logic [31:0] host_code_read_data,
-  output logic        host_code_read_done
+  input  logic        host_read_valid,
+  input  logic [1:0]  host_read_group,
+  input  logic [9:0]  host_read_address,
+  output logic [31:0] host_read_data,
+  output logic        host_read_done
 );
 
   // groups 0 and 1 lie in the west half of the band and groups 2 and 3 in the east half. Every
@@ -245,7 +245,7 @@ module trk_spine
   logic [READ_TAG_STAGES-1:0] le_read_tag;
   logic [READ_TAG_STAGES-1:0] host_read_tag;
 
-  assign host_read_issue = host_code_read_valid && !host_code_read_done && !host_read_pending && !le_rd_valid && !host_grant;
+  assign host_read_issue = host_read_valid && !host_read_done && !host_read_pending && !le_rd_valid && !host_grant;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -260,8 +260,8 @@ module trk_spine
         read_issue_valid[le_rd_group] <= 1'b1;
         read_issue_address <= le_rd_addr;
       end else if (host_read_issue) begin
-        read_issue_valid[host_code_read_group] <= 1'b1;
-        read_issue_address <= {1'b1, host_code_read_address};
+        read_issue_valid[host_read_group] <= 1'b1;
+        read_issue_address <= host_read_address;
       end
       le_read_tag <= {le_read_tag[READ_TAG_STAGES-2:0], le_rd_valid};
       host_read_tag <= {host_read_tag[READ_TAG_STAGES-2:0], host_read_issue};
@@ -344,8 +344,8 @@ module trk_spine
       end
       le_rd_return_valid <= 1'b0;
       le_rd_return_data <= '0;
-      host_code_read_data <= '0;
-      host_code_read_done <= 1'b0;
+      host_read_data <= '0;
+      host_read_done <= 1'b0;
     end else begin
       for (int h = 0; h < HALVES; h++) begin
         read_data_station[h][0] <= dr_data[2 * h] | dr_data[2 * h + 1];
@@ -356,9 +356,9 @@ module trk_spine
       le_rd_return_valid <= le_read_tag[READ_TAG_STAGES-1];
       le_rd_return_data <= read_data_station[0][STATIONS - 1] | read_data_station[1][STATIONS - 1];
       if (host_read_tag[READ_TAG_STAGES-1]) begin
-        host_code_read_data <= read_data_station[0][STATIONS - 1] | read_data_station[1][STATIONS - 1];
+        host_read_data <= read_data_station[0][STATIONS - 1] | read_data_station[1][STATIONS - 1];
       end
-      host_code_read_done <= host_code_read_valid && (host_code_read_done || host_read_tag[READ_TAG_STAGES-1]);
+      host_read_done <= host_read_valid && (host_read_done || host_read_tag[READ_TAG_STAGES-1]);
     end
   end
 
