@@ -225,7 +225,8 @@ def handoff_case():
     code = 2
     rate = 1 << 21
     length = period(rate)
-    strong_channel = 0
+    strong_channel = 2 * G + 1
+    twin = strong_channel + 3
     channel = G - 1
     script = Script()
     script.add(code_writes([code]))
@@ -234,7 +235,7 @@ def handoff_case():
     # takes it, because one staging register serves every word
     coefficients = coefficient_writes([channel], 2000, seed=7)
     coefficients[0].a += 8 * 4
-    script.add(coefficients + [write(0, COEF_BANK, 1)])
+    script.add(coefficients + coefficient_writes([twin], 2000, seed=8) + [write(0, COEF_BANK, 1)])
     script.add(gains(1200, 120, 4))
     script.add([write(0, STRONG, 0x80 | strong_channel)])
 
@@ -249,6 +250,10 @@ def handoff_case():
                     0x7000_0000)
     script.add(start(starts, strong_channel, strong, strong_anchor, 0.05, 20, False),
                strong_anchor + TAG_LEAD)
+
+    # the twin repeats the strong channel's start in the same slot of the other engine, so
+    # the group finishes both records of every epoch in one cycle
+    script.add(start(starts, twin, strong, strong_anchor, 0.05, 20, False))
     script.add(start(starts, channel, old, old_anchor, -0.1, -40), old_anchor + TAG_LEAD)
 
     # the second event of the old generation waits for the strong channel's
@@ -274,6 +279,8 @@ def handoff_case():
         records = records_of(bank, channel)
         assert [r["generation"] for r in records] == [1, 2, 2, 2], records
         assert all(r["record"][1] & 0x30 == 0x10 for r in records)
+        epochs = [[r["epoch"] for r in records_of(bank, number)] for number in (strong_channel, twin)]
+        assert len(epochs[1]) >= 3 and epochs[0] == epochs[1], epochs
 
     return Case("handoff", samples, 12500, script.finish(), check)
 
@@ -282,7 +289,7 @@ def cancel_case():
     code = 4
     rate = 1 << 17
     fast_rate = 1 << 21
-    first_strong, second_strong = G + 1, 3 * G
+    first_strong, second_strong = G + 1, 2 * G + 1
     weak = (2, 2 * G + 2)
     late = 3 * G + 2
     fast = N - 1
@@ -361,6 +368,19 @@ def cancel_case():
 def host_case():
     script = Script()
 
+    # two channels of engine 1 in group 0 are started, then stopped four times in turn before
+    # their start sample, so each one's stops reach the group through one write slot and
+    # the generation comes back to that of the start
+    rate = 1 << 21
+    anchor = 0
+    pair = (3, 4)
+    for channel in pair:
+        script.add([handoff(0, channel, 1, anchor, 0, rate, hz(1000 * channel),
+                            note="hand-off %d" % channel)], anchor + TAG_LEAD)
+    for round_index in range(4):
+        for channel in pair:
+            script.add([write(0, STOP_CMD, channel, note="stop %d" % channel)])
+
     # reset values
     script.add([read(0, ID), read(0, STRONG), read(0, COEF_BANK)])
 
@@ -401,11 +421,13 @@ def host_case():
                 handoff(0, N + 2, 3, 0x0100, 0, 1 << 20, 0),
                 read(0, SAMPLE_COUNT, 0xFFFF0000)])
 
-    count = script.ready + PACE
+    first_epoch = anchor + tm.START_DELAY_SAMPLES + period(rate) - 1
+    count = max(script.ready, first_epoch + LATENCY + SERVICE) + PACE
     samples = ts.make_samples([], count, 1.5, seed=505)
 
     def check(bank):
         assert not bank.records
+        assert all(bank.generation[channel] == 1 for channel in pair)
 
     return Case("host", samples, 12500, script.finish(), check)
 

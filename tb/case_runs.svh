@@ -423,16 +423,27 @@ task automatic case_end();
   if (count !== sample_total)
     fail($sformatf("SAMPLE_COUNT %0d after the case's %0d samples", count, sample_total));
   host_expect(ADDR_OVERFLOW, 32'd0, 32'hFFFF_FFFF, "OVERFLOW at the end of the case");
+  if (!case_reads(ADDR_OVERRUN))
+    host_expect(ADDR_OVERRUN, 32'd0, 32'hFFFF_FFFF, "OVERRUN at the end of the case");
 endtask
+
+// a case that reads a counter checks it itself
+function automatic bit case_reads(logic [15:0] address);
+  for (int index = 0; index < COMMAND_LINES && command_line[index][159:128] != 32'd0; index++)
+    if (command_line[index][159:128] == 32'd3 && command_line[index][111:96] == address)
+      return 1'b1;
+  return 1'b0;
+endfunction
 
 function automatic void case_report();
   realtime tracking_from;
   int tracking;
   if (test_name == "host") begin
     note($sformatf("%0d record reads of channel %0d overlapped a record write, %0d records", record_overlaps,
-                   probe_channel, probe_records));
-    if (probe_records < 3)
-      fail($sformatf("channel %0d gave %0d records, too few to read records across record writes", probe_channel, probe_records));
+                   probe_channel, probe_records[probe_channel]));
+    if (probe_records[probe_channel] < 3)
+      fail($sformatf("channel %0d gave %0d records, too few to read records across record writes", probe_channel,
+                     probe_records[probe_channel]));
     else if (record_overlaps == 0)
       fail("no record read overlapped a record write, so the snapshot went untested");
   end
@@ -508,5 +519,6 @@ task automatic saturation_checks();
     fail($sformatf("SAMPLE_COUNT %0d plus OVERFLOW %0d is not the %0d samples given", count_stop, overflow_stop[15:0], sample_total));
   host_write_checked(ADDR_OVERFLOW, 32'd0, "OVERFLOW clear");
   host_expect(ADDR_OVERFLOW, 32'd0, 32'h0000_FFFF, "OVERFLOW after a write");
+  host_expect(ADDR_OVERRUN, 32'd0, 32'hFFFF_FFFF, "OVERRUN after the saturation case");
   check_all_expected_seen();
 endtask

@@ -35,22 +35,22 @@ int hammer_channel = -1;
 int record_overlaps = 0;
 
 // probe channel
-bit probe_active = 1'b0;
+bit probe_active [0:CHANNELS-1] = '{default: 1'b0};
 int probe_channel = CHANNELS - 1;
-logic [1:0] probe_generation;
-longint probe_phase;
-longint probe_next_index;
-int probe_count;
-logic [31:0] probe_frequency;
-logic [31:0] probe_rate;
-int probe_records = 0;
+logic [1:0] probe_generation [0:CHANNELS-1];
+longint probe_phase [0:CHANNELS-1];
+longint probe_next_index [0:CHANNELS-1];
+int probe_count [0:CHANNELS-1];
+logic [31:0] probe_frequency [0:CHANNELS-1];
+logic [31:0] probe_rate [0:CHANNELS-1];
+int probe_records [0:CHANNELS-1] = '{default: 0};
 
 function automatic void forget_channel_state();
   for (int channel = 0; channel < CHANNELS; channel++) begin
     generation[channel] = 2'd0;
     fence_set[channel] = 1'b0;
+    probe_active[channel] = 1'b0;
   end
-  probe_active = 1'b0;
 endfunction
 
 function automatic string record_text(logic [159:0] record);
@@ -72,39 +72,41 @@ function automatic int find_expected(int channel, logic [1:0] record_generation,
 endfunction
 
 // probe epochs
-function automatic longint probe_advance();
+function automatic longint probe_advance(int channel);
   longint samples;
-  samples = (CODE_PHASE_LIMIT - probe_phase + probe_rate - 1) / probe_rate;
+  samples = (CODE_PHASE_LIMIT - probe_phase[channel] + probe_rate[channel] - 1) / probe_rate[channel];
   if (samples < 1)
     samples = 1;
-  probe_phase = probe_phase + samples * probe_rate - CODE_PHASE_LIMIT;
-  probe_next_index = probe_next_index + samples;
-  return probe_next_index - 1;
+  probe_phase[channel] = probe_phase[channel] + samples * probe_rate[channel] - CODE_PHASE_LIMIT;
+  probe_next_index[channel] = probe_next_index[channel] + samples;
+  return probe_next_index[channel] - 1;
 endfunction
 
 function automatic void check_probe_record(int channel, logic [159:0] record);
   longint epoch;
   logic [15:0] count;
+  logic [31:0] status;
   logic signed [15:0] code_error;
   count = record[127:112];
-  if (count < probe_count) begin
-    fail($sformatf("channel %0d record went back to epoch count %0d after %0d: %s", channel, count, probe_count, record_text(record)));
+  if (count < probe_count[channel]) begin
+    fail($sformatf("channel %0d record went back to epoch count %0d after %0d: %s", channel, count, probe_count[channel], record_text(record)));
     return;
   end
-  while (probe_count < count) begin
-    void'(probe_advance());
-    probe_count++;
+  while (probe_count[channel] < count) begin
+    void'(probe_advance(channel));
+    probe_count[channel]++;
   end
-  epoch = probe_advance();
-  if (record[159:128] !== epoch[31:0] || record[127:96] !== {count, 14'd0, probe_generation}
-      || record[95:64] !== probe_frequency || record[63:32] !== probe_rate)
+  epoch = probe_advance(channel);
+  status = {count, 14'd0, probe_generation[channel]};
+  if (record[159:128] !== epoch[31:0] || record[127:96] !== status || record[95:64] !== probe_frequency[channel]
+      || record[63:32] !== probe_rate[channel])
     fail($sformatf("channel %0d record %s, expected %08h %08h %08h %08h (epoch count %0d)", channel, record_text(record),
-                   epoch[31:0], {count, 14'd0, probe_generation}, probe_frequency, probe_rate, count));
+                   epoch[31:0], status, probe_frequency[channel], probe_rate[channel], count));
   code_error = record[15:0];
   if (code_error > 16384 || code_error < -16384)
     fail($sformatf("channel %0d code error %0d is outside plus or minus 16384", channel, code_error));
-  probe_count++;
-  probe_records++;
+  probe_count[channel]++;
+  probe_records[channel]++;
 endfunction
 
 function automatic void check_record(int channel, logic [159:0] record);
@@ -122,7 +124,7 @@ function automatic void check_record(int channel, logic [159:0] record);
   if (channel_records[channel] == 1)
     first_record_time[channel] = $realtime;
 
-  if (probe_active && channel == probe_channel) begin
+  if (probe_active[channel]) begin
     check_probe_record(channel, record);
     return;
   end

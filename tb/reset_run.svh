@@ -54,7 +54,8 @@ function automatic longint start_sample(logic [15:0] tag, longint count, output 
   return tag_index + steps * START_STEP_SAMPLES;
 endfunction
 
-function automatic void start_probe_prediction(longint count_low, longint count_high, logic [15:0] tag);
+function automatic void start_probe_prediction(int channel, longint count_low, longint count_high, logic [15:0] tag,
+                                               logic [31:0] code_phase, logic [31:0] frequency);
   longint tag_index;
   longint late_index;
   longint early;
@@ -62,17 +63,17 @@ function automatic void start_probe_prediction(longint count_low, longint count_
   early = start_sample(tag, count_low, tag_index);
   late = start_sample(tag, count_high, late_index);
   if (early != late || tag_index != late_index) begin
-    fail($sformatf("bench cannot tell the probe's start sample: %0d or %0d", early, late));
+    fail($sformatf("bench cannot tell channel %0d's start sample: %0d or %0d", channel, early, late));
     return;
   end
-  probe_generation = generation[probe_channel];
-  probe_phase = (longint'(PROBE_CODE_PHASE) + (early - tag_index) * longint'(PROBE_RATE)) % CODE_PHASE_LIMIT;
-  probe_next_index = early;
-  probe_count = 0;
-  probe_frequency = PROBE_FREQUENCY;
-  probe_rate = PROBE_RATE;
-  probe_records = 0;
-  probe_active = 1'b1;
+  probe_generation[channel] = generation[channel];
+  probe_phase[channel] = (longint'(code_phase) + (early - tag_index) * longint'(PROBE_RATE)) % CODE_PHASE_LIMIT;
+  probe_next_index[channel] = early;
+  probe_count[channel] = 0;
+  probe_frequency[channel] = frequency;
+  probe_rate[channel] = PROBE_RATE;
+  probe_records[channel] = 0;
+  probe_active[channel] = 1'b1;
 endfunction
 
 // host-run probe
@@ -92,7 +93,7 @@ task automatic host_probe_start();
   tag = 16'(count - 16);
   host_write_checked(ADDR_START_CMD, {tag, 4'd0, 4'(PROBE_CODE), 2'd0, 6'(probe_channel)}, "probe start");
   channel_taken(probe_channel);
-  start_probe_prediction(count - 12, stream_index(), tag);
+  start_probe_prediction(probe_channel, count - 12, stream_index(), tag, PROBE_CODE_PHASE, PROBE_FREQUENCY);
   fence_channel(probe_channel);
   polled[probe_channel] = 1'b1;
   hammer_channel = probe_channel;
@@ -172,7 +173,8 @@ task automatic first_access();
       if (first_access_taken) begin
         count = stream_index();
         channel_taken(probe_channel);
-        start_probe_prediction((count > 12) ? count - 12 : 0, count, 16'hFFFF);
+        start_probe_prediction(probe_channel, (count > 12) ? count - 12 : 0, count, 16'hFFFF, PROBE_CODE_PHASE,
+                               PROBE_FREQUENCY);
         fence_channel(probe_channel);
       end
     end
@@ -394,10 +396,10 @@ endtask
 task automatic wait_probe_records(input int count, input real limit_ns, input string what);
   real give_up;
   give_up = $realtime + limit_ns;
-  while (probe_records < count && $realtime < give_up)
+  while (probe_records[probe_channel] < count && $realtime < give_up)
     wait_ns(1000.0);
-  if (probe_records < count)
-    fail($sformatf("%s: channel %0d gave %0d records, expected %0d", what, probe_channel, probe_records, count));
+  if (probe_records[probe_channel] < count)
+    fail($sformatf("%s: channel %0d gave %0d records, expected %0d", what, probe_channel, probe_records[probe_channel], count));
 endtask
 
 // stopped channels
@@ -466,7 +468,68 @@ task automatic reset_sweep();
     reset_scenario(kind, reference, offset);
   end
 
-  wait_probe_records(probe_records + 2, 2.0 * samp_half * 3000.0, "records after the samp_rst_n resets");
+  wait_probe_records(probe_records[probe_channel] + 2, 2.0 * samp_half * 3000.0, "records after the samp_rst_n resets");
   stop_polling();
-  note($sformatf("%0d resets, channel %0d gave %0d records after the last rst_n", scenario, probe_channel, probe_records));
+  note($sformatf("%0d resets, channel %0d gave %0d records after the last rst_n", scenario, probe_channel,
+                 probe_records[probe_channel]));
+  bank_probes();
+endtask
+
+// probes in every group
+// The sample clock is held while they start, so the two starts of a group reach it back to
+// back with no sample in between, and the start samples are known exactly.
+localparam int BANK_PROBE_LOCALS [0:1] = '{0, 3};
+
+task automatic bank_probes();
+  logic [31:0] count;
+  logic [31:0] count_again;
+  realtime moment;
+  logic [15:0] tag;
+  logic [31:0] code_phase;
+  logic [31:0] frequency;
+  int channel;
+  bit done;
+  real give_up;
+  samp_run = 1'b0;
+  wait_ns(4.0 * samp_half);
+  wait_core_cycles(60);
+  read_sample_count(count, moment);
+  tag = 16'(count - 16);
+
+  for (int group = 0; group < 4; group++)
+    for (int index = 0; index < 2; index++) begin
+      channel = GROUP_CHANNELS * group + BANK_PROBE_LOCALS[index];
+      code_phase = 32'(100 + 37 * channel) << 22;
+      frequency = PROBE_FREQUENCY + (32'(channel) << 20);
+      host_write_checked(ADDR_START_CODE_PHASE, code_phase, "bank probe setup");
+      host_write_checked(ADDR_START_CARR_FREQ, frequency, "bank probe setup");
+      host_write_checked(ADDR_START_CODE_RATE, PROBE_RATE, "bank probe setup");
+      host_write_checked(ADDR_START_CMD, {tag, 4'd0, 4'(PROBE_CODE), 2'd0, 6'(channel)}, "bank probe start");
+      channel_taken(channel);
+      start_probe_prediction(channel, count, count, tag, code_phase, frequency);
+      fence_channel(channel);
+    end
+  read_sample_count(count_again, moment);
+  if (count_again !== count)
+    fail($sformatf("SAMPLE_COUNT moved from %0d to %0d while samp_clk was stopped", count, count_again));
+
+  // records of every probe
+  samp_run = 1'b1;
+  for (int number = 0; number < CHANNELS; number++)
+    polled[number] = probe_active[number];
+  polling = 1'b1;
+  give_up = $realtime + 2.0 * samp_half * 9000.0;
+  do begin
+    wait_ns(1000.0);
+    done = 1'b1;
+    for (int number = 0; number < CHANNELS; number++)
+      if (probe_active[number] && number != probe_channel && probe_records[number] < 2)
+        done = 1'b0;
+  end while (!done && $realtime < give_up);
+  stop_polling();
+  for (int number = 0; number < CHANNELS; number++)
+    if (probe_active[number] && number != probe_channel && probe_records[number] < 2)
+      fail($sformatf("channel %0d gave %0d records after its start with samp_clk held, expected 2", number, probe_records[number]));
+  host_expect(ADDR_OVERRUN, 32'd0, 32'hFFFF_FFFF, "OVERRUN after the probes");
+  host_expect(ADDR_OVERFLOW, 32'd0, 32'hFFFF_FFFF, "OVERFLOW after the probes");
 endtask

@@ -116,9 +116,16 @@ endfunction
 
 task automatic power_up_reset();
   real release_time;
-  #1.0;
+
+  // the simulator applies an asynchronous reset only on its falling edge, and a reset station
+  // that starts low gives none, so test_mode holds every station high across the first fall
+  #0.5;
+  test_mode = 1'b1;
+  #0.5;
   begin_core_reset();
   samp_rst_n = 1'b0;
+  #0.5;
+  test_mode = 1'b0;
   #(RESET_LENGTH_NS);
   reset_acted = 1'b1;
   release_time = clear_of_core_edges(legal_release($realtime + 50.0));
