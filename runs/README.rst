@@ -86,3 +86,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      -
      - 26,906 cells
      - ``04_top_placement.rst``
+   * - G4
+     - trk_group
+     - routed, GDS, sign-off
+     - +1.25
+     - 0
+     - +0.094 (fast)
+     - 0
+     - 0
+     - 521,052 cells, 20,817 placed
+     - ``05_group_routed.rst``
