@@ -13,8 +13,10 @@ GROUP_SDC := constraints/trk_group.func.sdc
 TOP_SDC := constraints/madoc_trk.func.sdc
 GROUP_LEF := $(BUILD)/group/abstract/trk_group.lef
 GROUP_TIMING := $(BUILD)/group/abstract/trk_group_slow.lib
+GROUP_GDS := $(BUILD)/group/final/trk_group.gds
 
 .PHONY: all synth-group synth-top floorplan-group floorplan-top place-group place-top \
+        route-group route-top final-group final-top \
         check-floorplan check-floorplan-top early ci-flow equivalence-group test model clean FORCE
 
 all: place-group place-top
@@ -41,7 +43,7 @@ $(BUILD)/synth/madoc_trk/inputs.sha256: $(GROUP_TIMING) FORCE
 $(TOP_NETLIST): $(BUILD)/synth/madoc_trk/inputs.sha256
 	$(call synthesize,madoc_trk,$(@D),$(TOP_RTL),$(TOP_SDC),trk_group,$(GROUP_TIMING))
 
-# layout, one folder a level: $(call layout_level,FOLDER,LEVEL,NETLIST,SDC,BLOCK_LEF,BLOCK_LIB)
+# layout, one folder a level: $(call layout_level,FOLDER,LEVEL,NETLIST,SDC,BLOCK_LEF,BLOCK_LIB,BLOCK_GDS)
 define layout_level
 $(BUILD)/$(1)/env = FLOW_LEVEL=$(2) FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$(3) FLOW_SDC="$(4)" \
     FLOW_BLOCK_LEF="$(5)" FLOW_BLOCK_LIB="$(6)" FLOW_THREADS=$(LAYOUT_THREADS)
@@ -65,21 +67,59 @@ $(BUILD)/$(1)/4_place.sha256: $(BUILD)/$(1)/3_grid.odb FORCE
 	$$(call digest,$(BUILD)/$(1)/3_grid.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/place.tcl)
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.sha256
 	$$($(BUILD)/$(1)/env) FLOW_INPUT=3_grid $$(call layout,flow/place.tcl,$$(@D)/4_place.log)
+
+$(BUILD)/$(1)/5_cts.sha256: $(BUILD)/$(1)/4_place.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/4_place.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/cts.tcl)
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=4_place $$(call layout,flow/cts.tcl,$$(@D)/5_cts.log)
+
+$(BUILD)/$(1)/6_route.sha256: $(BUILD)/$(1)/5_cts.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/5_cts.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/route.tcl)
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=5_cts $$(call layout,flow/route.tcl,$$(@D)/6_route.log)
+
+$(BUILD)/$(1)/7_final.sha256: $(BUILD)/$(1)/6_route.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/6_route.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/final.tcl)
+$(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/7_final.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=6_route $$(call layout,flow/final.tcl,$$(@D)/7_final.log)
+
+$(BUILD)/$(1)/final/$(2).gds: $(BUILD)/$(1)/7_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd top=$(2) -rd in_def=$(BUILD)/$(1)/final/$(2).def -rd out=$$@ \
+	    -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	    -rd lefs="$(KIT_LEFS) $(5)" -rd cells="$(KIT_GDS) $(7)" > $(BUILD)/$(1)/final/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
+
+$(BUILD)/$(1)/final/$(2).png: $(BUILD)/$(1)/final/$(2).gds flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEF="$(KIT_LEFS) $(5)" IMAGE_DEF=$(BUILD)/$(1)/final/$(2).def IMAGE_FILE=$$@ \
+	    openroad -no_init -exit flow/image.tcl > $(BUILD)/$(1)/final/image.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/final/image.log; exit 1; }
 endef
 
-$(eval $(call layout_level,group,trk_group,$(GROUP_NETLIST),$(GROUP_SDC),,))
-$(eval $(call layout_level,top,madoc_trk,$(TOP_NETLIST),$(TOP_SDC),$(GROUP_LEF),$(GROUP_TIMING)))
+# views and layouts of the kit's cells and SRAMs, for the GDS merge and pictures
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+kit_file = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2) $(PDK_ROOT)/ihp-sg13g2/libs.ref/*/$(1)/$(2)))
+SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+KIT_LEFS = $(call kit_file,lef,sg13g2_tech.lef) $(call kit_file,lef,sg13g2_stdcell.lef) \
+    $(foreach sram,$(SRAMS),$(call kit_file,lef,$(sram).lef))
+KIT_GDS = $(call kit_file,gds,sg13g2_stdcell.gds) $(foreach sram,$(SRAMS),$(call kit_file,gds,$(sram).gds))
+
+$(eval $(call layout_level,group,trk_group,$(GROUP_NETLIST),$(GROUP_SDC),,,))
+$(eval $(call layout_level,top,madoc_trk,$(TOP_NETLIST),$(TOP_SDC),$(GROUP_LEF),$(GROUP_TIMING),$(GROUP_GDS)))
 
 floorplan-group: $(BUILD)/group/1_floorplan.odb
 floorplan-top: $(BUILD)/top/1_floorplan.odb
 place-group: $(BUILD)/group/4_place.odb
 place-top: $(BUILD)/top/4_place.odb
+route-group: $(BUILD)/group/6_route.odb
+route-top: $(BUILD)/top/6_route.odb
+final-group: $(GROUP_GDS) $(BUILD)/group/final/trk_group.png
+final-top: $(BUILD)/top/final/madoc_trk.gds $(BUILD)/top/final/madoc_trk.png
 
-# the partition as the top sees it; each corner's timing view comes from a session of its own
-$(GROUP_LEF) $(GROUP_TIMING): $(BUILD)/group/4_place.odb flow/abstract.tcl
-	$($(BUILD)/group/env) FLOW_INPUT=4_place FLOW_CORNER=slow $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_slow.log)
-	$($(BUILD)/group/env) FLOW_INPUT=4_place FLOW_CORNER=typ $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_typ.log)
-	$($(BUILD)/group/env) FLOW_INPUT=4_place FLOW_CORNER=fast $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_fast.log)
+# the routed partition as the top sees it; each corner's timing view comes from a session of its own
+$(GROUP_LEF) $(GROUP_TIMING): $(BUILD)/group/7_final.odb flow/abstract.tcl
+	$($(BUILD)/group/env) FLOW_INPUT=7_final FLOW_CORNER=slow $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_slow.log)
+	$($(BUILD)/group/env) FLOW_INPUT=7_final FLOW_CORNER=typ $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_typ.log)
+	$($(BUILD)/group/env) FLOW_INPUT=7_final FLOW_CORNER=fast $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_fast.log)
 
 # floorplan and scan rules on the placed design
 check-floorplan: $(BUILD)/group/4_place.odb

@@ -13,8 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $PDN_PIN_LAYERS
 add_pdn_stripe -grid core -layer Metal1 -width $PDN_RAIL_WIDTH -followpins
 foreach strap $PDN_STRAPS {
-    lassign $strap layer width pitch
-    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset [expr {$pitch / 2}]
+    lassign $strap layer width pitch offset spacing
+    if {$offset eq ""} {
+        set offset [expr {$pitch / 2}]
+    }
+    set pair {}
+    if {$spacing ne ""} {
+        set pair [list -spacing $spacing]
+    }
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset {*}$pair
 }
 foreach layers $PDN_CONNECTS {
     add_pdn_connect -grid core -layers $layers
@@ -22,8 +29,7 @@ foreach layers $PDN_CONNECTS {
 
 # SRAMs
 # The SRAM supply pins run upright on Metal4, so Metal5 straps cross each SRAM and the
-# TopMetal1 straps land on those. Metal5 straps over the rows as well left pdngen unable to
-# join the rails beside the macros, so the rows are fed from TopMetal1 alone.
+# TopMetal1 straps land on those.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width $PDN_METAL5_WIDTH -pitch $PDN_SRAM_METAL5_PITCH -offset $PDN_SRAM_METAL5_OFFSET
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -47,15 +47,18 @@ set PIN_REGIONS {
 }
 
 # power grid
-# layer, width and pitch of the straps; the chip's TopMetal2 straps cross the whole block and
-# land on every partition's TopMetal1 supply pins
+# layer, width, pitch, offset of the first strap's centre and spacing within a pair; the chip's
+# TopMetal2 straps cross the whole block and land on every partition's TopMetal1 supply pins
+# Each Metal5 pair lies between the rails, as in the partition.
 set PDN_RAIL_WIDTH 0.44
 set PDN_STRAPS {
+    {Metal5 2.2 45.36 1.89 1.58}
     {TopMetal1 5.0 75.6}
     {TopMetal2 5.0 75.6}
 }
 set PDN_CONNECTS {
     {Metal1 TopMetal1}
+    {Metal5 TopMetal1}
     {TopMetal1 TopMetal2}
 }
 set PDN_PIN_LAYERS {TopMetal2}
@@ -84,3 +87,34 @@ set SCAN_BAND_HEIGHT 30.24
 
 # placement
 set PLACE_DENSITY 0.60
+
+# clock tree
+# The tree starts behind u_core_clock_mux. The SRAM clocks of core_clk are fed from there ahead of
+# the tree, so that they run early by the planned offset (target and tolerance in ns).
+set CTS_EARLY_PINS {*u_coef_ram0.u_macro/A_CLK *u_coef_ram1.u_macro/A_CLK *u_loop_ram.u_macro/A_CLK *u_meas_ram.u_macro/A_CLK}
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 60
+set CTS_MAX_SKEW 0.15
+set CTS_SRAM_BUFFER sg13g2_buf_16
+set CTS_SRAM_DELAY sg13g2_dlygate4sd1_1
+set CTS_SRAM_OFFSET -1.0
+set CTS_SRAM_TOLERANCE 0.1
+
+# repair behind the tree
+set SETUP_SLACK_MARGIN 0.05
+set HOLD_SLACK_MARGIN 0.1
+set HOLD_BUFFER_PERCENT 8
+
+# global route and antennas
+set GLOBAL_ROUTE_ADJUSTMENTS {
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+    TopMetal1 0.15
+}
+set ANTENNA_DIODE sg13g2_antennanp
+set ANTENNA_MARGIN 30
+
+# finishing
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -91,6 +91,9 @@ if {[dict size $unstitched]} {
     error "[dict size $unstitched] scan flops belong to no scan domain, such as [lindex [dict keys $unstitched] 0]"
 }
 
+# port buffers
+buffer_ports -inputs -outputs
+
 # placement with the chains
 global_placement -incremental -timing_driven -density $PLACE_DENSITY
 estimate_parasitics -placement

@@ -28,13 +28,18 @@ set PIN_REGIONS {
 }
 
 # power grid
-# layer, width and pitch of the straps; TopMetal1 straps are the partition's supply pins
+# layer, width, pitch, offset of the first strap's centre and spacing within a pair; the
+# TopMetal1 straps are the partition's supply pins
+# A Metal5 pair lies between the rails, VSS first at the core's edge. A strap right over a rail
+# blocks that rail's via stack to TopMetal1, which pdngen then reports as unjoined (PDN-0179).
 set PDN_RAIL_WIDTH 0.44
 set PDN_STRAPS {
+    {Metal5 2.2 45.36 1.89 1.58}
     {TopMetal1 5.0 75.6}
 }
 set PDN_CONNECTS {
     {Metal1 TopMetal1}
+    {Metal5 TopMetal1}
 }
 set PDN_PIN_LAYERS {TopMetal1}
 set PDN_METAL5_WIDTH 2.2
@@ -60,3 +65,35 @@ set SCAN_BAND_HEIGHT 30.24
 
 # placement
 set PLACE_DENSITY 0.60
+
+# clock tree
+# IHP's fanout limit of 8 holds on clock nets too. The SRAM clocks are fed from the root ahead
+# of the tree, so that they run early by the planned offset (target and tolerance in ns).
+set CTS_EARLY_PINS {*u_code_ram.u_macro/A_CLK *u_dump_ram.u_macro/A_CLK *u_dump_ram.u_macro/B_CLK}
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 60
+set CTS_MAX_SKEW 0.1
+set CTS_SRAM_BUFFER sg13g2_buf_16
+set CTS_SRAM_DELAY sg13g2_dlygate4sd1_1
+set CTS_SRAM_OFFSET -1.0
+set CTS_SRAM_TOLERANCE 0.1
+
+# repair behind the tree
+set SETUP_SLACK_MARGIN 0.05
+set HOLD_SLACK_MARGIN 0.1
+set HOLD_BUFFER_PERCENT 8
+
+# global route and antennas
+# Metal2 is kept light because crowding it slows detailed routing most.
+set GLOBAL_ROUTE_ADJUSTMENTS {
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+}
+set ANTENNA_DIODE sg13g2_antennanp
+set ANTENNA_MARGIN 30
+
+# finishing
+# plain fill only, since the decap cells break rule M1.b
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
