@@ -228,4 +228,4 @@ Groups route signals on Metal1 to Metal5, with their grid on Metal5 and TopMetal
 Power grid
 ~~~~~~~~~~
 
-Each group has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are its supply pins. In the current layout the rows are fed straight from TopMetal1 straps at a 75.6 um pitch, and Metal5 straps at a 20 um pitch cross only the SRAMs, because the grid generator could not join Metal5 straps to the rails beside the macros. This departs from the plan and is listed as open in ``signoff/pending``. The top has Metal1 rails and Metal5 straps in its own regions, vertical TopMetal1 straps, and the chip's horizontal TopMetal2 straps across the whole block, joined to every group's TopMetal1 pins.
+Each group has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are its supply pins. The Metal5 straps run in pairs (2.2 um wide, 45.36 um pitch) between the Metal1 rails, so that the rails' via stacks to TopMetal1 stay free, and the SRAMs get their own Metal5 straps at a 20 um pitch across their Metal4 pins. The top has Metal1 rails and Metal5 straps in its own regions, vertical TopMetal1 straps, and the chip's horizontal TopMetal2 straps across the whole block, joined to every group's TopMetal1 pins.
