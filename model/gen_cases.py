@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import trk_model as tm
 import trk_signals as ts
 from trk_model import (COEF, COEF_BANK, CODE_ADDR, CODE_DATA_HI, CODE_DATA_LO, CODE_READ_HI,
-                       CODE_READ_LO, DLL_GAIN, ID, OVERFLOW, OVERRUN, PLL_GAIN, SAMPLE_COUNT,
+                       CODE_READ_LO, DLL_GAIN, DUMP_ADDR, ID, OVERFLOW, OVERRUN, PLL_GAIN, SAMPLE_COUNT,
                        START_CARR_FREQ, START_CMD, START_CODE_PHASE, START_CODE_RATE, STOP_CMD,
                        STRONG, Timing, end, handoff, read, u32, write)
 
@@ -168,20 +168,20 @@ def records_of(bank, channel):
 # cases
 
 def workload():
-    # every signal on one code, so the setup stays short
-    code = 6
+    # two codes that differ only in bit 1, each used by channels of both engines
+    codes = (6, 4)
     rate = 1398101
     script = Script()
-    script.add(code_writes([code]))
+    script.add(code_writes(codes))
     script.add(gains(600, 60, 2))
 
-    signals = [ts.Signal(code, phase_for_epoch(700, rate), rate, hz(250e3), 2.0, 0x1234_5678),
-               ts.Signal(code, phase_for_epoch(1100, rate), rate, hz(-410e3), 1.6, 0x9000_0000)]
+    signals = [ts.Signal(codes[0], phase_for_epoch(700, rate), rate, hz(250e3), 2.0, 0x1234_5678),
+               ts.Signal(codes[1], phase_for_epoch(1100, rate), rate, hz(-410e3), 1.6, 0x9000_0000)]
     offsets = (1500, 1900, 2250, 2600, 2850, 350)
     dopplers = (3100, -2200, -4100, 1200, 3800, -600)
     amplitudes = (0.45, 0.4, 0.5, 0.35, 0.45, 0.55)
     for index in range(6):
-        signals.append(ts.Signal(code, phase_for_epoch(offsets[index], rate), rate,
+        signals.append(ts.Signal(codes[index % 2], phase_for_epoch(offsets[index], rate), rate,
                                  hz(dopplers[index]), amplitudes[index], 0x2AAA_0000 * index))
 
     # one host start in each group, hand-offs for the rest
@@ -209,6 +209,10 @@ def workload():
             found = len(records_of(bank, channel))
             assert found >= 3, "channel %d has %d records" % (channel, found)
         assert any(kinds.values()) and not all(kinds.values())
+        for engine in range(tm.ENGINES):
+            used = {signals[channel % len(signals)].code for channel in range(N)
+                    if channel % G // 3 == engine}
+            assert used == set(codes), (engine, used)
 
     return Case("workload", samples, 12500, script.finish(), check)
 
@@ -388,6 +392,7 @@ def host_case():
     script.add([write(0, STRONG, 0xFFFFFFFF), read(0, STRONG),
                 write(0, DLL_GAIN, 0xFFFFFFFF), read(0, DLL_GAIN),
                 write(0, PLL_GAIN, 0x0123ABCD), read(0, PLL_GAIN),
+                write(0, DUMP_ADDR, 0xFFFFFFFF), read(0, DUMP_ADDR),
                 read(0, START_CMD), read(0, COEF + 4)])
 
     # read-only registers ignore writes
@@ -459,7 +464,17 @@ def outcome(case, bank):
     records = sorted((r["channel"], r["generation"], r["count"], tuple(r["record"]))
                      for r in bank.records)
     reads = [(index, value & case.commands[index].c) for index, value, _ in bank.reads]
-    return records, reads
+    return records, reads, sorted(dump_lines(bank))
+
+
+def dump_lines(bank):
+    lines = []
+    for channel, generation, epoch, number, accumulators, start_phase in bank.dumps:
+        value = (channel << 56) | (generation << 48) | (number << 40) | epoch
+        for word in reversed(tm.dump_words(accumulators, start_phase)):
+            value = (value << 32) | word
+        lines.append((epoch, channel, "%080x" % value))
+    return lines
 
 
 def timing_limits(bank):
@@ -519,12 +534,14 @@ def hex_files(case, bank):
             value = (value << 32) | word
         expected_lines.append("%048x" % value)
 
+    dumps = [line for _, _, line in sorted(dump_lines(bank))]
     params = [len(sample_lines), case.half_period_ps, len(expected_lines), case.drain,
-              0, 0, 0, 0]
+              len(dumps), 0, 0, 0]
     return {
         "samples.hex": "\n".join(sample_lines) + "\n",
         "commands.hex": "\n".join(command_lines) + "\n",
         "expected.hex": "".join(line + "\n" for line in expected_lines),
+        "dumps.hex": "".join(line + "\n" for line in dumps),
         "params.hex": "".join("%08x\n" % value for value in params),
     }
 
@@ -593,6 +610,7 @@ def consistency(folder):
     samples = lines("samples.hex")
     commands = lines("commands.hex")
     expected = lines("expected.hex")
+    dumps = lines("dumps.hex")
     if len(params) != 8:
         problems.append("params.hex has %d words" % len(params))
         return problems
@@ -600,6 +618,12 @@ def consistency(folder):
         problems.append("samples.hex does not hold %d two-digit samples" % params[0])
     if params[2] != len(expected) or any(len(line) != 48 for line in expected):
         problems.append("expected.hex does not hold %d records" % params[2])
+    if params[4] != len(dumps) or any(len(line) != 80 for line in dumps):
+        problems.append("dumps.hex does not hold %d dump records" % params[4])
+    for line in dumps:
+        value = int(line, 16)
+        if value >> 312 >= tm.CHANNELS or (value >> 304) & 0xFF > 3 or (value >> 296) & 0xFF > 1:
+            problems.append("dump record %s has a bad key" % line)
     if any(len(line) != 48 for line in commands) or int(commands[-1], 16) >> 128 & 0xFFFFFFFF:
         problems.append("commands.hex is malformed or lacks its end word")
     last = 0

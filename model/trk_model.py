@@ -59,6 +59,8 @@ CODE_DATA_LO = 0x0044
 CODE_DATA_HI = 0x0048
 CODE_READ_LO = 0x004C
 CODE_READ_HI = 0x0050
+DUMP_ADDR = 0x0054
+DUMP_READ = 0x0058
 COEF = 0x1000
 COEF_END = 0x17FC
 MEAS = 0x4000
@@ -145,6 +147,13 @@ def loop_update(sums, integ, base, pll_gain, dll_gain):
     freq = u32(integ + ((ep * kp) >> 8))
     rate = u32(base + ((ec * kc) >> 8))
     return ep, ec, integ, freq, rate
+
+
+def dump_words(accumulators, start_phase):
+    vector = (start_phase & 0xFFFF) << 240
+    for index, value in enumerate(accumulators):
+        vector |= (value & 0xFFFFFF) << (24 * index)
+    return [(vector >> (32 * word)) & 0xFFFFFFFF for word in range(8)]
 
 
 def correlate(samples_i, samples_q, first, count, carrier_phase, carrier_freq,
@@ -286,6 +295,7 @@ class Bank:
         self.code_addr = 0
         self.code_data_lo = 0
         self.code_data_hi = 0
+        self.dump_addr = 0
         self.coef_low = 0
         self.overflow = 0
         self.overrun = 0
@@ -410,6 +420,8 @@ class Bank:
             return False
         elif address == CODE_ADDR:
             self.code_addr = data & 0x83FF
+        elif address == DUMP_ADDR:
+            self.dump_addr = data & 0x3FF
         elif address == CODE_DATA_LO:
             self.code_data_lo = data
         elif address == CODE_DATA_HI:
@@ -472,12 +484,25 @@ class Bank:
             if value is None:
                 self.hazard("code word read before it was written")
             return value & 0xFFFFFFFF if address == CODE_READ_LO else value >> 32
+        if address == DUMP_ADDR:
+            return self.dump_addr
+        if address == DUMP_READ:
+            return self.dump_read(self.dump_addr >> 8, self.dump_addr & 0xFF)
         if MEAS <= address <= MEAS_END:
             word = (address - MEAS) >> 2
             if self.meas[word] is None:
                 self.hazard("measurement word %d has no defined contents" % word)
             return self.meas[word]
         return 0
+
+    def dump_read(self, group, word):
+        local = (word >> 3) & 0xF
+        record = None
+        if local < GROUP_CHANNELS:
+            record = self.dump[group][word >> 7][local]
+        if record is None:
+            self.hazard("dump word %d of group %d has no defined contents" % (word, group))
+        return dump_words(record[1], record[2])[word & 7]
 
     def request_start(self, index, channel, code, tag, code_phase, carrier_freq, code_rate):
         self.requests.append(("start", index, channel, code, tag, code_phase,

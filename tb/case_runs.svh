@@ -15,12 +15,13 @@ function automatic void forget_host_registers();
 endfunction
 
 // read-write registers and their named bits, the others read as zero
-localparam int RW_COUNT = 9;
+localparam int RW_COUNT = 10;
 localparam logic [15:0] RW_ADDRESS [0:RW_COUNT-1] = '{ADDR_STRONG, ADDR_PLL_GAIN, ADDR_DLL_GAIN, ADDR_START_CODE_PHASE,
-                                                      ADDR_START_CARR_FREQ, ADDR_START_CODE_RATE, ADDR_CODE_ADDR,
-                                                      ADDR_CODE_DATA_LO, ADDR_CODE_DATA_HI};
+                                                      ADDR_START_CARR_FREQ, ADDR_START_CODE_RATE, ADDR_DUMP_ADDR,
+                                                      ADDR_CODE_ADDR, ADDR_CODE_DATA_LO, ADDR_CODE_DATA_HI};
 localparam logic [31:0] RW_MASK [0:RW_COUNT-1] = '{32'h0000_BFBF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
-                                                   32'hFFFF_FFFF, 32'h0000_83FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+                                                   32'hFFFF_FFFF, 32'h0000_03FF, 32'h0000_83FF, 32'hFFFF_FFFF,
+                                                   32'hFFFF_FFFF};
 
 task automatic load_case();
   if (!has_case_file("params.hex")) begin
@@ -70,9 +71,24 @@ task automatic load_case();
     if (expected_line[expected_total - 1] === '1)
       fail($sformatf("case %s: expected.hex has fewer than %0d records", case_folder, expected_total));
   end
+  dump_total = parameter_word[4];
+  if (dump_total > DUMP_LINES) begin
+    fail($sformatf("case %s: params.hex names %0d dump records, more than %0d", case_folder, dump_total, DUMP_LINES));
+    return;
+  end
+  if (dump_total > 0) begin
+    if (!has_case_file("dumps.hex")) begin
+      fail($sformatf("case file %s/dumps.hex is missing", case_folder));
+      return;
+    end
+    dump_line[dump_total - 1] = '1;
+    $readmemh({case_folder, "/dumps.hex"}, dump_line);
+    if (dump_line[dump_total - 1] === '1)
+      fail($sformatf("case %s: dumps.hex has fewer than %0d records", case_folder, dump_total));
+  end
   case_loaded = 1'b1;
-  note($sformatf("case %s: %0d samples at %0.1f MHz, %0d expected records", case_folder, sample_total,
-                 1000.0 / (2.0 * samp_half), expected_total));
+  note($sformatf("case %s: %0d samples at %0.1f MHz, %0d expected records, %0d dump records", case_folder, sample_total,
+                 1000.0 / (2.0 * samp_half), expected_total, dump_total));
 endtask
 
 function automatic real run_length_estimate();
@@ -298,7 +314,7 @@ task automatic host_register_checks();
   logic [159:0] record_again;
   bit ok;
   bit changed;
-  logic [15:0] unmapped [0:25] = '{16'h0034, 16'h0038, 16'h003C, 16'h0054, 16'h0058, 16'h007C, 16'h0080, 16'h0100,
+  logic [15:0] unmapped [0:25] = '{16'h0034, 16'h0038, 16'h003C, 16'h005C, 16'h0060, 16'h007C, 16'h0080, 16'h0100,
                                    16'h0200, 16'h0400, 16'h0800, 16'h0FFC, 16'h1800, 16'h2000, 16'h2004, 16'h3FFC,
                                    ADDR_MEAS + 16'(20 * CHANNELS), 16'h43C0, 16'h43FC, 16'h4400, 16'h5000, 16'h8000,
                                    16'h8004, 16'h8010, 16'hC000, 16'hFFFC};
@@ -419,6 +435,9 @@ task automatic case_end();
   stop_polling();
   final_sweep();
   check_all_expected_seen();
+  wait_dump_checks();
+  if (dumps_matched != dump_requests)
+    fail($sformatf("%0d of %0d dump records read back matched", dumps_matched, dump_requests));
   read_sample_count(count, moment);
   if (count !== sample_total)
     fail($sformatf("SAMPLE_COUNT %0d after the case's %0d samples", count, sample_total));
@@ -455,8 +474,8 @@ function automatic void case_report();
       if (first_record_time[channel] > tracking_from)
         tracking_from = first_record_time[channel];
     end
-  note($sformatf("%0d of %0d expected records matched, %0d channels with records, %0d polling sweeps",
-                 expected_found, expected_total, tracking, poll_sweeps));
+  note($sformatf("%0d of %0d expected records matched, %0d channels with records, %0d polling sweeps, %0d dump records read back",
+                 expected_found, expected_total, tracking, poll_sweeps, dumps_matched));
   $display("FIGURE records %0d", expected_found);
   if (test_name == "workload") begin
     $display("FIGURE channels_tracking %0d", tracking);

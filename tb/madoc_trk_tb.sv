@@ -22,6 +22,8 @@ module madoc_trk_tb;
   localparam logic [15:0] ADDR_CODE_DATA_HI = 16'h0048;
   localparam logic [15:0] ADDR_CODE_READ_LO = 16'h004C;
   localparam logic [15:0] ADDR_CODE_READ_HI = 16'h0050;
+  localparam logic [15:0] ADDR_DUMP_ADDR = 16'h0054;
+  localparam logic [15:0] ADDR_DUMP_READ = 16'h0058;
   localparam logic [15:0] ADDR_COEF = 16'h1000;
   localparam logic [15:0] ADDR_MEAS = 16'h4000;
 
@@ -34,6 +36,7 @@ module madoc_trk_tb;
   localparam int SAMPLE_LINES = 1 << 21;
   localparam int COMMAND_LINES = 1 << 14;
   localparam int EXPECTED_LINES = 1 << 14;
+  localparam int DUMP_LINES = 1 << 12;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -130,6 +133,7 @@ module madoc_trk_tb;
   `include "host_master.svh"
   `include "link_master.svh"
   `include "port_monitors.svh"
+  `include "dump_checker.svh"
   `include "record_checker.svh"
   `include "case_runs.svh"
   `include "reset_run.svh"
@@ -178,6 +182,7 @@ module madoc_trk_tb;
       write_finisher();
       record_server();
       record_check_server();
+      dump_check_server();
       poll_loop();
     join_none
 

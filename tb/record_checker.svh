@@ -156,6 +156,7 @@ function automatic void check_record(int channel, logic [159:0] record);
   if (!expected_seen[index]) begin
     expected_seen[index] = 1'b1;
     expected_found++;
+    request_dump_check(channel, record_generation, record[159:128]);
   end
 endfunction
 

@@ -1,9 +1,10 @@
 // the probe's code rate gives an epoch about every 1,039 samples
 localparam logic [31:0] PROBE_RATE = 32'h003F_0000;
+localparam int PROBE_WINDOW_SAMPLES = (CODE_PHASE_LIMIT + PROBE_RATE - 1) / PROBE_RATE;
 localparam logic [31:0] PROBE_CODE_PHASE = 32'd500 << 22;
 localparam logic [31:0] PROBE_FREQUENCY = 32'h0123_4567;
 localparam int PROBE_CODE = 15;
-localparam int SPARE_CHANNEL = CHANNELS - 2;
+localparam int SPARE_GROUP = 3;
 localparam int TRAFFIC_CHANNEL = CHANNELS - 3;
 localparam logic [15:0] SPARE_CODE_ADDR = 16'h03EF;
 
@@ -34,6 +35,7 @@ logic [159:0] probe_record_before;
 bit memory_check_ready = 1'b0;
 logic [159:0] stopped_record [0:CHANNELS-1];
 bit stopped_snapshot_taken = 1'b0;
+logic [255:0] stopped_dump [0:GROUP_CHANNELS-1][0:1];
 logic [31:0] registers_before [0:RW_COUNT-1];
 
 function automatic string kind_name(int kind);
@@ -260,13 +262,46 @@ task automatic check_after_core_reset(input string label);
   end
   memory_check_ready = 1'b1;
 
-  // records after the first reset
+  // records and spare dumps after the first reset
   if (!stopped_snapshot_taken) begin
     for (int channel = 0; channel < CHANNELS; channel++)
       if (armed[channel])
         read_record(channel, 1'b1, stopped_record[channel], ok, changed);
     stopped_snapshot_taken = 1'b1;
+    read_spare_dumps(stopped_dump);
   end
+endtask
+
+// every channel of the spare group except the probe, which restarts at each release
+task automatic read_spare_dumps(output logic [255:0] dump [0:GROUP_CHANNELS-1][0:1]);
+  bit ok;
+  for (int local_channel = 0; local_channel < GROUP_CHANNELS; local_channel++)
+    for (int bank = 0; bank < 2; bank++) begin
+      dump[local_channel][bank] = 'x;
+      if (GROUP_CHANNELS * SPARE_GROUP + local_channel != probe_channel) begin
+        read_dump_record(SPARE_GROUP, bank, local_channel, dump[local_channel][bank], ok);
+        if (!ok)
+          fail($sformatf("dump record of group %0d channel %0d bank %0d could not be read", SPARE_GROUP, local_channel, bank));
+      end
+    end
+endtask
+
+// the spares ran into the first rst_n, and one that kept running would rewrite a bank within
+// two of its windows
+task automatic check_stopped_dumps();
+  logic [255:0] dump [0:GROUP_CHANNELS-1][0:1];
+  logic [31:0] count;
+  realtime moment;
+  do begin
+    wait_ns(2000.0);
+    read_sample_count(count, moment);
+  end while (!$isunknown(count) && count < 2 * PROBE_WINDOW_SAMPLES + 64);
+  read_spare_dumps(dump);
+  for (int local_channel = 0; local_channel < GROUP_CHANNELS; local_channel++)
+    for (int bank = 0; bank < 2; bank++)
+      if (dump[local_channel][bank] !== stopped_dump[local_channel][bank])
+        fail($sformatf("group %0d channel %0d wrote dump bank %0d after rst_n stopped every channel: %s, then %s", SPARE_GROUP,
+                       local_channel, bank, dump_text(stopped_dump[local_channel][bank]), dump_text(dump[local_channel][bank])));
 endtask
 
 task automatic check_after_sample_reset(input string label, input bit host_reference);
@@ -426,6 +461,8 @@ endtask
 // reset sweep
 task automatic reset_sweep();
   bit taken;
+  bit done;
+  int channel;
   int kind;
   int reference;
   int offset;
@@ -435,22 +472,32 @@ task automatic reset_sweep();
   samp_edge_limit = 0;
   samp_run = 1'b1;
 
-  // spare channel
+  // every channel of the spare group runs
   write_probe_code();
-  send_handoff(spare_first_beat(SPARE_CHANNEL), handoff_second_beat(PROBE_RATE, PROBE_FREQUENCY + 32'h0010_0000), 1'b0, taken);
-  if (!taken)
-    fail("hand-off to the spare channel was not taken");
-  channel_taken(SPARE_CHANNEL);
-  fence_channel(SPARE_CHANNEL);
-  for (int channel = 0; channel < CHANNELS; channel++)
-    polled[channel] = (channel == SPARE_CHANNEL);
+  for (int local_channel = 0; local_channel < GROUP_CHANNELS; local_channel++) begin
+    channel = GROUP_CHANNELS * SPARE_GROUP + local_channel;
+    send_handoff(spare_first_beat(channel), handoff_second_beat(PROBE_RATE, PROBE_FREQUENCY + (32'(local_channel + 1) << 20)),
+                 1'b0, taken);
+    if (!taken)
+      fail($sformatf("hand-off to spare channel %0d was not taken", channel));
+    channel_taken(channel);
+    fence_channel(channel);
+  end
+  for (int number = 0; number < CHANNELS; number++)
+    polled[number] = (number / GROUP_CHANNELS == SPARE_GROUP);
   poll_gap_ns = 2000.0;
   polling = 1'b1;
   give_up = $realtime + 2.0 * samp_half * 6000.0;
-  while (channel_records[SPARE_CHANNEL] == 0 && $realtime < give_up)
+  do begin
     wait_ns(1000.0);
-  if (channel_records[SPARE_CHANNEL] == 0)
-    fail($sformatf("spare channel %0d gave no record after its hand-off", SPARE_CHANNEL));
+    done = 1'b1;
+    for (int number = GROUP_CHANNELS * SPARE_GROUP; number < GROUP_CHANNELS * (SPARE_GROUP + 1); number++)
+      if (channel_records[number] == 0)
+        done = 1'b0;
+  end while (!done && $realtime < give_up);
+  for (int number = GROUP_CHANNELS * SPARE_GROUP; number < GROUP_CHANNELS * (SPARE_GROUP + 1); number++)
+    if (channel_records[number] == 0)
+      fail($sformatf("spare channel %0d gave no record after its hand-off", number));
   stop_polling();
 
   for (int index = 0; index < 48; index++) begin
@@ -466,6 +513,8 @@ task automatic reset_sweep();
     if (index == 32)
       check_stopped_channels();
     reset_scenario(kind, reference, offset);
+    if (index == 0)
+      check_stopped_dumps();
   end
 
   wait_probe_records(probe_records[probe_channel] + 2, 2.0 * samp_half * 3000.0, "records after the samp_rst_n resets");
