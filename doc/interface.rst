@@ -175,7 +175,7 @@ A dump record is 256 bits, sent as eight 32-bit words. Word ``w`` holds bits ``3
    * - ``255 : 240``
      - window start phase
 
-The record of local channel ``l`` in bank ``b`` occupies dump buffer words ``128b + 8l`` to ``128b + 8l + 7``. Once all eight words are written, the group sends one event with the local channel, the bank, the channel's generation and the low 8 bits of the epoch's stamp. The first window after a start goes to bank 0. A record stays in the buffer until the same channel's window after next ends, which is at least one window later.
+The record of local channel ``l`` in bank ``b`` occupies dump buffer words ``128b + 8l`` to ``128b + 8l + 7``. Once all eight words are written, the group sends one event with the local channel, the bank, the channel's generation and the low 8 bits of the epoch's stamp. The first window after a start goes to bank 0. A record stays in the buffer until the same channel writes that bank again, which is at the end of its window after next, or sooner after a start, whose first window goes to bank 0. Words that no record has written since power-up read as undefined.
 
 Partition ports
 ---------------
@@ -368,7 +368,7 @@ The slave takes one write and one read at a time. A write completes when both th
    * - 0x0058
      - ``DUMP_READ``
      - RO
-     - the dump buffer word in ``DUMP_ADDR``, read from that group. The records hold all five taps, of which only three reach the measurement records, so firmware reads the very early and very late taps here (for multipath monitoring).
+     - the dump buffer word in ``DUMP_ADDR`` when the read is accepted, read from that group. The records hold all five taps, of which only three reach the measurement records, so firmware reads the very early and very late taps here (for multipath monitoring).
    * - 0x1000 to 0x17FC
      - ``COEF``
      - WO
