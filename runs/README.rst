@@ -96,3 +96,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - 521,052 cells, 20,817 placed
      - ``05_group_routed.rst``
+   * - T3
+     - madoc_trk
+     - clock tree, global route failed
+     - +0.38
+     -
+     - +0.10 (fast)
+     - 85,442
+     -
+     -
+     - ``06_top_band_overflow.rst``
