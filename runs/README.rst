@@ -106,3 +106,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      -
      -
      - ``06_top_band_overflow.rst``
+   * - G5
+     - trk_group
+     - sign-off PASS
+     - +1.25
+     - 0
+     - +0.094 (fast)
+     - 0
+     - 0
+     - 521,052 cells, 20,817 placed
+     - ``07_group_signoff_pass.rst``
