@@ -49,9 +49,8 @@ if {[llength $DIE_AREA]} {
     set core_height [expr {$die_height - 2 * $CORE_MARGIN}]
 } elseif {[info exists COLUMNS]} {
     # The top is a row of columns, west to east. The fill column takes what the top's own cells
-    # and SRAMs need at the planned utilization, less the band under the partitions and the pocket.
+    # and SRAMs need at the planned utilization, less what the pocket holds.
     set fixed_width 0.0
-    set band_width 0.0
     foreach column $COLUMNS {
         lassign $column name width
         if {$width eq "partition"} {
@@ -62,13 +61,10 @@ if {[llength $DIE_AREA]} {
         if {$width ne "fill"} {
             set fixed_width [expr {$fixed_width + $width}]
         }
-        if {[string match u_group* $name] || $name eq "channel"} {
-            set band_width [expr {$band_width + $width}]
-        }
     }
     set core_height [expr {$BAND_HEIGHT + $partition_height}]
     lassign $POCKET pocket_width pocket_height
-    set fill_width [expr {($needed_area - $BAND_HEIGHT * $band_width - $pocket_width * $pocket_height) / $core_height}]
+    set fill_width [expr {($needed_area - $pocket_width * $pocket_height) / $core_height}]
     set fill_width [expr {ceil(max($fill_width, $macro_width + 2 * $halo_x) / $site_width) * $site_width}]
     set core_width [expr {$fixed_width + $fill_width}]
 } else {

@@ -1,11 +1,13 @@
 # floorplan
 # West to east: the sample pocket, two partitions with a channel, the centre column, two more
-# partitions. The centre column is sized from the top's own cells, scan flops counted, and SRAMs
-# at 52% of the top's own area, which also holds the spine band under the partitions.
+# partitions. The centre column holds the top's own cells, scan flops counted, and its SRAMs at
+# 52%. The spine band under the partitions holds only stations and repeaters, so it is not counted.
+# The band is 180 um high, because every east-west top net runs in it on Metal3 and Metal5, and at
+# 100 um those tracks were full where the band meets the centre column.
 set CORE_UTILIZATION 52
 set CORE_MARGIN 10
 set DIE_AREA {}
-set BAND_HEIGHT 100
+set BAND_HEIGHT 180
 set POCKET {120 300}
 set COLUMNS {
     {pocket 120}
@@ -17,7 +19,11 @@ set COLUMNS {
     {channel 30}
     {u_group3 partition}
 }
-set UTILIZATION_RANGE {45 58}
+# placed utilization over the core outside the partitions, repair buffers included
+# The 52% of the partitions does not apply here. The centre column is filled to 52%, but the band,
+# the channels and the pocket column count as free area and hold only stations and repeaters, so
+# the top as a whole lands near a third.
+set UTILIZATION_RANGE {30 40}
 
 # macros
 # pattern, master, edge, orientation, region; a second macro on the same edge is stacked inward
@@ -106,12 +112,13 @@ set HOLD_SLACK_MARGIN 0.1
 set HOLD_BUFFER_PERCENT 8
 
 # global route and antennas
+# The band's crossings to the centre need more of Metal2 and Metal3 than the partitions allow.
 set GLOBAL_ROUTE_ADJUSTMENTS {
-    Metal2 0.65
-    Metal3 0.5
+    Metal2 0.5
+    Metal3 0.3
     Metal4 0.15
     Metal5 0.15
-    TopMetal1 0.15
+    TopMetal1 0.0
 }
 set ANTENNA_DIODE sg13g2_antennanp
 set ANTENNA_MARGIN 30

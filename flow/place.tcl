@@ -14,6 +14,21 @@ proc net_of {iterm} {
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+# band
+# The band under the partitions is kept free of cells for the first placement, which places the
+# top's own logic in the centre column and the pocket. The blockages are lifted before the port
+# buffers and the timing-driven placement, which then put stations and repeaters in the band.
+set band_blockages {}
+if {[info exists COLUMNS]} {
+    set core [$block getCoreArea]
+    set band_top [expr {[$core yMin] + round($BAND_HEIGHT * $dbu)}]
+    set regions [[odb::dbStringProperty_find $block flow_regions] getValue]
+    set pocket_right [expr {round([lindex [dict get $regions pocket] 1] * $dbu)}]
+    lassign [dict get $regions centre] centre_left centre_right
+    lappend band_blockages [odb::dbBlockage_create $block $pocket_right [$core yMin] [expr {round($centre_left * $dbu)}] $band_top]
+    lappend band_blockages [odb::dbBlockage_create $block [expr {round($centre_right * $dbu)}] [$core yMin] [$core xMax] $band_top]
+}
+
 # first placement, for the chain order
 global_placement -density $PLACE_DENSITY
 
@@ -89,6 +104,10 @@ foreach domain $SCAN_DOMAINS {
 }
 if {[dict size $unstitched]} {
     error "[dict size $unstitched] scan flops belong to no scan domain, such as [lindex [dict keys $unstitched] 0]"
+}
+
+foreach blockage $band_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 
 # port buffers

@@ -65,3 +65,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by placement after synthesis"
+
+[decks]
+extra_rules = false
+
+# crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.drop_gray"]
+reason = "the sample FIFO's Gray-coded write and read pointers and its Gray-coded overflow count, each through a two-flop synchroniser into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.memory"]
+to = ["u_spine.sample_take_data"]
+reason = "FIFO words, read only at entries that the synchronised write pointer shows as written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_axi_reset_sync.stage1", "u_axi_reset_sync.stage2", "u_sample_fifo.u_read_reset_sync.stage1", "u_sample_fifo.u_read_reset_sync.stage2", "u_sample_fifo.u_write_reset_sync.stage1", "u_sample_fifo.u_write_reset_sync.stage2"]
+modes = ["func"]
+reason = "the chip reset is asserted asynchronously and released through a two-flop station in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["samp_rst_n"]
+to = ["u_sample_fifo.u_read_reset_sync.stage1", "u_sample_fifo.u_read_reset_sync.stage2", "u_sample_fifo.u_write_reset_sync.stage1", "u_sample_fifo.u_write_reset_sync.stage2"]
+modes = ["func"]
+reason = "the sample side's reset is joined with the chip reset and released through the FIFO's two stations, one for each clock"
+
+# ports that the interface leaves unused
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every write and read answers OKAY, as the AXI4-Lite port of the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "protection and strobes are ignored and every write writes the whole register, and address bits 1:0 are ignored, as the interface specifies"
