@@ -116,3 +116,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - 521,052 cells, 20,817 placed
      - ``07_group_signoff_pass.rst``
+   * - T4
+     - madoc_trk
+     - routed, GDS, sign-off FAIL
+     - +0.55
+     - 0
+     - +0.07 (fast)
+     - 5
+     - 0
+     - 650,192 std cells
+     - ``08_top_routed.rst``
