@@ -17,7 +17,8 @@ GROUP_GDS := $(BUILD)/group/final/trk_group.gds
 
 .PHONY: all synth-group synth-top floorplan-group floorplan-top place-group place-top \
         route-group route-top final-group final-top \
-        check-floorplan check-floorplan-top early ci-flow equivalence-group test model clean FORCE
+        check-floorplan check-floorplan-top check-clocks check-flat-timing \
+        check-levels-group check-levels-top targets early ci-flow equivalence-group test model clean FORCE
 
 all: place-group place-top
 
@@ -129,6 +130,56 @@ check-floorplan: $(BUILD)/group/4_place.odb
 check-floorplan-top: $(BUILD)/top/4_place.odb
 	$($(BUILD)/top/env) FLOW_INPUT=4_place $(call layout,scripts/check_floorplan.tcl,$(BUILD)/top/check_floorplan.log)
 	@grep -E '^(FAIL|PASS|    )' $(BUILD)/top/check_floorplan.log
+
+# targets across the levels that sign-off does not measure
+# Flat timing takes each level from its sign-off run. The top's latest database, with wires
+# estimated from its placement, stands in until the top has a run of its own, and the checks
+# then fail on the missing data.
+TARGETS_OUT ?= $(BUILD)/targets
+TARGETS_THREADS := 4
+GROUP_SIGNOFF_RUN ?= $(BUILD)/signoff/group_full
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/top_full
+TOP_DATABASE ?= $(lastword $(wildcard $(BUILD)/top/5_cts.odb $(BUILD)/top/6_route.odb $(BUILD)/top/7_final.odb))
+flat_env = GROUP_SIGNOFF=$(GROUP_SIGNOFF_RUN) TOP_SIGNOFF=$(TOP_SIGNOFF_RUN) \
+    TOP_ESTIMATE=$(TARGETS_OUT)/top_estimate TOP_CONSTRAINTS=constraints
+show_table = grep -vE '^(read |\[INFO|\[WARNING|generated-by)' $(1)
+
+# The estimate is written again on every run. Its database is no prerequisite, so that a check
+# never starts a layout stage.
+define top_estimate
+@test -n "$(TOP_DATABASE)" || { echo "missing: $(BUILD)/top/5_cts.odb or a later stage"; exit 1; }
+@mkdir -p $(TARGETS_OUT)
+$($(BUILD)/top/env) FLOW_RESULTS=$(patsubst %/,%,$(dir $(TOP_DATABASE))) FLOW_INPUT=$(basename $(notdir $(TOP_DATABASE))) \
+    FLOW_THREADS=$(TARGETS_THREADS) TARGETS_OUT=$(TARGETS_OUT) $(call layout,scripts/top_estimate.tcl,$(TARGETS_OUT)/top_estimate.log)
+endef
+
+check-clocks:
+	$(top_estimate)
+	$(flat_env) FLAT_CORNER=slow FLAT_MODE=func sta -no_init -no_splash -threads $(TARGETS_THREADS) -exit scripts/check_clocks.tcl
+
+check-flat-timing:
+	$(top_estimate)
+	$(flat_env) python3 scripts/flat_timing.py --out $(TARGETS_OUT) --threads $(TARGETS_THREADS)
+
+check-levels-group:
+	@mkdir -p $(TARGETS_OUT)
+	$($(BUILD)/group/env) FLOW_THREADS=$(TARGETS_THREADS) SIGNOFF_RUN=$(GROUP_SIGNOFF_RUN) \
+	    $(call layout,scripts/check_levels.tcl,$(TARGETS_OUT)/levels_group.log)
+	@$(call show_table,$(TARGETS_OUT)/levels_group.log)
+
+check-levels-top:
+	@mkdir -p $(TARGETS_OUT)
+	$($(BUILD)/top/env) FLOW_THREADS=$(TARGETS_THREADS) SIGNOFF_RUN=$(TOP_SIGNOFF_RUN) \
+	    $(call layout,scripts/check_levels.tcl,$(TARGETS_OUT)/levels_top.log)
+	@$(call show_table,$(TARGETS_OUT)/levels_top.log)
+
+# every check runs, and the target fails if any of them failed
+targets:
+	@status=0; \
+	for check in check-clocks check-flat-timing check-levels-group check-levels-top; do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # constraints and placement before routing, a level at a time
 early: $(BUILD)/group/4_place.odb

@@ -1,0 +1,111 @@
+source [file dirname [info script]]/flat_load.tcl
+set failures 0
+
+# scheduled offsets as each level's constraints give them
+proc scheduled {sdc} {
+    set offsets {}
+    set text [read [open $sdc]]
+    set pattern {set_clock_latency\s+(-?[0-9.]+)\s+\[get_pins\s+\{?([^\]\}]+)\}?\]}
+    foreach {match latency pins} [regexp -all -inline $pattern $text] {
+        foreach pin $pins {
+            lappend offsets $pin $latency
+        }
+    }
+    if {![llength $offsets]} {
+        error "missing: no scheduled offset in $sdc"
+    }
+    return $offsets
+}
+set plan [dict create top [scheduled $::env(TOP_CONSTRAINTS)/madoc_trk.func.sdc]]
+set group_plan [scheduled $::env(TOP_CONSTRAINTS)/trk_group.func.sdc]
+foreach group $groups {
+    dict set plan $group $group_plan
+}
+
+# clock arrivals at every register reached from the core_clk pin
+# An arrival is taken midway between its early and late value, so the derates cancel.
+set sinks {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {"core_clk" ni $clocks && "axi_clk" ni $clocks} continue
+    set name [get_full_name $pin]
+    set level top
+    set local $name
+    if {[regexp {^([^/]+)/(.*)$} $name match prefix rest] && $prefix in $groups} {
+        set level $prefix
+        set local $rest
+    }
+    set offset ""
+    dict for {pattern latency} [dict get $plan $level] {
+        if {[string match $pattern $local]} {
+            set offset $latency
+        }
+    }
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    lappend sinks [list $name $level $arrival $offset]
+}
+
+# insertion delay
+set insertion_limit 5.1
+puts [format "%-10s %7s %9s %9s  %s" level sinks earliest latest "latest sink"]
+set worst 0.0
+foreach level [list top {*}$groups] {
+    set own [lsort -real -index 2 [lsearch -all -inline -index 1 $sinks $level]]
+    if {![llength $own]} {
+        puts "missing: no core_clk sink in $level"
+        incr failures
+        continue
+    }
+    set last [lindex $own end]
+    puts [format "%-10s %7d %9.3f %9.3f  %s" $level [llength $own] [lindex $own 0 2] [lindex $last 2] [lindex $last 0]]
+    set worst [expr {max($worst, [lindex $last 2])}]
+}
+set verdict [expr {$worst <= $insertion_limit ? "pass" : "FAIL"}]
+puts [format "insertion delay %.3f ns, limit %.1f ns: %s\n" $worst $insertion_limit $verdict]
+if {$verdict ne "pass"} {
+    incr failures
+}
+
+# skew among registers without a scheduled offset
+set skew_limit 0.7
+set plain [lsort -real -index 2 [lsearch -all -inline -index 3 $sinks ""]]
+set first [lindex $plain 0]
+set last [lindex $plain end]
+set skew [expr {[lindex $last 2] - [lindex $first 2]}]
+set mean [expr {[tcl::mathop::+ {*}[lmap sink $plain {lindex $sink 2}]] / [llength $plain]}]
+puts [format "earliest %.3f ns at %s" [lindex $first 2] [lindex $first 0]]
+puts [format "latest   %.3f ns at %s" [lindex $last 2] [lindex $last 0]]
+set verdict [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
+puts [format "skew over %d registers %.3f ns, limit %.1f ns, mean arrival %.3f ns: %s\n" \
+    [llength $plain] $skew $skew_limit $mean $verdict]
+if {$verdict ne "pass"} {
+    incr failures
+}
+
+# scheduled offsets against the mean arrival of the other registers
+set tolerance 0.25
+set largest 1.5
+set offset_sinks [lsort -index 0 [lsearch -all -inline -not -index 3 $sinks ""]]
+puts [format "%-55s %8s %8s %8s" "scheduled sink" planned achieved error]
+foreach sink $offset_sinks {
+    lassign $sink name level arrival planned
+    set achieved [expr {$arrival - $mean}]
+    set error [expr {$achieved - $planned}]
+    set verdict [expr {abs($error) <= $tolerance && abs($achieved) <= $largest ? "" : "FAIL"}]
+    puts [format "%-55s %8.3f %8.3f %8.3f %s" $name $planned $achieved $error $verdict]
+    if {$verdict ne ""} {
+        incr failures
+    }
+}
+puts "offsets within $tolerance ns of plan and at most $largest ns\n"
+set expected [expr {4 + 3 * [llength $groups]}]
+if {[llength $offset_sinks] != $expected} {
+    puts "missing: [llength $offset_sinks] scheduled sinks found, $expected planned"
+    incr failures
+}
+
+if {$failures || [llength $missing]} {
+    puts "FAIL clock targets ($corner, $mode): $failures misses, [llength $missing] inputs missing"
+    exit 1
+}
+puts "PASS clock targets ($corner, $mode)"
