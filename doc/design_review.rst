@@ -75,8 +75,8 @@ The plan was reviewed against the requirements before design work began. Each fi
    * - D4
      - Cancellation applies the raw prompt of a strong channel without the carrier phase difference between the two channels. At a 250 Hz difference the leakage turns 90 degrees per epoch, and fixed coefficients double the interference two epochs later.
      - serious
-     - Still open. Each dump record carries the carrier phase at its window start (bits 255 to 240), so the rotation can be added in the loop engine without a change to the partition. The correction itself is not built.
-     - Listed as a known miss. No test yet.
+     - The loop engine reads the window start phase of both records (dump word 7) and turns the strong prompt by their difference, rounded to 1/64 cycle, with a 64-step table and the shared multiplier before the coefficients apply (Interface and behaviour, Cancellation). The partition is unchanged. A service with one strong channel takes 9 more cycles and one with two takes 14 more.
+     - Bench run ``cancel``: two strong channels 300 kHz and 520 kHz from the weak ones, and a second epoch of each weak channel, give nine corrections at nine different angles, with records equal to the model's. Passes. The same run fails with the sign of the phase difference reversed and with the angle held at zero.
    * - D5
      - Coefficient writes that follow a bank swap request could corrupt the bank in use or the finished set.
      - serious

@@ -426,19 +426,28 @@ A queued event is ready unless it waits for a strong channel, as below. The loop
 Cancellation
 ~~~~~~~~~~~~
 
-For the served channel ``c`` with epoch ``E``, each enabled strong channel ``s`` other than ``c`` contributes the raw prompt of one of its dump records. That record is the one whose epoch ``Es`` is nearest to ``E`` among all of ``s``'s epochs in its current generation, the earlier one on a tie. It is found as follows, with ``e1`` the latest known epoch of ``s``:
+For the served channel ``c`` with epoch ``E``, each enabled strong channel ``s`` other than ``c`` contributes the prompt of one of its dump records. That record is the one whose epoch ``Es`` is nearest to ``E`` among all of ``s``'s epochs in its current generation, the earlier one on a tie. It is found as follows, with ``e1`` the latest known epoch of ``s``:
 
 * If some known epoch of ``s`` is at or after ``E``, the nearest known epoch is taken.
 * Otherwise the event waits. It stops waiting when an epoch of ``s`` at or after ``E`` becomes known, and the nearest known epoch is then taken. Where ``s`` has a known epoch, it also stops when ``T >= 2E - e1 + 256``, and ``e1`` is then taken. In any case it stops when ``T >= E + 24000 + 256``, and ``s`` then contributes the nearest of its known epochs that lie within 24,000 samples of ``E``, or nothing where none does.
 
 An epoch becomes known when its event reaches the loop engine and is not dropped. At most 255 samples pass between an epoch and that moment. A start or stop of ``s`` discards its known epochs, but a record already chosen for a waiting service is kept. A strong channel number above ``CHANNELS - 1`` counts as disabled. ``STRONG``, the gains and the bank in use are read when a service starts.
 
-A strong channel that is enabled but not running makes every other channel's service wait the full limit, so services fall behind and events replace each other (``OVERRUN``). The host must clear a strong channel's enable before it stops that channel. The prompt of ``s`` is its accumulators 4 and 5 (``PI``, ``PQ``). The served channel's coefficients are words ``5c`` to ``5c + 4`` of the bank in use. Word ``5c + t`` holds [15:0] ``ki0``, [31:16] ``kq0``, [47:32] ``ki1``, [63:48] ``kq1``, signed, for the first and second strong channel and tap ``t``. Each tap's I and Q sums ``(XI, XQ)`` are corrected, for each contributing strong channel ``j``, in the order first then second:
+A strong channel that is enabled but not running makes every other channel's service wait the full limit, so services fall behind and events replace each other (``OVERRUN``). The host must clear a strong channel's enable before it stops that channel. The prompt of ``s`` is its accumulators 4 and 5 (``PI``, ``PQ``). Because the wipe-off multiplies each sample by ``exp(-j*theta)``, the signal of ``s`` reaches the correlators of ``c`` turned by ``exp(j*(theta_s - theta_c))``, so the prompt is turned by the difference of the two records' window start phases before it is applied. With ``ps`` the window start phase of the strong record and ``pc`` that of the served record:
 
-* ``XI = XI - ((ki*PI - kq*PQ) >>> 15)``
-* ``XQ = XQ - ((ki*PQ + kq*PI) >>> 15)``
+* ``d = (ps - pc) mod 2^16``
+* ``m = ((d + 512) >> 10) mod 64``
+* ``PI_r = (PI*RC[m] - PQ*RS[m]) >>> 15``
+* ``PQ_r = (PQ*RC[m] + PI*RS[m]) >>> 15``
 
-Products and sums are exact, and the corrected sums wrap to 26 bits.
+The rotation table holds ``RC[m] = round(16384 * cos(2*pi*m/64))`` and ``RS[m] = round(16384 * sin(2*pi*m/64))``, and ``RS[m] = RC[(m - 16) mod 64]``. The turned prompt ``(PI_r, PQ_r)`` is half the prompt turned by ``2*pi*m/64``. Each part lies within plus or minus 6,000,000, so it fits in 24 bits.
+
+The served channel's coefficients are words ``5c`` to ``5c + 4`` of the bank in use. Word ``5c + t`` holds [15:0] ``ki0``, [31:16] ``kq0``, [47:32] ``ki1``, [63:48] ``kq1``, signed, for the first and second strong channel and tap ``t``. Each tap's I and Q sums ``(XI, XQ)`` are corrected, for each contributing strong channel ``j``, in the order first then second:
+
+* ``XI = XI - ((ki*PI_r - kq*PQ_r) >>> 14)``
+* ``XQ = XQ - ((ki*PQ_r + kq*PI_r) >>> 14)``
+
+The shift of 14 makes up for the halved prompt, so a coefficient keeps the scale of 2^-15 of the raw prompt. Products and sums are exact, and the corrected sums wrap to 26 bits.
 
 Discriminators
 ~~~~~~~~~~~~~~

@@ -301,6 +301,8 @@ def cancel_case():
     script.add(code_writes([code]))
     script.add(coefficient_writes([first_strong, second_strong] + list(weak), 4000, seed=9))
     script.add([write(0, COEF_BANK, 1)])
+    # other coefficients of the weak channels wait in the bank out of use for their second epochs
+    script.add(coefficient_writes(weak, 4000, seed=11))
     script.add(gains(150, 15, 1))
     script.add([write(0, STRONG, strong_value(first_strong, second_strong))])
 
@@ -350,19 +352,34 @@ def cancel_case():
     script.add([write(0, OVERRUN, 0), read(0, OVERRUN, 0xFFFF)])
     script.add([read(0, OVERRUN, 0xFFFF)], fast_epochs[3] + LATENCY + 45)
 
-    count = (epochs[late] + tm.CANCEL_WAIT_SAMPLES + tm.EVENT_REACH_SAMPLES + SERVICE + PACE)
+    # after the late service the fast channel stops and only the first strong
+    # channel stays enabled, so the weak channels' second epochs take its next
+    # prompt at carrier phases that have moved on
+    served_late = epochs[late] + tm.CANCEL_WAIT_SAMPLES + tm.EVENT_REACH_SAMPLES + SERVICE
+
+    # the stop falls between two of the fast channel's epochs in every timing
+    fast_stop = fast_epoch + length * -(-(served_late - fast_epoch) // length) + LATENCY
+    script.add([write(0, STOP_CMD, fast, note="stop %d" % fast),
+                write(0, STRONG, strong_value(first_strong, second_strong) & 0xFF)], fast_stop)
+
+    second_epoch = epochs[weak[1]] + period(rate)
+    count = second_epoch + 200 + tm.EVENT_REACH_SAMPLES + SERVICE + PACE
     samples = ts.make_samples(list(signals.values()), count, 1.5, seed=404)
 
     def check(bank):
-        records = {r["channel"]: r for r in bank.records}
-        assert sorted(records) == sorted(epochs), records.keys()
+        records = {channel: records_of(bank, channel) for channel in epochs}
+        assert sorted(r["channel"] for r in bank.records) == sorted(
+            [second_strong, late] + 2 * [first_strong] + 2 * list(weak)), bank.records
         for channel in weak:
-            record = records[channel]
+            record, second = records[channel]
             assert record["choice"][0][1] < record["epoch"] < record["choice"][1][1]
             assert record["record"][1] & 0x30 == 0x30
-        waiting = records[late]
+            assert second["choice"] == {0: (first_strong, records[first_strong][1]["epoch"])}
+            assert second["record"][1] & 0x30 == 0x10
+        waiting = records[late][0]
         assert waiting["choice"][1][1] is None and waiting["record"][1] & 0x30 == 0x10
         assert waiting["start"] >= waiting["epoch"] + tm.CANCEL_WAIT_SAMPLES + 256
+        assert waiting["end"] <= fast_stop
         values = [value for index, value, _ in bank.reads if bank.commands[index].a == OVERRUN]
         assert values == [1, 2, 0, 1], values
 

@@ -1,4 +1,5 @@
 import heapq
+import math
 import os
 import random
 import re
@@ -39,6 +40,8 @@ CODE_MODULUS = 1023 << 22
 COS = np.array([7, 6, 4, 1, -1, -4, -6, -7, -7, -6, -4, -1, 1, 4, 6, 7], dtype=np.int64)
 SIN = np.array([1, 4, 6, 7, 7, 6, 4, 1, -1, -4, -6, -7, -7, -6, -4, -1], dtype=np.int64)
 ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
+ROTATION_COS = tuple(int(round(16384 * math.cos(2 * math.pi * m / 64))) for m in range(64))
+ROTATION_SIN = tuple(int(round(16384 * math.sin(2 * math.pi * m / 64))) for m in range(64))
 
 # register map
 ID = 0x0000
@@ -122,8 +125,15 @@ def code_error(early, late):
     return quotient if difference > 0 else -quotient
 
 
+def rotate(prompt_i, prompt_q, strong_phase, served_phase):
+    difference = (strong_phase - served_phase) & 0xFFFF
+    m = ((difference + 512) >> 10) & 63
+    cos, sin = ROTATION_COS[m], ROTATION_SIN[m]
+    return (prompt_i * cos - prompt_q * sin) >> 15, (prompt_q * cos + prompt_i * sin) >> 15
+
+
 def cancel(accumulators, prompts, words):
-    # prompts holds (slot, PI, PQ), first strong channel before the second
+    # prompts holds (slot, PI_r, PQ_r), first strong channel before the second
     sums = []
     for tap in range(5):
         xi = accumulators[2 * tap]
@@ -131,8 +141,8 @@ def cancel(accumulators, prompts, words):
         for slot, pi, pq in prompts:
             ki = wrap(words[tap] >> (32 * slot), 16)
             kq = wrap(words[tap] >> (32 * slot + 16), 16)
-            xi -= (ki * pi - kq * pq) >> 15
-            xq -= (ki * pq + kq * pi) >> 15
+            xi -= (ki * pi - kq * pq) >> 14
+            xq -= (ki * pq + kq * pi) >> 14
         sums.append((wrap(xi, 26), wrap(xq, 26)))
     return sums
 
@@ -637,21 +647,22 @@ class Bank:
         record = self.dump[channel // GROUP_CHANNELS][bank][channel % GROUP_CHANNELS]
         if record is None or record[0] != epoch:
             self.hazard("dump of channel %d epoch %d no longer in bank %d" % (channel, epoch, bank))
-        return record[1]
+        return record
 
     def serve(self, entry):
         channel = entry.channel
         if self.channels[channel].first != entry.epoch + 1:
             self.hazard("channel %d epoch %d served after its next epoch" % (channel, entry.epoch))
-        accumulators = self.read_dump(channel, entry.bank, entry.epoch)
+        _, accumulators, served_phase = self.read_dump(channel, entry.bank, entry.epoch)
         prompts = []
         applied = 0
         for slot, strong in self.strong_slots(channel):
             chosen = entry.choice[slot][1]
             if chosen is None:
                 continue
-            strong_accumulators = self.read_dump(strong, chosen[1], chosen[0])
-            prompts.append((slot, strong_accumulators[4], strong_accumulators[5]))
+            _, strong_accumulators, strong_phase = self.read_dump(strong, chosen[1], chosen[0])
+            prompts.append((slot,) + rotate(strong_accumulators[4], strong_accumulators[5],
+                                            strong_phase, served_phase))
             applied |= 1 << (4 + slot)
         words = [self.coef[self.coef_bank][5 * channel + tap] for tap in range(5)]
         if prompts and None in words:

@@ -94,6 +94,7 @@ module trk_loop_engine
     SERVICE_LEAD,
     SERVICE_CHOOSE,
     SERVICE_READ,
+    SERVICE_ROTATE,
     SERVICE_CORRECT,
     SERVICE_DRAIN,
     SERVICE_MAGNITUDE,
@@ -117,23 +118,66 @@ module trk_loop_engine
     magnitude = value[25] ? -value : value;
   endfunction
 
-  // read slots 0 to 3 are words 3 and 4 of each strong record, 4 to 8 words 1 to 5 of the served one
+  // read slots 0 to 5 are words 3, 4 and 7 of each strong record, 6 is word 7 of the served record
+  // and 7 to 11 are its words 1 to 5
   function automatic logic [3:0] first_slot(input logic [1:0] used);
     if (used[0]) begin
       first_slot = 4'd0;
     end else if (used[1]) begin
-      first_slot = 4'd2;
+      first_slot = 4'd3;
     end else begin
-      first_slot = 4'd4;
+      first_slot = 4'd7;
     end
   endfunction
 
   function automatic logic [3:0] next_slot(input logic second_used, input logic [3:0] slot);
-    if (slot == 4'd1 && !second_used) begin
-      next_slot = 4'd4;
+    if (slot == 4'd2 && !second_used) begin
+      next_slot = 4'd6;
     end else begin
       next_slot = slot + 4'd1;
     end
+  endfunction
+
+  function automatic logic [2:0] dump_word(input logic [3:0] slot);
+    case (slot)
+      4'd0: dump_word = 3'd3;
+      4'd1: dump_word = 3'd4;
+      4'd2: dump_word = 3'd7;
+      4'd3: dump_word = 3'd3;
+      4'd4: dump_word = 3'd4;
+      4'd5: dump_word = 3'd7;
+      4'd6: dump_word = 3'd7;
+      default: dump_word = 3'(slot - 4'd6);
+    endcase
+  endfunction
+
+  // 16384 * cos(2*pi*m/64), from the first quadrant
+  function automatic logic signed [15:0] rotation_cosine(input logic [5:0] m);
+    logic [3:0]  offset;
+    logic [4:0]  index;
+    logic [14:0] value;
+    offset = m[3:0];
+    index = m[4] ? 5'd16 - {1'b0, offset} : {1'b0, offset};
+    case (index)
+      5'd0: value = 15'd16384;
+      5'd1: value = 15'd16305;
+      5'd2: value = 15'd16069;
+      5'd3: value = 15'd15679;
+      5'd4: value = 15'd15137;
+      5'd5: value = 15'd14449;
+      5'd6: value = 15'd13623;
+      5'd7: value = 15'd12665;
+      5'd8: value = 15'd11585;
+      5'd9: value = 15'd10394;
+      5'd10: value = 15'd9102;
+      5'd11: value = 15'd7723;
+      5'd12: value = 15'd6270;
+      5'd13: value = 15'd4756;
+      5'd14: value = 15'd3196;
+      5'd15: value = 15'd1606;
+      default: value = 15'd0;
+    endcase
+    rotation_cosine = m[5] ^ m[4] ? -16'(value) : 16'(value);
   endfunction
 
   state_t state;
@@ -207,8 +251,22 @@ module trk_loop_engine
   logic [15:0] return_held;
   logic [1:0][23:0] prompt_i;
   logic [1:0][23:0] prompt_q;
+  logic [1:0][15:0] strong_phase;
+  logic [15:0] served_phase;
   logic [2:0][25:0] tap_i;
   logic [2:0][25:0] tap_q;
+
+  // prompt rotation
+  logic [1:0][15:0] rotation_angle;
+  logic [1:0][5:0]  rotation_index;
+  logic signed [15:0] rotation_cos [2];
+  logic signed [15:0] rotation_sin [2];
+  logic [2:0]  rotate_index;
+  logic        rotate_strong;
+  logic        rotate_issue;
+  logic        rotation_valid;
+  logic [1:0]  rotation_target;
+  logic [23:0] rotation_sum;
 
   // correction products
   logic [5:0]  step;
@@ -228,6 +286,7 @@ module trk_loop_engine
   logic [TAG_WIDTH-1:0] product_tag;
   logic signed [40:0] product;
   logic signed [40:0] product_held;
+  logic        first_product;
   logic        correction_valid;
   logic [2:0]  correction_target;
   logic [25:0] correction_tap;
@@ -478,16 +537,24 @@ module trk_loop_engine
         end
 
         SERVICE_READ: begin
-          if (issue_slot != 4'd9) begin
+          if (issue_slot != 4'd12) begin
             issue_slot <= next_slot(contribute[1], issue_slot);
           end
           if (le_rd_return_valid) begin
             return_slot <= next_slot(contribute[1], return_slot);
-            if (return_slot == 4'd8) begin
-              state <= contribute != 2'b00 ? SERVICE_CORRECT : SERVICE_MAGNITUDE;
+            if (return_slot == 4'd11) begin
+              state <= contribute != 2'b00 ? SERVICE_ROTATE : SERVICE_MAGNITUDE;
               step <= 6'd0;
               magnitude_run <= 2'd0;
             end
+          end
+        end
+
+        SERVICE_ROTATE: begin
+          step <= step + 6'd1;
+          if (step == (two_strong ? 6'd10 : 6'd6)) begin
+            state <= SERVICE_CORRECT;
+            step <= 6'd0;
           end
         end
 
@@ -606,7 +673,7 @@ module trk_loop_engine
   end
 
   // dump reads
-  assign read_issue = state == SERVICE_READ && issue_slot != 4'd9;
+  assign read_issue = state == SERVICE_READ && issue_slot != 4'd12;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -616,19 +683,49 @@ module trk_loop_engine
     end else begin
       le_rd_valid <= read_issue;
       if (read_issue) begin
-        if (issue_slot < 4'd2) begin
+        if (issue_slot < 4'd3) begin
           le_rd_group <= strong_group[0];
-          le_rd_addr <= {2'b00, strong_bank[0], strong_local[0], issue_slot[0] ? 3'd4 : 3'd3};
-        end else if (issue_slot < 4'd4) begin
+          le_rd_addr <= {2'b00, strong_bank[0], strong_local[0], dump_word(issue_slot)};
+        end else if (issue_slot < 4'd6) begin
           le_rd_group <= strong_group[1];
-          le_rd_addr <= {2'b00, strong_bank[1], strong_local[1], issue_slot[0] ? 3'd4 : 3'd3};
+          le_rd_addr <= {2'b00, strong_bank[1], strong_local[1], dump_word(issue_slot)};
         end else begin
           le_rd_group <= channel_group;
-          le_rd_addr <= {2'b00, bank, channel_local, 3'(issue_slot - 4'd3)};
+          le_rd_addr <= {2'b00, bank, channel_local, dump_word(issue_slot)};
         end
       end
     end
   end
+
+  // rotation angle and table
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      rotation_angle[j] = strong_phase[j] - served_phase + 16'd512;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (state == SERVICE_ROTATE && step == 6'd0) begin
+      for (int j = 0; j < 2; j++) begin
+        rotation_index[j] <= rotation_angle[j][15:10];
+      end
+    end
+    if (state == SERVICE_ROTATE && step == 6'd1) begin
+      for (int j = 0; j < 2; j++) begin
+        rotation_cos[j] <= rotation_cosine(rotation_index[j]);
+        rotation_sin[j] <= rotation_cosine(rotation_index[j] - 6'd16);
+      end
+    end
+  end
+
+  // rotation schedule
+  // Four products per strong channel, from step 2. A prompt part is overwritten five cycles after
+  // the second product of its pair is issued, which is after the last product that reads it. The
+  // state holds one step after the last issue, so that the first correction product reads the
+  // last rotated part.
+  assign rotate_index = 3'(step - 6'd2);
+  assign rotate_strong = two_strong ? rotate_index[2] : !contribute[0];
+  assign rotate_issue = state == SERVICE_ROTATE && step >= 6'd2 && step <= (two_strong ? 6'd9 : 6'd5);
 
   // correction schedule
   // Each tap takes four products per strong channel. Its coefficient word is read three cycles
@@ -654,7 +751,28 @@ module trk_loop_engine
     multiply_tag = '0;
     multiply_a = '0;
     multiply_b = '0;
-    if (state == SERVICE_CORRECT && step >= 6'd3) begin
+    if (rotate_issue) begin
+      multiply_valid = 1'b1;
+      multiply_tag = {2'b11, rotate_index[0], rotate_strong, rotate_index[1]};
+      case (rotate_index[1:0])
+        2'd0: begin
+          multiply_a = 17'(rotation_cos[rotate_strong]);
+          multiply_b = prompt_i[rotate_strong];
+        end
+        2'd1: begin
+          multiply_a = -17'(rotation_sin[rotate_strong]);
+          multiply_b = prompt_q[rotate_strong];
+        end
+        2'd2: begin
+          multiply_a = 17'(rotation_cos[rotate_strong]);
+          multiply_b = prompt_q[rotate_strong];
+        end
+        default: begin
+          multiply_a = 17'(rotation_sin[rotate_strong]);
+          multiply_b = prompt_i[rotate_strong];
+        end
+      endcase
+    end else if (state == SERVICE_CORRECT && step >= 6'd3) begin
       multiply_valid = 1'b1;
       multiply_tag = {1'b0, product_index[0], product_slot};
       case (product_index[1:0])
@@ -713,21 +831,28 @@ module trk_loop_engine
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       correction_valid <= 1'b0;
+      rotation_valid <= 1'b0;
       filter_done <= 1'b0;
     end else begin
       correction_valid <= product_valid && product_tag[4:3] == 2'b01;
-      filter_done <= product_valid && product_tag[4] && product_tag[1:0] == 2'd2;
+      rotation_valid <= product_valid && product_tag[4:3] == 2'b11 && product_tag[2];
+      filter_done <= product_valid && product_tag[4:3] == 2'b10 && product_tag[1:0] == 2'd2;
     end
   end
 
+  assign first_product = product_tag[4] ? product_tag[3] && !product_tag[2] : !product_tag[3];
+
   always_ff @(posedge core_clk) begin
-    if (product_valid && !product_tag[4]) begin
-      if (!product_tag[3]) begin
-        product_held <= product;
-      end else begin
-        correction_sum <= 26'((product_held + product) >>> 15);
-        correction_target <= product_tag[2:0];
-      end
+    if (product_valid && first_product) begin
+      product_held <= product;
+    end
+    if (product_valid && product_tag[4:3] == 2'b01) begin
+      correction_sum <= 26'((product_held + product) >>> 14);
+      correction_target <= product_tag[2:0];
+    end
+    if (product_valid && product_tag[4:3] == 2'b11 && product_tag[2]) begin
+      rotation_sum <= 24'((product_held + product) >>> 15);
+      rotation_target <= product_tag[1:0];
     end
   end
 
@@ -753,21 +878,24 @@ module trk_loop_engine
           return_held[7:0] <= le_rd_return_data[31:24];
         end
         4'd1: prompt_q[0] <= {le_rd_return_data[15:0], return_held[7:0]};
-        4'd2: begin
+        4'd2: strong_phase[0] <= le_rd_return_data[31:16];
+        4'd3: begin
           prompt_i[1] <= le_rd_return_data[23:0];
           return_held[7:0] <= le_rd_return_data[31:24];
         end
-        4'd3: prompt_q[1] <= {le_rd_return_data[15:0], return_held[7:0]};
-        4'd4: return_held <= le_rd_return_data[31:16];
-        4'd5: begin
+        4'd4: prompt_q[1] <= {le_rd_return_data[15:0], return_held[7:0]};
+        4'd5: strong_phase[1] <= le_rd_return_data[31:16];
+        4'd6: served_phase <= le_rd_return_data[31:16];
+        4'd7: return_held <= le_rd_return_data[31:16];
+        4'd8: begin
           tap_i[0] <= widen({le_rd_return_data[7:0], return_held});
           tap_q[0] <= widen(le_rd_return_data[31:8]);
         end
-        4'd6: begin
+        4'd9: begin
           tap_i[1] <= widen(le_rd_return_data[23:0]);
           return_held[7:0] <= le_rd_return_data[31:24];
         end
-        4'd7: begin
+        4'd10: begin
           tap_q[1] <= widen({le_rd_return_data[15:0], return_held[7:0]});
           return_held <= le_rd_return_data[31:16];
         end
@@ -776,6 +904,12 @@ module trk_loop_engine
           tap_q[2] <= widen(le_rd_return_data[31:8]);
         end
       endcase
+    end else if (rotation_valid) begin
+      if (rotation_target[0]) begin
+        prompt_q[rotation_target[1]] <= rotation_sum;
+      end else begin
+        prompt_i[rotation_target[1]] <= rotation_sum;
+      end
     end else if (correction_valid) begin
       case (correction_target)
         3'd0: tap_i[0] <= corrected_tap;
@@ -797,7 +931,7 @@ module trk_loop_engine
     end
   end
 
-  assign next_state_magnitude = (state == SERVICE_READ && le_rd_return_valid && return_slot == 4'd8
+  assign next_state_magnitude = (state == SERVICE_READ && le_rd_return_valid && return_slot == 4'd11
                                  && contribute == 2'b00)
                              || (state == SERVICE_DRAIN && step == CORRECTION_DRAIN - 6'd1);
 
@@ -926,7 +1060,7 @@ module trk_loop_engine
     if (state == IDLE) begin
       frequency <= request_carrier_frequency;
       rate <= request_code_rate;
-    end else if (product_valid && product_tag[4]) begin
+    end else if (product_valid && product_tag[4:3] == 2'b10) begin
       case (product_tag[1:0])
         2'd0: integrator <= filter_sum;
         2'd1: frequency <= filter_sum;
