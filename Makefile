@@ -44,7 +44,10 @@ $(BUILD)/synth/madoc_trk/inputs.sha256: $(GROUP_TIMING) FORCE
 $(TOP_NETLIST): $(BUILD)/synth/madoc_trk/inputs.sha256
 	$(call synthesize,madoc_trk,$(@D),$(TOP_RTL),$(TOP_SDC),trk_group,$(GROUP_TIMING))
 
-# layout, one folder a level: $(call layout_level,FOLDER,LEVEL,NETLIST,SDC,BLOCK_LEF,BLOCK_LIB,BLOCK_GDS)
+# layout, one folder a level:
+# $(call layout_level,FOLDER,LEVEL,NETLIST,SDC,BLOCK_LEF,BLOCK_LIB,BLOCK_GDS,SHIFT_SDC,ROUTE_INPUT,FINAL_INPUT)
+# A level whose scan shift paths need hold repair of their own routes from 5_shift, and
+# finishes from 6_eco, which repairs them again on the routed design.
 define layout_level
 $(BUILD)/$(1)/env = FLOW_LEVEL=$(2) FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$(3) FLOW_SDC="$(4)" \
     FLOW_BLOCK_LEF="$(5)" FLOW_BLOCK_LIB="$(6)" FLOW_THREADS=$(LAYOUT_THREADS)
@@ -74,15 +77,25 @@ $(BUILD)/$(1)/5_cts.sha256: $(BUILD)/$(1)/4_place.odb FORCE
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sha256
 	$$($(BUILD)/$(1)/env) FLOW_INPUT=4_place $$(call layout,flow/cts.tcl,$$(@D)/5_cts.log)
 
-$(BUILD)/$(1)/6_route.sha256: $(BUILD)/$(1)/5_cts.odb FORCE
-	$$(call digest,$(BUILD)/$(1)/5_cts.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/route.tcl)
-$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sha256
-	$$($(BUILD)/$(1)/env) FLOW_INPUT=5_cts $$(call layout,flow/route.tcl,$$(@D)/6_route.log)
+$(BUILD)/$(1)/5_shift.sha256: $(BUILD)/$(1)/5_cts.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/5_cts.odb $(8) $(FLOW_COMMON) flow/$(2).tcl flow/shift_hold.tcl)
+$(BUILD)/$(1)/5_shift.odb: $(BUILD)/$(1)/5_shift.sha256
+	$$($(BUILD)/$(1)/env) FLOW_SDC="$(8)" FLOW_INPUT=5_cts $$(call layout,flow/shift_hold.tcl,$$(@D)/5_shift.log)
 
-$(BUILD)/$(1)/7_final.sha256: $(BUILD)/$(1)/6_route.odb FORCE
-	$$(call digest,$(BUILD)/$(1)/6_route.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/final.tcl)
+$(BUILD)/$(1)/6_route.sha256: $(BUILD)/$(1)/$(9).odb FORCE
+	$$(call digest,$(BUILD)/$(1)/$(9).odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/route.tcl)
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=$(9) $$(call layout,flow/route.tcl,$$(@D)/6_route.log)
+
+$(BUILD)/$(1)/6_eco.sha256: $(BUILD)/$(1)/6_route.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/6_route.odb $(8) $(FLOW_COMMON) flow/$(2).tcl flow/shift_eco.tcl)
+$(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.sha256
+	$$($(BUILD)/$(1)/env) FLOW_SDC="$(8)" FLOW_INPUT=6_route $$(call layout,flow/shift_eco.tcl,$$(@D)/6_eco.log)
+
+$(BUILD)/$(1)/7_final.sha256: $(BUILD)/$(1)/$(10).odb FORCE
+	$$(call digest,$(BUILD)/$(1)/$(10).odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/final.tcl)
 $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/7_final.sha256
-	$$($(BUILD)/$(1)/env) FLOW_INPUT=6_route $$(call layout,flow/final.tcl,$$(@D)/7_final.log)
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=$(10) $$(call layout,flow/final.tcl,$$(@D)/7_final.log)
 
 $(BUILD)/$(1)/final/$(2).gds: $(BUILD)/$(1)/7_final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd top=$(2) -rd in_def=$(BUILD)/$(1)/final/$(2).def -rd out=$$@ \
@@ -104,8 +117,8 @@ KIT_LEFS = $(call kit_file,lef,sg13g2_tech.lef) $(call kit_file,lef,sg13g2_stdce
     $(foreach sram,$(SRAMS),$(call kit_file,lef,$(sram).lef))
 KIT_GDS = $(call kit_file,gds,sg13g2_stdcell.gds) $(foreach sram,$(SRAMS),$(call kit_file,gds,$(sram).gds))
 
-$(eval $(call layout_level,group,trk_group,$(GROUP_NETLIST),$(GROUP_SDC),,,))
-$(eval $(call layout_level,top,madoc_trk,$(TOP_NETLIST),$(TOP_SDC),$(GROUP_LEF),$(GROUP_TIMING),$(GROUP_GDS)))
+$(eval $(call layout_level,group,trk_group,$(GROUP_NETLIST),$(GROUP_SDC),,,,,5_cts,6_route))
+$(eval $(call layout_level,top,madoc_trk,$(TOP_NETLIST),$(TOP_SDC),$(GROUP_LEF),$(GROUP_TIMING),$(GROUP_GDS),constraints/madoc_trk.scan_shift.sdc,5_shift,6_eco))
 
 floorplan-group: $(BUILD)/group/1_floorplan.odb
 floorplan-top: $(BUILD)/top/1_floorplan.odb

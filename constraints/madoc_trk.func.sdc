@@ -99,10 +99,11 @@ set_input_delay {*}$core -max 3.0 $core_chains
 set_input_delay {*}$core -min 0.0 $core_chains
 set_output_delay {*}$core -max 3.0 $core_chain_ends
 set_output_delay {*}$core -min 0.0 $core_chain_ends
-set_input_delay -clock samp_clk -max 11.0 [get_ports {scan_in[16]}]
-set_input_delay -clock samp_clk -min 2.0 [get_ports {scan_in[16]}]
-set_output_delay -clock samp_clk -max 11.0 [get_ports {scan_out[16]}]
-set_output_delay -clock samp_clk -min 0.0 [get_ports {scan_out[16]}]
+set samp [at_mean_arrival samp_clk]
+set_input_delay {*}$samp -max 11.0 [get_ports {scan_in[16]}]
+set_input_delay {*}$samp -min 2.0 [get_ports {scan_in[16]}]
+set_output_delay {*}$samp -max 11.0 [get_ports {scan_out[16]}]
+set_output_delay {*}$samp -min 0.0 [get_ports {scan_out[16]}]
 
 # sample FIFO crossing
 # bounded delay: the Gray write and drop pointers reach core_clk only through u_write_pointer_sync,

@@ -35,8 +35,11 @@ proc read_corner {corner args} {
     set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
     set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
     read_liberty {*}$args [view lib sg13g2_stdcell_$cell_corner.lib]
+
+    # The platform's copy of the single-port SRAM view gives its outputs' capacitance limit in
+    # farads, which reads as zero and stops repair at those pins. The kit's views are read instead.
     foreach sram $::srams {
-        read_liberty {*}$args [view lib ${sram}_$sram_corner.lib]
+        read_liberty {*}$args [glob $::kit/*/lib/${sram}_$sram_corner.lib]
     }
     foreach lib $::env(FLOW_BLOCK_LIB) {
         read_liberty {*}$args [string map [list _slow.lib _$corner.lib] $lib]

@@ -28,8 +28,11 @@ set UTILIZATION_RANGE {30 40}
 # macros
 # pattern, master, edge, orientation, region; a second macro on the same edge is stacked inward
 # with a pin channel between the two
+# The channel is 80 um, so that 40 um of rows stay between the two halos. In a 40 um channel the
+# halos left no row, and the outer SRAM's outputs and tie-offs were driven from the channel's ends,
+# through up to 400 um of wire (159 fF against the 64 fF limit, 1.8 ns of slew).
 set MACRO_PLACE_HALO {20 20}
-set MACRO_STACK_CHANNEL 40
+set MACRO_STACK_CHANNEL 80
 set MACROS {
     {*u_coef_ram0* RM_IHPSG13_1P_256x64_c2_bm_bist north R0 centre}
     {*u_coef_ram1* RM_IHPSG13_1P_256x64_c2_bm_bist north R0 centre}

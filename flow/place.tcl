@@ -113,6 +113,27 @@ foreach blockage $band_blockages {
 # port buffers
 buffer_ports -inputs -outputs
 
+# buffer_ports passes over some inputs with a single load, so those get one by hand, kept
+# through later repair
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1 || [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -buffer_name port_buffer]
+    set_dont_touch $buffer
+    puts "port buffer on [$bterm getName]"
+}
+
 # placement with the chains
 global_placement -incremental -timing_driven -density $PLACE_DENSITY
 estimate_parasitics -placement
