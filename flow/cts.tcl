@@ -107,6 +107,63 @@ foreach inst [dict keys $sram_clocks] {
         estimate_parasitics -placement
     }
 }
+# clocks that share a test clock
+# In scan shift every register runs on scan_clk, and the port registers of each tree must then
+# lie near one mean arrival. Each clock of CTS_ALIGN gets delay cells at its tree's root until its
+# registers' mean arrival comes within CTS_ALIGN_TOLERANCE of the reference clock's.
+proc register_arrivals {clock_name} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks $clock_name]] {
+        if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    return $arrivals
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set align_summary ""
+foreach {clock_name reference} [expr {[info exists CTS_ALIGN] ? $CTS_ALIGN : {}}] {
+    set target [mean [register_arrivals $reference]]
+
+    # the tree's root buffer: walk back from a register's clock pin through the tree's buffers
+    set pin [lindex [all_registers -clock_pins -edge_triggered -clock [get_clocks $clock_name]] 0]
+    set load [sta::sta_to_db_pin $pin]
+    while {1} {
+        set driver [[$load getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            break
+        }
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load $iterm
+            }
+        }
+    }
+    set root_input "[[$load getInst] getName]/[[$load getMTerm] getName]"
+
+    set delays {}
+    for {set step 0} {$step < 12} {incr step} {
+        set arrival [mean [register_arrivals $clock_name]]
+        if {$arrival >= $target - $CTS_ALIGN_TOLERANCE} {
+            break
+        }
+        set delay [insert_buffer -buffer_cell $CTS_ALIGN_DELAY -load_pins $root_input \
+            -buffer_name clock_align -net_name clock_align]
+        set delay [get_cells [get_full_name $delay]]
+        lappend delays $delay
+        set root_input [get_full_name [get_pins -of_objects $delay -filter "direction == input"]]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    if {[llength $delays]} {
+        set_dont_touch $delays
+    }
+    append align_summary [format "%s: %d delay cells, mean arrival %.3f ns against %.3f ns of %s\n" \
+        $clock_name $step [mean [register_arrivals $clock_name]] $target $reference]
+}
+
 set offsets {}
 foreach pin [sta::sort_by_full_name [get_pins $sram_pins]] {
     lappend offsets [format "%s %.3f" [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $mean}]]
@@ -114,6 +171,7 @@ foreach pin [sta::sort_by_full_name [get_pins $sram_pins]] {
 set clock_summary [format "registers %d, arrival %.3f to %.3f, mean %.3f ns\n" [llength $arrivals] \
     [lindex $arrivals 0] [lindex $arrivals end] $mean]
 append clock_summary "SRAM offsets from the mean:\n  [join $offsets "\n  "]\n"
+append clock_summary $align_summary
 puts $clock_summary
 
 # timing with the tree

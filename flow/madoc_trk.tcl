@@ -108,6 +108,11 @@ set CTS_SRAM_BUFFER sg13g2_buf_16
 set CTS_SRAM_DELAY sg13g2_dlygate4sd1_1
 set CTS_SRAM_OFFSET -1.0
 set CTS_SRAM_TOLERANCE 0.1
+# the samp_clk tree is short, and scan shift put its port registers 1.46 ns before the mean
+# arrival of the port registers on scan_clk, against 1.2 ns allowed
+set CTS_ALIGN {samp_clk core_clk}
+set CTS_ALIGN_DELAY sg13g2_dlygate4sd3_1
+set CTS_ALIGN_TOLERANCE 0.3
 
 # repair behind the tree
 set SETUP_SLACK_MARGIN 0.05

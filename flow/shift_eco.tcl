@@ -6,6 +6,7 @@ set ::flow_corners {slow fast}
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # With both corners loaded, the forwarded s_axi_aclk takes the slow corner's latency at the fast
 # corner too and shows a hold miss that timing one corner at a time does not. Repair leaves it
@@ -14,10 +15,65 @@ set_false_path -hold -to [get_ports s_axi_aclk]
 
 extract_parasitics -for_timing
 report_worst_slack -min
-repair_routed_timing -hold_margin $HOLD_SLACK_MARGIN
+
+# pins and places before the repair
+proc net_pins {} {
+    set pins {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+set pins_before [net_pins]
+set places_before {}
+foreach inst [$block getInsts] {
+    dict set places_before [$inst getName] [$inst getLocation]
+}
+
+# repair
+global_route -start_incremental
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
+detailed_placement
 check_placement
+
+# wires of nets whose pins changed or moved
+set touched {}
+dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places_before $name] && [dict get $places_before $name] ne [$inst getLocation]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
 global_connect
 check_supplies
+
+# routes
+detailed_route -output_drc $results/6_eco.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER
+check_antennas -report_file $results/6_eco.antenna.rpt
 
 extract_parasitics -for_timing
 foreach name $::flow_corners {
