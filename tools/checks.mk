@@ -11,7 +11,7 @@ kit_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 check_sim = poppy sim --seed 1 --threads $(CHECKS_THREADS) $(kit_models)
 
-.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top
+.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final
 
 # reset from x on the RTL
 # RESET_CASE is a folder of RTL files that replace those of the same name
@@ -38,3 +38,10 @@ scan-sim-group:
 scan-sim-top:
 	$(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top \
 	    build/top/4_place.v build/top/4_place.log build/group/4_place.v
+
+# the same on the routed netlists, whose chains carry the hold buffers of scan shift
+scan-sim-final:
+	$(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_group_final \
+	    build/group/final/trk_group.v build/group/4_place.log
+	$(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top_final \
+	    build/top/final/madoc_trk.v build/top/4_place.log build/group/final/trk_group.v
