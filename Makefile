@@ -18,7 +18,8 @@ GROUP_GDS := $(BUILD)/group/final/trk_group.gds
 .PHONY: all synth-group synth-top floorplan-group floorplan-top place-group place-top \
         route-group route-top final-group final-top \
         check-floorplan check-floorplan-top check-clocks check-flat-timing \
-        check-levels-group check-levels-top targets early ci-flow equivalence-group test model clean FORCE
+        check-levels-group check-levels-top targets early ci-flow equivalence-group test signoff pictures \
+        model clean FORCE
 
 all: place-group place-top
 
@@ -211,6 +212,28 @@ equivalence-group: $(BUILD)/group/4_place.odb
 # what CI runs
 test:
 	scripts/test.sh
+
+# the whole sign-off from a clean checkout: both levels to GDS, the group's run before the top's,
+# which needs it, and the project's own checks; every step runs, and any failure fails the target
+SIGNOFF_THREADS := 8
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff:
+	$(MAKE) final-group $(GROUP_LEF) $(GROUP_TIMING) final-top
+	@status=0; \
+	signoff run $(SIGNOFF)/trk_group.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/trk_group || status=1; \
+	signoff run $(SIGNOFF)/madoc_trk.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/madoc_trk || status=1; \
+	$(MAKE) --no-print-directory targets GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group \
+	    TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory scan-sim-final || status=1; \
+	exit $$status
+
+# pictures of the routed levels for the documents
+pictures: final-group final-top
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF="" PICTURE_DEF=$(BUILD)/group/final/trk_group.def \
+	    PICTURE_OUT=doc/trk_group_routed.png PICTURE_WIDTH=900 openroad -no_init -exit scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(GROUP_LEF) PICTURE_DEF=$(BUILD)/top/final/madoc_trk.def \
+	    PICTURE_OUT=doc/layout.png PICTURE_WIDTH=1600 openroad -no_init -exit scripts/picture.tcl
 
 model:
 	python3 model/gen_cases.py

@@ -36,8 +36,8 @@ signoff_step() {
 
 step lock signoff lock
 step model python3 model/gen_cases.py --check
-step bench_top signoff_step "$out/bench_top.txt" signoff/madoc_trk.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci_madoc_trk
-step bench_group signoff_step "$out/bench_group.txt" signoff/trk_group.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci_trk_group
+step bench_top signoff_step "$out/bench_top.txt" signoff/madoc_trk.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_madoc_trk
+step bench_group signoff_step "$out/bench_group.txt" signoff/trk_group.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_trk_group
 step reset_sim make reset-sim
 step flow_group make ci-flow
 step equivalence_group make equivalence-group
