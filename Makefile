@@ -18,7 +18,7 @@ GROUP_GDS := $(BUILD)/group/final/trk_group.gds
 .PHONY: all synth-group synth-top floorplan-group floorplan-top place-group place-top \
         route-group route-top final-group final-top \
         check-floorplan check-floorplan-top check-clocks check-flat-timing \
-        check-levels-group check-levels-top targets early ci-flow equivalence-group test signoff pictures \
+        check-levels-group check-levels-top targets early ci-flow equivalence-group test signoff handoff pictures \
         model clean FORCE
 
 all: place-group place-top
@@ -227,6 +227,21 @@ signoff:
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory scan-sim-final || status=1; \
 	exit $$status
+
+# hand-off views of both routed levels
+HANDOFF := $(BUILD)/handoff
+define handoff_level
+	mkdir -p $(HANDOFF)/$(2)
+	cp $(BUILD)/$(1)/final/$(2).gds $(BUILD)/$(1)/final/$(2).v $(BUILD)/$(1)/final/$(2).pg.v \
+	    $(BUILD)/$(1)/final/$(2).def constraints/$(2).func.sdc constraints/$(2).scan_shift.sdc $(HANDOFF)/$(2)/
+	$($(BUILD)/$(1)/env) FLOW_INPUT=7_final HANDOFF_OUT=$(HANDOFF)/$(2) \
+	    $(call layout,flow/handoff.tcl,$(HANDOFF)/$(2)/spef.log)
+endef
+handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top
+	rm -rf $(HANDOFF)
+	$(call handoff_level,group,trk_group)
+	cp $(GROUP_LEF) $(wildcard $(BUILD)/group/abstract/trk_group_*.lib) $(HANDOFF)/trk_group/
+	$(call handoff_level,top,madoc_trk)
 
 # pictures of the routed levels for the documents
 pictures: final-group final-top
