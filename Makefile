@@ -98,7 +98,7 @@ $(BUILD)/$(1)/7_final.sha256: $(BUILD)/$(1)/$(10).odb FORCE
 $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/7_final.sha256
 	$$($(BUILD)/$(1)/env) FLOW_INPUT=$(10) $$(call layout,flow/final.tcl,$$(@D)/7_final.log)
 
-$(BUILD)/$(1)/final/$(2).gds: $(BUILD)/$(1)/7_final.odb flow/gds.py
+$(BUILD)/$(1)/final/$(2).gds: $(BUILD)/$(1)/7_final.odb flow/gds.py $(7)
 	klayout -zz -r flow/gds.py -rd top=$(2) -rd in_def=$(BUILD)/$(1)/final/$(2).def -rd out=$$@ \
 	    -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	    -rd lefs="$(KIT_LEFS) $(5)" -rd cells="$(KIT_GDS) $(7)" > $(BUILD)/$(1)/final/gds.log 2>&1 \

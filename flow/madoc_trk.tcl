@@ -96,6 +96,10 @@ set SCAN_BAND_HEIGHT 30.24
 
 # placement
 set PLACE_DENSITY 0.60
+# Each partition's scan_in pins come straight from the top's ports, whose minimum input delay is 0.
+# Flat timing of both levels failed hold there by 0.019 ns at the fast corner, where the top,
+# timing the partition by its Liberty view, read +0.12 ns.
+set PARTITION_PIN_DELAYS {u_group*/scan_in* sg13g2_dlygate4sd3_1}
 
 # clock tree
 # The tree starts behind u_core_clock_mux. The SRAM clocks of core_clk are fed from there ahead of

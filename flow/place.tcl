@@ -134,6 +134,20 @@ foreach bterm [$block getBTerms] {
     puts "port buffer on [$bterm getName]"
 }
 
+# delay cells ahead of partition pins
+# A partition's Liberty view reads hold at some of its pins better than flat timing of both
+# levels does, and pins fed straight from a port with no minimum delay then fail hold there.
+if {[info exists PARTITION_PIN_DELAYS]} {
+    lassign $PARTITION_PIN_DELAYS pattern delay_cell
+    set delays {}
+    foreach pin [get_pins $pattern] {
+        lappend delays [insert_buffer -buffer_cell $delay_cell -load_pins [get_full_name $pin] \
+            -buffer_name partition_delay -net_name partition_delay]
+    }
+    set_dont_touch [get_cells [lmap delay $delays {get_full_name $delay}]]
+    puts "delay cells ahead of [llength $delays] partition pins"
+}
+
 # placement with the chains
 global_placement -incremental -timing_driven -density $PLACE_DENSITY
 estimate_parasitics -placement
