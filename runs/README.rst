@@ -126,3 +126,33 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - 650,192 std cells
      - ``08_top_routed.rst``
+   * - G6
+     - trk_group
+     - sign-off PASS, core at 48%
+     - +1.29
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0
+     - 520,230 cells, 20,725 placed
+     - ``09_group_resized.rst``
+   * - T5
+     - madoc_trk
+     - routed, GDS, sign-off FAIL (record only)
+     - +0.77
+     - 0
+     - +0.030 (scan_shift, fast)
+     - 0
+     - 0
+     - 685,090 std cells
+     - ``10_top_closed.rst``
+   * - T6
+     - madoc_trk
+     - sign-off PASS
+     - +1.21
+     - 0
+     - +0.040 (scan_shift, fast)
+     - 0
+     - 0
+     - 681,037 std cells
+     - ``10_top_closed.rst``
