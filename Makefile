@@ -246,7 +246,7 @@ handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top
 # pictures of the routed levels for the documents
 pictures: final-group final-top
 	QT_QPA_PLATFORM=offscreen PICTURE_LEF="" PICTURE_DEF=$(BUILD)/group/final/trk_group.def \
-	    PICTURE_OUT=doc/trk_group_routed.png PICTURE_WIDTH=900 openroad -no_init -exit scripts/picture.tcl
+	    PICTURE_OUT=doc/trk_group_routed.png PICTURE_WIDTH=600 openroad -no_init -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(GROUP_LEF) PICTURE_DEF=$(BUILD)/top/final/madoc_trk.def \
 	    PICTURE_OUT=doc/layout.png PICTURE_WIDTH=1600 openroad -no_init -exit scripts/picture.tcl
 

@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - The 60 um spine band carried about 240 signals on about 250 tracks at the cut beside the centre region, 126% after the usual global-route adjustments.
      - serious
      - The band is 100 um high. Sample and event index wires were removed, each half shares one dump return, and scan pins sit below their group. About 130 signals cross that cut against about 475 tracks.
-     - Top-level global route with zero overflow, with the congestion map in ``runs/``. The first global route of the top on a 100 um band overflowed (85,442, about 2,085 nets into the centre), because the floorplan let the top's own logic spread into the band. The centre is now sized without the band, the band is 180 um and kept empty for the first placement, and the top routes with 5 overflowed global-route edges that detailed routing cleared, and no DRC fault (run records T3 and T4). Zero global-route overflow is not reached yet.
+     - Top-level global route with zero overflow, with the congestion map in ``runs/``. The first global route of the top on a 100 um band overflowed (85,442, about 2,085 nets into the centre), because the floorplan let the top's own logic spread into the band. The centre is now sized without the band, the band is 180 um and kept empty for the first placement, and the top routes with no DRC fault (run records T3 and T4). Since runs T5 and T6, with the larger group of run G6, the top's global route ends with zero overflow, and its congestion report names no edge in the band.
    * - R3
      - AXI4-Lite ran on the internal divided clock with no clock leaving the block, so a host on the other core_clk phase had 0.7 ns of an 8 ns budget.
      - serious

@@ -156,6 +156,8 @@ core_clk enters at the south edge of the centre region. A balanced trunk runs ea
      - -1.0 ns
      - data-input hold of the macro
 
+The samp_clk tree is short, since its registers sit in the west pocket. In ``scan_shift`` every register runs on scan_clk, and the port registers of all trees must then lie within 1.2 ns (3% of the 40 ns period) of their mean arrival, so the samp_clk tree gets delay cells at its root until its registers' mean arrival is within 0.3 ns of core_clk's. The sample bus's hold at the input registers is then mended by hold buffers.
+
 Each offset is at most 1.5 ns and must land within 0.25 ns of plan at the slow corner. Offsets on the engine's ring registers are not planned, because skew moves slack between the ring's three stages but not around the loop, and every offset costs hold at the fast corner.
 
 Budgets
@@ -184,44 +186,55 @@ Floorplan
 
 The die is a 5:1 rectangle with its long axis east-west, because the neighbours fix its height. The sample bus enters on the west edge, AXI4-Lite on the south edge and the acquisition link on the north edge.
 
-.. list-table:: First floorplan
+.. list-table:: Floorplan
    :header-rows: 1
 
    * - Region
      - Place
-     - First size
+     - First estimate
+     - At RTL freeze
    * - west pocket (sample FIFO, samp_clk tree)
      - west end, south
+     - 120 x 300 um
      - 120 x 300 um
    * - ``u_group0``, ``u_group1``
      - west half, 30 um channel between them
      - 1,300 x 1,150 um each
+     - 1,273.92 x 1,134.00 um each
    * - centre region (loop engine, host, acquisition link, four SRAMs, clock root)
      - centre, full height
      - about 1,070 um wide
+     - 1,410.24 um wide
    * - ``u_group2``, ``u_group3``
      - east half, 30 um channel between them
+     - as above
      - as above
    * - spine band
      - south edge, full length, under the groups
      - 100 um high
+     - 180 um high
    * - die
      -
      - about 6,450 x 1,290 um
+     - 6,706.08 x 1,338.12 um, 5.01:1
 
-Sizes from the first placement
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The band was widened from 100 um to 180 um because the east-west tracks were full where the band meets the centre column (runs T3 and T4).
 
-The group's size follows from its synthesized area (run G3). The group holds 390,154 um2 of standard cells and 189,447 um2 of SRAM. Swapping its 6,020 flops for scan flops adds 14.5 um2 each, giving 477,623 um2 of cells. At 52% the core is (477,623 + 189,447) / 0.52 = 1.283 mm2, which in the planned 1300:1150 shape is 1204.32 x 1065.96 um after snapping to the 0.48 um site and the 3.78 um row. With 10.08 um and 11.34 um margins the group's die is 1224.48 x 1088.64 um. Placed utilization, with repair buffers, is 53.9%.
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
 
-The top's columns from west to east are the 120 um pocket, two groups with a 30 um channel, the centre column and two more groups with a 30 um channel. The core height is the 100 um band plus the group's height, 1190.70 um after snapping. The centre column holds the top's own logic and SRAMs at 52%, less what the band and the pocket take: ((589,796 + 375,808) / 0.52 - 100 x 4,957.92 - 120 x 300) / 1190.7 = 1,115.04 um, wider than the 824 um that one SRAM with two 20 um halos needs. The die is 6213.12 x 1213.38 um, 5.1:1. These sizes hold until RTL freeze, when the outline is derived again from the placed areas.
+The RTL was frozen at commit 7f2d7b0, the carrier phase rotation of the cancellation (review finding D4). The outline below is derived from that RTL, and an RTL change after it needs a reason from a report, a review or a failing test.
+
+Partition utilization is counted as standard cells plus macros over the partition's core. The group's synthesized cells, with every flop swapped for its scan twin, take 477,623 um2, and its two SRAMs 189,447 um2. In run G5 the core was sized at 52% of that sum, and the clock tree, hold and repair buffers then took the routed group to 55.35%, so the routed area is 1.064 times the synthesized one. The core is therefore sized at 48% of the synthesized area, (477,623 + 189,447) / 0.48 = 1.390 mm2, which is 1253.76 x 1111.32 um in the planned 1300:1150 shape after snapping to the 0.48 um site and the 3.78 um row. Placed, the group fills 49.4% of it, and routed 50.93% (run G6). With 10.08 um and 11.34 um margins the group's die is 1273.92 x 1134.00 um.
+
+The top's core height is the 180 um band plus the group's die height, 1315.44 um after snapping. The centre column holds the top's own cells with scan (606,175 um2) and its four SRAMs (375,808 um2) at 52%, less the pocket: ((606,175 + 375,808) / 0.52 - 120 x 300) / 1314.0 = 1,409.76 um, or 1,410.24 um on the site grid, wider than the 824.48 um that one SRAM with two 20 um halos needs. The core is 120 + 4 x 1273.92 + 2 x 30 + 1410.24 = 6685.92 um wide, and with the margins the die is 6706.08 x 1338.12 um, a 5.01:1 rectangle. The band, the channels and the pocket hold only stations, repeaters and the sample FIFO, so the top's cells fill about a third of the core outside the groups.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every path across a group's edge runs between a spine station register and a pin register of the group in one cycle. Outside the group it needs about 2.5 ns at the slow corner: 0.4 ns of clock-to-output, up to 1.2 mm of repeated wire in the band (about 1.1 ns) and 0.7 ns of skew. Inside it needs about 0.5 ns for a port buffer, a short wire and setup. The group's constraints give the outside 5.0 ns as input and output delay, which leaves 7.518 - 5.0 - 0.23 = 2.29 ns inside, so both sides keep margin and the pin registers must stay at the pins. The minimum delays are 0.3 ns in and 0 ns out, counted from the mean clock arrival. In ``scan_shift`` a tester is taken to own 16 ns of the 40 ns period.
 
-Inside a group the code RAM sits along the north edge in R0 with its pins facing south, and the dump RAM along the south edge in MX with its pins facing north. The engines lie between them and the port registers along the south edge, facing the spine band, where every group pin is placed. The centre SRAMs are stacked because two 784 um macros do not fit side by side: ``u_coef_ram0`` above ``u_coef_ram1`` at the north edge in R0, and ``u_meas_ram`` at the south edge with ``u_loop_ram`` above it in MX, each stack with a 40 um pin channel and the loop engine between the stacks.
+Inside a group the code RAM sits along the north edge in R0 with its pins facing south, and the dump RAM along the south edge in MX with its pins facing north. The engines lie between them and the port registers along the south edge, facing the spine band, where every group pin is placed. The centre SRAMs are stacked because two 784 um macros do not fit side by side: ``u_coef_ram0`` above ``u_coef_ram1`` at the north edge in R0, and ``u_meas_ram`` at the south edge with ``u_loop_ram`` above it in MX, each stack with an 80 um pin channel and the loop engine between the stacks. The channel keeps 40 um of rows between the two 20 um halos, so that buffers and tie cells sit at the inner SRAM's pins. With a 40 um channel no row was left, and those pins were driven through up to 400 um of wire (run T5).
 
 Groups route signals on Metal1 to Metal5, with their grid on Metal5 and TopMetal1. The top routes signals up to TopMetal1, so no top-level signal crosses a group, and every east-west signal runs in the spine band on Metal3 and Metal5. The chip's TopMetal2 straps cross the block.
 
