@@ -52,5 +52,3 @@ EQCHECK_LIBS = $(call kit_view,sg13g2_stdcell_slow_1p08V_125C.lib) \
     $(call kit_view,RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib) \
     $(call kit_view,RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
 
-# simulation: $(call simulate,FILE_LIST,TOP,SEED)
-simulate = poppy sim -f $(1) --top $(2) --seed $(3)
