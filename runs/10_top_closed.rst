@@ -103,4 +103,6 @@ The project's own checks on runs G6 and T6:
 
 The top's global route ends with no overflow. Its congestion report names one gcell edge filled to capacity, at (2980.8, 338.4) um in the centre column beside ``u_loop_ram``, and none in the spine band.
 
-Not checked here: the stricter antenna deck that counts drivers joined only on a higher metal, and timing of the block at the chip's own clock insertion.
+The sign-off command does not see antenna faults across a group's edge, since the group's abstract carries no antenna values. The kit's antenna deck, edited so that a diode protects a gate only where the metal up to the layer being judged already joins them, was run once by hand on the T6 GDS with KLayout: it reported no marker in any rule, in 39 minutes. That run is not one of the project's checks, and it was not seen failing on a bad input.
+
+Not checked here: timing of the block at the chip's own clock insertion.

@@ -156,3 +156,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - 681,037 std cells
      - ``10_top_closed.rst``
+   * - C1
+     - both
+     - ``make signoff`` from a clean checkout, PASS
+     - +1.21
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - as G6 and T6
+     - ``11_clean_signoff.rst``
