@@ -75,3 +75,8 @@ output_ns = [0.0, 3.0]
 [[goal]]
 figure = "bench_engine_msps"
 min = 44.0
+
+# outline set at RTL freeze: 6706.08 x 1338.12 um, 5.01:1
+[[goal]]
+figure = "die_area_um2"
+max = 8973540

@@ -25,3 +25,8 @@ name = ["scan_clk"]
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+# outline set at RTL freeze: 1273.92 x 1134.00 um, the core sized for 52% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1444626
