@@ -39,9 +39,13 @@ scan-sim-top:
 	$(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top \
 	    build/top/4_place.v build/top/4_place.log build/group/4_place.v
 
-# the same on the routed netlists, whose chains carry the hold buffers of scan shift
+# the same on the routed netlists, whose chains carry the hold buffers of scan shift, and whose
+# chains must agree with the scan description of the hand-off
+SCAN_DESCRIPTION_GROUP ?= build/group/final/trk_group_scan.csv
+SCAN_DESCRIPTION_TOP ?= build/top/final/madoc_trk_scan.csv
+
 scan-sim-final:
-	$(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_group_final \
+	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_GROUP) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_group_final \
 	    build/group/final/trk_group.v build/group/4_place.log
-	$(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top_final \
+	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_TOP) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top_final \
 	    build/top/final/madoc_trk.v build/top/4_place.log build/group/final/trk_group.v

@@ -10,6 +10,10 @@ SYNTH_INCLUDE=rtl SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl > $(2)/
 || { tail -20 $(2)/synth.log; exit 1; }
 endef
 
+# flat timing session of both levels: $(call timing_session,THREADS,SCRIPT)
+# It runs in laypnr, which joins both levels' parasitics on a net across a partition's edge.
+timing_session = FLAT_THREADS=$(1) laypnr -no_init -no_splash -exit $(2)
+
 # layout stage: $(call layout,SCRIPT,LOG)
 define layout
 laypnr -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
