@@ -229,6 +229,8 @@ Partition utilization is counted as standard cells plus macros over the partitio
 
 The top's core height is the 180 um band plus the group's die height, 1315.44 um after snapping. The centre column holds the top's own cells with scan (606,175 um2) and its four SRAMs (375,808 um2) at 52%, less the pocket: ((606,175 + 375,808) / 0.52 - 120 x 300) / 1314.0 = 1,409.76 um, or 1,410.24 um on the site grid, wider than the 824.48 um that one SRAM with two 20 um halos needs. The core is 120 + 4 x 1273.92 + 2 x 30 + 1410.24 = 6685.92 um wide, and with the margins the die is 6706.08 x 1338.12 um, a 5.01:1 rectangle. The band, the channels and the pocket hold only stations, repeaters and the sample FIFO, so the top's cells fill about a third of the core outside the groups.
 
+Both floorplans take the die from these figures (``DIE_AREA`` in each level's settings) and the core from the die less the margins, so a later netlist change moves neither the outline nor the partitions and their pins. The utilization targets above remain only as a report. The floorplan check fails a die that differs from the frozen figures, and a top that is not 5:1 within 1%.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -242,3 +244,4 @@ Power grid
 ~~~~~~~~~~
 
 Each group has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are its supply pins. The Metal5 straps run in pairs (2.2 um wide, 45.36 um pitch) between the Metal1 rails, so that the rails' via stacks to TopMetal1 stay free, and the SRAMs get their own Metal5 straps at a 20 um pitch across their Metal4 pins. The top has Metal1 rails and Metal5 straps in its own regions, vertical TopMetal1 straps, and the chip's horizontal TopMetal2 straps across the whole block, joined to every group's TopMetal1 pins.
+

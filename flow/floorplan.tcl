@@ -42,41 +42,41 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 lassign $MACRO_PLACE_HALO halo_x halo_y
+set margin_x [expr {ceil($CORE_MARGIN / $site_width) * $site_width}]
+set margin_y [expr {ceil($CORE_MARGIN / $row_height) * $row_height}]
+
+# The outline was frozen with the RTL. The core is what the margins leave of it, and it must
+# hold whole sites and rows.
+lassign $DIE_AREA die_width die_height
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "die $DIE_AREA leaves a core of $core_width x $core_height um, off the $site_width x $row_height um site grid"
+    }
+}
 set needed_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-if {[llength $DIE_AREA]} {
-    lassign $DIE_AREA die_width die_height
-    set core_width [expr {$die_width - 2 * $CORE_MARGIN}]
-    set core_height [expr {$die_height - 2 * $CORE_MARGIN}]
-} elseif {[info exists COLUMNS]} {
-    # The top is a row of columns, west to east. The fill column takes what the top's own cells
-    # and SRAMs need at the planned utilization, less what the pocket holds.
+if {[info exists COLUMNS]} {
+    # The top is a row of columns, west to east, and the fill column takes what the others leave.
     set fixed_width 0.0
     foreach column $COLUMNS {
         lassign $column name width
         if {$width eq "partition"} {
             set master [[dict get $partitions $name] getMaster]
             set width [microns [$master getWidth]]
-            set partition_height [microns [$master getHeight]]
+            if {[microns [$master getHeight]] + $BAND_HEIGHT > $core_height} {
+                error "partition $name and the band do not fit the core height of $core_height um"
+            }
         }
         if {$width ne "fill"} {
             set fixed_width [expr {$fixed_width + $width}]
         }
     }
-    set core_height [expr {$BAND_HEIGHT + $partition_height}]
+    set fill_width [expr {$core_width - $fixed_width}]
     lassign $POCKET pocket_width pocket_height
-    set fill_width [expr {($needed_area - $pocket_width * $pocket_height) / $core_height}]
-    set fill_width [expr {ceil(max($fill_width, $macro_width + 2 * $halo_x) / $site_width) * $site_width}]
-    set core_width [expr {$fixed_width + $fill_width}]
-} else {
-    set core_width [expr {max(sqrt($needed_area / $CORE_ASPECT_RATIO), $macro_width + 2 * $halo_x)}]
-    set core_height [expr {$needed_area / $core_width}]
+    set fill_needed [expr {($needed_area - $pocket_width * $pocket_height) / $core_height}]
+    puts [format "floorplan: centre column %.2f um wide, %.2f um needed at %s%%" $fill_width $fill_needed $CORE_UTILIZATION]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set margin_x [expr {ceil($CORE_MARGIN / $site_width) * $site_width}]
-set margin_y [expr {ceil($CORE_MARGIN / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

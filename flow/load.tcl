@@ -4,9 +4,6 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(FLOW_THREADS)
 source [file dirname [info script]]/$level.tcl
-if {[info exists ::env(DIE_AREA)]} {
-    set DIE_AREA $::env(DIE_AREA)
-}
 
 # views
 # The flow platform's views come first, as sign-off reads them, and the kit's serve where the

@@ -4,9 +4,10 @@
 # 52%. The spine band under the partitions holds only stations and repeaters, so it is not counted.
 # The band is 180 um high, because every east-west top net runs in it on Metal3 and Metal5, and at
 # 100 um those tracks were full where the band meets the centre column.
+# The outline was frozen with the RTL at 6706.08 x 1338.12 um (5.01:1).
+set DIE_AREA {6706.08 1338.12}
 set CORE_UTILIZATION 52
 set CORE_MARGIN 10
-set DIE_AREA {}
 set BAND_HEIGHT 180
 set POCKET {120 300}
 set COLUMNS {

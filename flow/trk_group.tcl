@@ -1,12 +1,10 @@
 # floorplan
-# Core from standard cells (scan flops counted) and macros, in the shape of the first estimate
-# of 1300 x 1150 um. The specification's 52% holds for the routed partition, and the clock tree,
-# hold and repair buffers added 6.4% to the synthesized area with scan (run G5: 55.35% of a core
-# sized at 52%). Sizing at 48% leaves the routed partition near 51%.
+# The outline was frozen with the RTL at 1273.92 x 1134.00 um. It was derived from the standard
+# cells (scan flops counted) and macros at 48%, which left the routed partition near 51% of the
+# core (plan, Outline at RTL freeze).
+set DIE_AREA {1273.92 1134.00}
 set CORE_UTILIZATION 48
-set CORE_ASPECT_RATIO [expr {1150.0 / 1300.0}]
 set CORE_MARGIN 10
-set DIE_AREA {}
 # placed utilization, repair buffers included
 set UTILIZATION_RANGE {46 52}
 

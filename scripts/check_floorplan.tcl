@@ -42,6 +42,22 @@ proc verdict {name problems {detail ""}} {
     }
 }
 
+# outline, frozen with the RTL
+# The top must also keep the 5:1 shape of the specification's floorplan, within 1%.
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+lassign $DIE_AREA frozen_width frozen_height
+set problems {}
+if {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height) > 0.001} {
+    lappend problems [format "die %.2f x %.2f um, frozen at %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
+}
+set ratio [expr {$die_width / $die_height}]
+if {$level eq "madoc_trk" && abs($ratio - 5.0) > 0.05} {
+    lappend problems [format "die %.3f:1, planned 5:1" $ratio]
+}
+verdict outline $problems [format "(%.2f x %.2f um, %.3f:1)" $die_width $die_height $ratio]
+
 # utilization
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
