@@ -16,9 +16,9 @@ GROUP_TIMING := $(BUILD)/group/abstract/trk_group_slow.lib
 GROUP_GDS := $(BUILD)/group/final/trk_group.gds
 
 .PHONY: all synth-group synth-top floorplan-group floorplan-top place-group place-top \
-        route-group route-top final-group final-top \
+        groute-group groute-top route-group route-top final-group final-top \
         check-floorplan check-floorplan-top check-clocks check-flat-timing \
-        check-levels-group check-levels-top targets early ci-flow equivalence-group test signoff handoff pictures \
+        check-levels-group check-levels-top targets early decap-capacitance ci-flow equivalence-group test signoff handoff pictures \
         model clean FORCE
 
 all: place-group place-top
@@ -83,10 +83,15 @@ $(BUILD)/$(1)/5_shift.sha256: $(BUILD)/$(1)/5_cts.odb FORCE
 $(BUILD)/$(1)/5_shift.odb: $(BUILD)/$(1)/5_shift.sha256
 	$$($(BUILD)/$(1)/env) FLOW_SDC="$(8)" FLOW_INPUT=5_cts $$(call layout,flow/shift_hold.tcl,$$(@D)/5_shift.log)
 
-$(BUILD)/$(1)/6_route.sha256: $(BUILD)/$(1)/$(9).odb FORCE
-	$$(call digest,$(BUILD)/$(1)/$(9).odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/route.tcl)
+$(BUILD)/$(1)/6_groute.sha256: $(BUILD)/$(1)/$(9).odb FORCE
+	$$(call digest,$(BUILD)/$(1)/$(9).odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/groute.tcl)
+$(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/6_groute.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=$(9) $$(call layout,flow/groute.tcl,$$(@D)/6_groute.log)
+
+$(BUILD)/$(1)/6_route.sha256: $(BUILD)/$(1)/6_groute.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/6_groute.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/route.tcl)
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sha256
-	$$($(BUILD)/$(1)/env) FLOW_INPUT=$(9) $$(call layout,flow/route.tcl,$$(@D)/6_route.log)
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=6_groute $$(call layout,flow/route.tcl,$$(@D)/6_route.log)
 
 $(BUILD)/$(1)/6_eco.sha256: $(BUILD)/$(1)/6_route.odb FORCE
 	$$(call digest,$(BUILD)/$(1)/6_route.odb $(8) $(FLOW_COMMON) flow/$(2).tcl flow/shift_eco.tcl)
@@ -125,6 +130,8 @@ floorplan-group: $(BUILD)/group/1_floorplan.odb
 floorplan-top: $(BUILD)/top/1_floorplan.odb
 place-group: $(BUILD)/group/4_place.odb
 place-top: $(BUILD)/top/4_place.odb
+groute-group: $(BUILD)/group/6_groute.odb
+groute-top: $(BUILD)/top/6_groute.odb
 route-group: $(BUILD)/group/6_route.odb
 route-top: $(BUILD)/top/6_route.odb
 final-group: $(GROUP_GDS) $(BUILD)/group/final/trk_group.png
@@ -252,6 +259,13 @@ pictures: final-group final-top
 
 model:
 	python3 model/gen_cases.py
+
+# capacitance of the decap cells from the kit's transistor models, for DECAP_CELLS
+decap-capacitance:
+	mkdir -p $(BUILD)/decap
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit scripts/decap.sp $(BUILD)/decap/
+	cd $(BUILD)/decap && PDK=ihp-sg13g2 ngspice -b decap.sp > decap.log 2>&1 || { tail -20 decap.log; exit 1; }
+	@grep -E '^decap_[48] ' $(BUILD)/decap/decap.log
 
 include tools/checks.mk
 

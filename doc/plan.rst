@@ -245,3 +245,34 @@ Power grid
 
 Each group has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are its supply pins. The Metal5 straps run in pairs (2.2 um wide, 45.36 um pitch) between the Metal1 rails, so that the rails' via stacks to TopMetal1 stay free, and the SRAMs get their own Metal5 straps at a 20 um pitch across their Metal4 pins. The top has Metal1 rails and Metal5 straps in its own regions, vertical TopMetal1 straps, and the chip's horizontal TopMetal2 straps across the whole block, joined to every group's TopMetal1 pins.
 
+
+Decoupling
+~~~~~~~~~~
+
+Each level gets decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) of five times the capacitance that it switches in one cycle at its sign-off power, C = 5 P / (V\ :sup:`2` f) at 1.2 V and 133 MHz. This is a planning figure for a block without a dynamic drop analysis, and no dynamic drop was computed. In the group it takes 56% of the core area that the standard cells and macros leave free.
+
+.. list-table:: Decap by level
+   :header-rows: 1
+
+   * - Level
+     - Power (sign-off)
+     - Switched in a cycle
+     - Decap target
+     - Cells placed
+     - Area
+   * - ``trk_group``
+     - 38.3 mW (G6)
+     - 200 pF
+     - 1.000 nF
+     - 26,533 + 3,244
+     - 360,534 um2
+   * - ``madoc_trk``, own logic
+     - 35.4 mW (T6, 188.7 mW less 153.3 mW in groups and SRAMs)
+     - 185 pF
+     - 0.925 nF
+     - 24,748 + 2,581
+     - 333,051 um2
+
+The cells' capacitance comes from the kit's transistor models at the typical corner, 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4`` (``make decap-capacitance``). The cells are inserted after global routing and antenna repair, where the static drop is highest, so they gather where current is drawn: around the clock tree's buffers and among the flops of the engines and the loop engine. The SRAMs' timing views carry almost no power, so the drop map does not favour them. The decap beside them is what the neighbouring logic draws there: 1,627 decap cells of the group lie within 40 um of an SRAM's halo. The decap is placed before detailed routing, because decap cells added beside routed wires break Metal1 rule M1.b. Placed this way, the group's layout with 29,777 decap cells passed the kit's DRC deck with no marker (run G7). The fill that follows routing is plain fill cells.
+
+Decap and fill are physical-only cells. They do not count toward a partition's 52%, and the level check counts standard cells and macros alone.

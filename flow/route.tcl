@@ -2,36 +2,7 @@ set ::flow_corners {slow fast}
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
-
-# global route
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-foreach {layer adjustment} $GLOBAL_ROUTE_ADJUSTMENTS {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $results/6_route.congestion.rpt -verbose
-
-# repair on global routes
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-# antennas
-global_route -start_incremental
-repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
-detailed_placement
-global_route -end_incremental
-check_placement
-global_connect
-check_supplies
 
 # detailed route
 detailed_route -output_drc $results/6_route.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \

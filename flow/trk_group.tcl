@@ -94,6 +94,12 @@ set GLOBAL_ROUTE_ADJUSTMENTS {
 set ANTENNA_DIODE sg13g2_antennanp
 set ANTENNA_MARGIN 30
 
+# decap
+# cell capacitance in pF at the typical corner, and five times the capacitance that the level
+# switches in a cycle at 38.3 mW (plan, Decoupling)
+set DECAP_CELLS {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set DECAP_TARGET 1000
+
 # finishing
-# plain fill only, since the decap cells break rule M1.b
+# Fill after routing is plain, because decap cells added beside routed wires break rule M1.b.
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
