@@ -59,37 +59,53 @@ puts "$level at $stage"
 puts [format "%-14s %9s %7s  %s" figure value limit detail]
 
 # hold buffers
-# Hold repair names every buffer it inserts hold<N>, and no other step of the flow uses that name.
+# Every cell that the flow inserts to fix hold is counted: hold repair names its buffers and
+# delay cells hold<N> in every stage, ECO included, and the delay cells ahead of partition pins
+# are named partition_delay<N>. The delay cells of the scheduled SRAM offsets and of the samp_clk
+# alignment belong to the clock tree and are not counted.
+set hold_patterns {^hold[0-9]+$ ^partition_delay[0-9]*$}
 set cell_area 0.0
 set macro_area 0.0
 set hold_area 0.0
-set hold_cells 0
+set hold_cells [dict create]
+set physical_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isFiller]} continue
     set size [area [$inst getBBox]]
+    if {[$master isFiller]} {
+        set physical_area [expr {$physical_area + $size}]
+        continue
+    }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $size}]
         continue
     }
     set cell_area [expr {$cell_area + $size}]
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-        set hold_area [expr {$hold_area + $size}]
-        incr hold_cells
+    foreach pattern $hold_patterns {
+        if {[regexp $pattern [$inst getName]]} {
+            set hold_area [expr {$hold_area + $size}]
+            dict incr hold_cells $pattern
+            break
+        }
     }
 }
+set counted [join [lmap pattern $hold_patterns {
+    format "%d %s" [expr {[dict exists $hold_cells $pattern] ? [dict get $hold_cells $pattern] : 0}] \
+        [string map {^ "" $ "" {[0-9]+} <N> {[0-9]*} <N>} $pattern]
+}] ", "]
 set hold_limit 8.0
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "%-14s %8.2f%% %6.1f%%  %d cells, %.0f of %.0f um2 of standard cells %s" "hold buffers" \
-    $share $hold_limit $hold_cells $hold_area $cell_area [verdict [expr {$share < $hold_limit}]]]
+puts [format "%-14s %8.2f%% %6.1f%%  %s, %.0f of %.0f um2 of standard cells %s" "hold buffers" \
+    $share $hold_limit $counted $hold_area $cell_area [verdict [expr {$share < $hold_limit}]]]
 
 # utilization of a partition
+# Decap and fill cells are physical only and do not count.
 if {$level eq "trk_group"} {
     set utilization_limit 52.0
     set core_area [area [$block getCoreArea]]
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    puts [format "%-14s %8.2f%% %6.1f%%  %.0f um2 of cells and %.0f um2 of macros in %.0f um2 %s" utilization \
-        $utilization $utilization_limit $cell_area $macro_area $core_area \
+    puts [format "%-14s %8.2f%% %6.1f%%  %.0f um2 of cells and %.0f um2 of macros in %.0f um2, %.0f um2 of decap and fill aside %s" \
+        utilization $utilization $utilization_limit $cell_area $macro_area $core_area $physical_area \
         [verdict [expr {$utilization <= $utilization_limit}]]]
 }
 
