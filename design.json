@@ -29,7 +29,7 @@
   "clocks": [
     {"port": "core_clk", "period_ns": 7.518, "target_ns": 7.518},
     {"port": "samp_clk", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "samp_rst_n", "active": "low", "sync": false}],

@@ -196,7 +196,7 @@ Every input of ``trk_group`` is registered at its pin and every output comes fro
      - A write, at most one every three cycles. The kinds are in the table below.
    * - ``ev_valid``, ``ev_chan[3:0]``, ``ev_bank``, ``ev_gen[1:0]``, ``ev_stamp[7:0]``
      - out
-     - One cycle per completed dump record. The stamp is the low 8 bits of the epoch's stamp. At most 200 samples pass between an epoch and its event.
+     - One cycle per completed dump record. The stamp is the low 8 bits of the epoch's stamp. At most 200 samples pass between an epoch and its event. ``ev_chan``, ``ev_bank``, ``ev_gen`` and ``ev_stamp`` are zero after ``rst_n``, take an event's values in the cycle in which ``ev_valid`` is high, and hold them until the next event.
    * - ``dr_valid``, ``dr_addr[9:0]``, ``dr_data[31:0]``
      - in, out
      - A read in cycle ``c`` returns its word on ``dr_data`` in cycle ``c + 4``, at most one read a cycle. ``dr_addr[9]`` = 0 reads dump buffer word ``dr_addr[7:0]``. ``dr_addr[9]`` = 1 reads code image word ``dr_addr[8:1]``, chips 0 to 31 where ``dr_addr[0]`` = 0 and chips 32 to 63 where it is 1. ``dr_data`` is zero in every cycle that returns no word, so the top can OR the returns of two groups.
@@ -510,7 +510,7 @@ Each reset is asserted asynchronously and released through a reset station in ea
 
 100 ns covers four ``samp_clk`` periods and thirteen core_clk periods, enough for each station to see the reset. While ``rst_n`` or its release holds a domain in reset, ``acq_ready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. While ``samp_rst_n`` or its release holds the write side in reset, no sample is taken. Each station releases two to three cycles of its own clock after its reset input rises.
 
-In ``scan_shift`` mode (``test_mode`` high), every reset station is held inactive and every register is clocked by ``scan_clk``.
+In ``scan_shift`` mode (``test_mode`` high), every reset station is held inactive and every register is clocked by ``scan_clk``. With ``test_mode`` high and ``scan_en`` low, every register takes its functional input at each rising edge of ``scan_clk`` with every clock gate open, so samples are taken and counted on ``scan_clk`` in place of ``samp_clk`` and ``core_clk``. After ``test_mode`` has been high, the state of every register is undefined until ``rst_n`` has been applied.
 
 Requests that meet
 ------------------

@@ -166,3 +166,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - as G6 and T6
      - ``11_clean_signoff.rst``
+   * - M1
+     - both
+     - bench, coverage and mutation checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``12_mutants.rst``

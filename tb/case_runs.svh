@@ -540,4 +540,80 @@ task automatic saturation_checks();
   host_expect(ADDR_OVERFLOW, 32'd0, 32'h0000_FFFF, "OVERFLOW after a write");
   host_expect(ADDR_OVERRUN, 32'd0, 32'hFFFF_FFFF, "OVERRUN after the saturation case");
   check_all_expected_seen();
+  burst_checks();
+  scan_capture_checks();
+endtask
+
+// short bursts above the engine rate
+// A burst of 32 samples at 50 MHz leaves at most four samples waiting in the FIFO, and the
+// slower run after it empties the FIFO again, so no sample may be dropped. The bursts start at
+// different FIFO positions.
+localparam real BURST_HALF_NS = 10.0;
+localparam int BURST_EDGES = 32;
+localparam int BURST_GAP_EDGES = 101;
+localparam int BURSTS = 4;
+
+task automatic burst_checks();
+  logic [31:0] count_start;
+  logic [31:0] count_stop;
+  realtime moment;
+  real normal_half;
+  int first_edge;
+  normal_half = 2.0 * samp_half > 25.0 ? samp_half : 12.5;
+  read_sample_count(count_start, moment);
+  first_edge = samp_edges;
+  samp_edge_limit = samp_edges + BURSTS * (BURST_EDGES + BURST_GAP_EDGES);
+  samp_run = 1'b1;
+  for (int burst = 0; burst < BURSTS; burst++) begin
+    samp_half = BURST_HALF_NS;
+    while (samp_edges < first_edge + burst * (BURST_EDGES + BURST_GAP_EDGES) + BURST_EDGES)
+      wait_ns(BURST_HALF_NS);
+    samp_half = normal_half;
+    while (samp_run && samp_edges < first_edge + (burst + 1) * (BURST_EDGES + BURST_GAP_EDGES))
+      wait_ns(normal_half);
+  end
+  while (samp_run)
+    wait_ns(100.0);
+  wait_core_cycles(200);
+  read_sample_count(count_stop, moment);
+  if (count_stop - count_start !== BURSTS * (BURST_EDGES + BURST_GAP_EDGES))
+    fail($sformatf("%0d samp_clk edges in short bursts took %0d samples, expected every one",
+                   BURSTS * (BURST_EDGES + BURST_GAP_EDGES), count_stop - count_start));
+  host_expect(ADDR_OVERFLOW, 32'd0, 32'h0000_FFFF, "OVERFLOW after short bursts");
+endtask
+
+// capture in test mode
+// With test_mode high and scan_en low, scan_clk clocks every register in place of core_clk and
+// samp_clk, so samples are taken and counted. The spine takes at most one in three edges and the
+// FIFO drops the rest. test_mode changes only while core_clk, samp_clk and scan_clk are all low.
+localparam int SCAN_CAPTURE_EDGES = 60;
+localparam real SCAN_HALF_NS = 20.0;
+
+task automatic scan_capture_checks();
+  logic [31:0] count_start;
+  logic [31:0] count_stop;
+  realtime moment;
+  read_sample_count(count_start, moment);
+  scan_capture = 1'b1;
+  @(negedge core_clk);
+  #(0.5);
+  test_mode = 1'b1;
+  for (int pulse = 0; pulse < SCAN_CAPTURE_EDGES; pulse++) begin
+    {samp_q, samp_i} = 8'(random_below(256));
+    #(SCAN_HALF_NS);
+    scan_clk = 1'b1;
+    #(SCAN_HALF_NS);
+    scan_clk = 1'b0;
+  end
+  @(negedge core_clk);
+  #(0.5);
+  test_mode = 1'b0;
+  scan_capture = 1'b0;
+  wait_core_cycles(100);
+  read_sample_count(count_stop, moment);
+  if (count_stop - count_start < SCAN_CAPTURE_EDGES / 3 - 4)
+    fail($sformatf("%0d scan_clk edges in test mode took %0d samples, expected at least %0d", SCAN_CAPTURE_EDGES,
+                   count_stop - count_start, SCAN_CAPTURE_EDGES / 3 - 4));
+  else
+    note($sformatf("%0d scan_clk edges in test mode took %0d samples", SCAN_CAPTURE_EDGES, count_stop - count_start));
 endtask

@@ -93,18 +93,25 @@ task automatic link_server();
   end
 endtask
 
-task automatic send_handoff(input logic [63:0] first_beat, input logic [63:0] second_beat, input bit immediate,
-                            output bit taken);
-  int request;
-  request = link_requests;
+// a queued hand-off follows the one before it as soon as acq_ready lets it
+function automatic int queue_handoff(input logic [63:0] first_beat, input logic [63:0] second_beat, input bit immediate);
   link_queue_first.push_back(first_beat);
   link_queue_second.push_back(second_beat);
   link_queue_immediate.push_back(immediate);
   link_queue_epoch.push_back(link_epoch);
   link_requests++;
   -> bench_progress;
+  return link_requests - 1;
+endfunction
+
+task automatic wait_handoff(input int request, output bit taken);
   while (links_served <= request)
     @(bench_progress);
   taken = link_request_taken[request];
   link_request_taken.delete(request);
+endtask
+
+task automatic send_handoff(input logic [63:0] first_beat, input logic [63:0] second_beat, input bit immediate,
+                            output bit taken);
+  wait_handoff(queue_handoff(first_beat, second_beat, immediate), taken);
 endtask

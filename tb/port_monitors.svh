@@ -5,6 +5,8 @@ bit write_open = 1'b0;
 bit read_open = 1'b0;
 bit arready_live = 1'b0;
 bit host_history = 1'b0;
+bit scan_capture = 1'b0;
+bit axi_period_known = 1'b1;
 bit link_history = 1'b0;
 int write_open_cycles = 0;
 int read_open_cycles = 0;
@@ -87,17 +89,19 @@ always @(posedge core_clk) begin
 end
 
 // s_axi_aclk checks
+// scan_clk drives s_axi_aclk in test mode
 always @(posedge s_axi_aclk) begin
-  if (reset_acted) begin
+  if (reset_acted && !scan_capture) begin
     if ($realtime != last_core_rise)
       fail("s_axi_aclk rose away from a rising edge of core_clk");
     if (rst_n !== 1'b1)
       fail("s_axi_aclk rose while rst_n was low");
-    else if (axi_edges_after_release > 0 && ($realtime - last_axi_rise > 2.0 * core_period + 0.002
-                                          || $realtime - last_axi_rise < 2.0 * core_period - 0.002))
+    else if (axi_edges_after_release > 0 && axi_period_known && ($realtime - last_axi_rise > 2.0 * core_period + 0.002
+                                                              || $realtime - last_axi_rise < 2.0 * core_period - 0.002))
       fail($sformatf("s_axi_aclk period %0.3f ns, expected twice the core_clk period", $realtime - last_axi_rise));
   end
   last_axi_rise = $realtime;
+  axi_period_known = !scan_capture;
   if (rst_n === 1'b1) begin
     axi_edges_after_release++;
     if (reset_acted)

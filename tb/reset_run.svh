@@ -4,7 +4,7 @@ localparam int PROBE_WINDOW_SAMPLES = (CODE_PHASE_LIMIT + PROBE_RATE - 1) / PROB
 localparam logic [31:0] PROBE_CODE_PHASE = 32'd500 << 22;
 localparam logic [31:0] PROBE_FREQUENCY = 32'h0123_4567;
 localparam int PROBE_CODE = 15;
-localparam int SPARE_GROUP = 3;
+localparam int SPARE_GROUP = 0;
 localparam int TRAFFIC_CHANNEL = CHANNELS - 3;
 localparam logic [15:0] SPARE_CODE_ADDR = 16'h03EF;
 
@@ -466,6 +466,7 @@ task automatic reset_sweep();
   int kind;
   int reference;
   int offset;
+  int spare_request [0:GROUP_CHANNELS-1];
   real give_up;
   stop_polling();
   judge_case_records = 1'b0;
@@ -473,16 +474,23 @@ task automatic reset_sweep();
   samp_run = 1'b1;
 
   // every channel of the spare group runs
+  // The hand-offs are queued together, so each one waits in the link while the loop engine
+  // starts the one before it.
   write_probe_code();
   for (int local_channel = 0; local_channel < GROUP_CHANNELS; local_channel++) begin
     channel = GROUP_CHANNELS * SPARE_GROUP + local_channel;
-    send_handoff(spare_first_beat(channel), handoff_second_beat(PROBE_RATE, PROBE_FREQUENCY + (32'(local_channel + 1) << 20)),
-                 1'b0, taken);
+    spare_request[local_channel] = queue_handoff(spare_first_beat(channel),
+                                                 handoff_second_beat(PROBE_RATE, PROBE_FREQUENCY + (32'(local_channel + 1) << 20)), 1'b0);
+  end
+  for (int local_channel = 0; local_channel < GROUP_CHANNELS; local_channel++) begin
+    channel = GROUP_CHANNELS * SPARE_GROUP + local_channel;
+    wait_handoff(spare_request[local_channel], taken);
     if (!taken)
       fail($sformatf("hand-off to spare channel %0d was not taken", channel));
     channel_taken(channel);
-    fence_channel(channel);
   end
+  for (int local_channel = 0; local_channel < GROUP_CHANNELS; local_channel++)
+    fence_channel(GROUP_CHANNELS * SPARE_GROUP + local_channel);
   for (int number = 0; number < CHANNELS; number++)
     polled[number] = (number / GROUP_CHANNELS == SPARE_GROUP);
   poll_gap_ns = 2000.0;
@@ -492,12 +500,14 @@ task automatic reset_sweep();
     wait_ns(1000.0);
     done = 1'b1;
     for (int number = GROUP_CHANNELS * SPARE_GROUP; number < GROUP_CHANNELS * (SPARE_GROUP + 1); number++)
-      if (channel_records[number] == 0)
+      if (channel_records[number] < 2)
         done = 1'b0;
   end while (!done && $realtime < give_up);
+
+  // two records each, so both dump banks hold a record before the first reset
   for (int number = GROUP_CHANNELS * SPARE_GROUP; number < GROUP_CHANNELS * (SPARE_GROUP + 1); number++)
-    if (channel_records[number] == 0)
-      fail($sformatf("spare channel %0d gave no record after its hand-off", number));
+    if (channel_records[number] < 2)
+      fail($sformatf("spare channel %0d gave %0d records after its hand-off, expected 2", number, channel_records[number]));
   stop_polling();
 
   for (int index = 0; index < 48; index++) begin
@@ -526,7 +536,9 @@ endtask
 
 // probes in every group
 // The sample clock is held while they start, so the two starts of a group reach it back to
-// back with no sample in between, and the start samples are known exactly.
+// back with no sample in between, and the start samples are known exactly. The two probes of a
+// group share a code phase and a slot, one in each engine, so every epoch of one is also an
+// epoch of the other and both records wait for the dump buffer at once.
 localparam int BANK_PROBE_LOCALS [0:1] = '{0, 3};
 
 task automatic bank_probes();
@@ -548,7 +560,7 @@ task automatic bank_probes();
   for (int group = 0; group < 4; group++)
     for (int index = 0; index < 2; index++) begin
       channel = GROUP_CHANNELS * group + BANK_PROBE_LOCALS[index];
-      code_phase = 32'(100 + 37 * channel) << 22;
+      code_phase = 32'(100 + 37 * group) << 22;
       frequency = PROBE_FREQUENCY + (32'(channel) << 20);
       host_write_checked(ADDR_START_CODE_PHASE, code_phase, "bank probe setup");
       host_write_checked(ADDR_START_CARR_FREQ, frequency, "bank probe setup");
