@@ -97,10 +97,10 @@ set SCAN_BAND_HEIGHT 30.24
 
 # placement
 set PLACE_DENSITY 0.60
-# Each partition's scan_in pins come straight from the top's ports, whose minimum input delay is 0.
-# Flat timing of both levels failed hold there by 0.019 ns at the fast corner, where the top,
-# timing the partition by its Liberty view, read +0.12 ns.
-set PARTITION_PIN_DELAYS {u_group*/scan_in* sg13g2_dlygate4sd3_1}
+# The forwarded s_axi_aclk left the block with the registers' own clock, and in scan shift, where
+# it is checked against their mean arrival, it held only +0.040 ns (run T6) and missed by 0.024 ns
+# in flat timing of both levels. A delay cell behind its port buffer makes it leave after them.
+set PORT_DELAYS {s_axi_aclk sg13g2_dlygate4sd1_1}
 
 # clock tree
 # The tree starts behind u_core_clock_mux. The SRAM clocks of core_clk are fed from there ahead of

@@ -134,6 +134,16 @@ foreach bterm [$block getBTerms] {
     puts "port buffer on [$bterm getName]"
 }
 
+# delay cells behind output port buffers
+if {[info exists PORT_DELAYS]} {
+    foreach {port delay_cell} $PORT_DELAYS {
+        set net [[$block findBTerm $port] getNet]
+        set delay [insert_buffer -buffer_cell $delay_cell -net [$net getName] -buffer_name port_delay -net_name port_delay]
+        set_dont_touch $delay
+        puts "delay cell ahead of port $port"
+    }
+}
+
 # delay cells ahead of partition pins
 # A partition's Liberty view reads hold at some of its pins better than flat timing of both
 # levels does, and pins fed straight from a port with no minimum delay then fail hold there.

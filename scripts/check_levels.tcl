@@ -60,10 +60,11 @@ puts [format "%-14s %9s %7s  %s" figure value limit detail]
 
 # hold buffers
 # Every cell that the flow inserts to fix hold is counted: hold repair names its buffers and
-# delay cells hold<N> in every stage, ECO included, and the delay cells ahead of partition pins
-# are named partition_delay<N>. The delay cells of the scheduled SRAM offsets and of the samp_clk
-# alignment belong to the clock tree and are not counted.
-set hold_patterns {^hold[0-9]+$ ^partition_delay[0-9]*$}
+# delay cells hold<N> in every stage, ECO included, the delay cells ahead of partition pins are
+# named partition_delay<N>, and those behind output port buffers port_delay<N>. The delay cells
+# of the scheduled SRAM offsets and of the samp_clk alignment belong to the clock tree and are not
+# counted.
+set hold_patterns {^hold[0-9]+$ ^partition_delay[0-9]*$ ^port_delay[0-9]*$}
 set cell_area 0.0
 set macro_area 0.0
 set hold_area 0.0
