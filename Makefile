@@ -14,12 +14,19 @@ TOP_SDC := constraints/madoc_trk.func.sdc
 GROUP_LEF := $(BUILD)/group/abstract/trk_group.lef
 GROUP_TIMING := $(BUILD)/group/abstract/trk_group_slow.lib
 GROUP_GDS := $(BUILD)/group/final/trk_group.gds
+GROUP_PARASITICS := $(BUILD)/group/abstract/trk_group.nominal.spef
+TOP_LEF := $(BUILD)/top/abstract/madoc_trk.lef
+TOP_PARASITICS := $(BUILD)/top/abstract/madoc_trk.nominal.spef
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func scan_shift
+GROUP_VIEWS_LIB := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/group/abstract/trk_group_$(corner).lib)
+TOP_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/top/abstract/madoc_trk_$(mode)_$(corner).lib))
 
 .PHONY: all synth-group synth-top floorplan-group floorplan-top place-group place-top \
-        groute-group groute-top route-group route-top final-group final-top \
-        check-floorplan check-floorplan-top check-clocks check-flat-timing \
-        check-levels-group check-levels-top targets early decap-capacitance ci-flow equivalence-group test signoff handoff pictures \
-        model clean FORCE
+        groute-group groute-top route-group route-top final-group final-top views-group views-top \
+        check-floorplan check-floorplan-top check-clocks check-flat-timing check-views \
+        check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance ci-flow \
+        equivalence-group test signoff scan-description handoff pictures model clean FORCE
 
 all: place-group place-top
 
@@ -130,6 +137,8 @@ floorplan-group: $(BUILD)/group/1_floorplan.odb
 floorplan-top: $(BUILD)/top/1_floorplan.odb
 place-group: $(BUILD)/group/4_place.odb
 place-top: $(BUILD)/top/4_place.odb
+views-group: $(GROUP_LEF) $(GROUP_TIMING)
+views-top: $(TOP_LEF) $(TOP_TIMING)
 groute-group: $(BUILD)/group/6_groute.odb
 groute-top: $(BUILD)/top/6_groute.odb
 route-group: $(BUILD)/group/6_route.odb
@@ -137,11 +146,42 @@ route-top: $(BUILD)/top/6_route.odb
 final-group: $(GROUP_GDS) $(BUILD)/group/final/trk_group.png
 final-top: $(BUILD)/top/final/madoc_trk.gds $(BUILD)/top/final/madoc_trk.png
 
+# nominal parasitics of a routed level, extracted by openroad as sign-off extracts them:
+# $(call extract,FOLDER,LEVEL,BLOCK_LEF,SPEF)
+define extract
+@mkdir -p $(dir $(4))
+EXTRACT_BLOCK_LEF="$(3)" EXTRACT_DEF=$(BUILD)/$(1)/final/$(2).def EXTRACT_SPEF=$(4) \
+    openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(BUILD)/$(1)/extract.log 2>&1 \
+    || { tail -20 $(BUILD)/$(1)/extract.log; exit 1; }
+endef
+
+$(GROUP_PARASITICS): $(BUILD)/group/7_final.odb flow/extract.tcl
+	$(call extract,group,trk_group,,$@)
+
 # the routed partition as the top sees it; each corner's timing view comes from a session of its own
-$(GROUP_LEF) $(GROUP_TIMING): $(BUILD)/group/7_final.odb flow/abstract.tcl
-	$($(BUILD)/group/env) FLOW_INPUT=7_final FLOW_CORNER=slow $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_slow.log)
-	$($(BUILD)/group/env) FLOW_INPUT=7_final FLOW_CORNER=typ $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_typ.log)
-	$($(BUILD)/group/env) FLOW_INPUT=7_final FLOW_CORNER=fast $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_fast.log)
+$(GROUP_LEF) $(GROUP_TIMING): $(GROUP_PARASITICS) flow/abstract.tcl flow/parasitics.tcl flow/antenna.tcl
+	$($(BUILD)/group/env) FLOW_INPUT=7_final FLOW_PARASITICS=$(GROUP_PARASITICS) FLOW_CORNER=slow \
+	    $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_slow.log)
+	$($(BUILD)/group/env) FLOW_INPUT=7_final FLOW_PARASITICS=$(GROUP_PARASITICS) FLOW_CORNER=typ \
+	    $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_typ.log)
+	$($(BUILD)/group/env) FLOW_INPUT=7_final FLOW_PARASITICS=$(GROUP_PARASITICS) FLOW_CORNER=fast \
+	    $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_fast.log)
+
+$(TOP_PARASITICS): $(BUILD)/top/7_final.odb $(GROUP_LEF) flow/extract.tcl
+	$(call extract,top,madoc_trk,$(GROUP_LEF),$@)
+
+# the whole block as the chip sees it, both levels flat; a session for each mode and corner
+$(TOP_TIMING) &: $(TOP_PARASITICS) $(GROUP_PARASITICS) flow/block_view.tcl flow/parasitics.tcl
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(BUILD)/top/abstract VIEW_CONSTRAINTS=constraints \
+	    VIEW_NETLIST=$(BUILD)/top/final/madoc_trk.v VIEW_PARASITICS=$(TOP_PARASITICS) \
+	    VIEW_GROUP_NETLIST=$(BUILD)/group/final/trk_group.v VIEW_GROUP_PARASITICS=$(GROUP_PARASITICS) \
+	    FLOW_THREADS=$(LAYOUT_THREADS) $(call layout,flow/block_view.tcl,$(BUILD)/top/abstract_$${mode}_$${corner}.log) || exit 1; \
+	done; done
+
+# the routed top as the chip sees it, with the antenna values of its pins
+$(TOP_LEF): $(BUILD)/top/7_final.odb flow/block_lef.tcl flow/antenna.tcl
+	$($(BUILD)/top/env) FLOW_INPUT=7_final $(call layout,flow/block_lef.tcl,$(BUILD)/top/block_lef.log)
 
 # floorplan and scan rules on the placed design
 check-floorplan: $(BUILD)/group/4_place.odb
@@ -176,11 +216,50 @@ endef
 
 check-clocks:
 	$(top_estimate)
-	$(flat_env) FLAT_CORNER=slow FLAT_MODE=func sta -no_init -no_splash -threads $(TARGETS_THREADS) -exit scripts/check_clocks.tcl
+	$(flat_env) FLAT_CORNER=slow FLAT_MODE=func $(call timing_session,$(TARGETS_THREADS),scripts/check_clocks.tcl)
+
+# clock arrivals at both corners from the sign-off runs, without a placement estimate in their
+# place; the limits are judged at the slow corner only
+clock-table:
+	@mkdir -p $(TARGETS_OUT)
+	@status=0; \
+	for corner in slow fast; do \
+	    rm -f $(TARGETS_OUT)/clocks_$$corner.tsv; \
+	    $(flat_env) TOP_ESTIMATE= FLAT_CORNER=$$corner FLAT_MODE=func CLOCK_TABLE=$(TARGETS_OUT)/clocks_$$corner.tsv \
+	        $(call timing_session,$(TARGETS_THREADS),scripts/check_clocks.tcl) \
+	        > $(TARGETS_OUT)/clocks_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|clock figures|missing|Error)' $(TARGETS_OUT)/clocks_$$corner.log; \
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	python3 scripts/clock_table.py $(TARGETS_OUT)/clocks_slow.tsv $(TARGETS_OUT)/clocks_fast.tsv --rst $(TARGETS_OUT)/clocks.rst
 
 check-flat-timing:
 	$(top_estimate)
-	$(flat_env) python3 scripts/flat_timing.py --out $(TARGETS_OUT) --threads $(TARGETS_THREADS)
+	$(flat_env) python3 scripts/flat_timing.py --out $(TARGETS_OUT) --threads $(TARGETS_THREADS) \
+	    --session "$(call timing_session,{threads},{script})"
+
+# view against flat timing at every partition pin and block port, from the sign-off runs; flat
+# timing runs in the layout tool, which joins both levels' parasitics on a net across a partition's edge
+VIEWS_OUT ?= $(BUILD)/views
+GROUP_VIEWS ?= $(BUILD)/group/abstract
+BLOCK_VIEWS ?= $(BUILD)/top/abstract
+view_case = $${mode}_$${corner}
+view_session = GROUP_SIGNOFF=$(GROUP_SIGNOFF_RUN) TOP_SIGNOFF=$(TOP_SIGNOFF_RUN) TOP_CONSTRAINTS=constraints \
+    FLAT_MODE=$$mode FLAT_CORNER=$$corner VIEW_THREADS=$(TARGETS_THREADS) VIEW_SIDE=$(1) \
+    VIEW_TSV=$(VIEWS_OUT)/$(1)_$(view_case).tsv $(2) $(call layout,scripts/view_timing.tcl,$(VIEWS_OUT)/$(1)_$(view_case).log)
+
+check-views:
+	@rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)
+	for mode in func scan_shift; do for corner in slow fast; do \
+	    $(call view_session,flat,VIEW_SDC=$(VIEWS_OUT)/flat_$(view_case).sdc); \
+	    $(call view_session,group_view,GROUP_VIEWS=$(GROUP_VIEWS)); \
+	done; done
+	python3 scripts/view_tables.py wrapper --out $(VIEWS_OUT) --netlist $(TOP_SIGNOFF_RUN)/layout/final.v
+	for mode in func scan_shift; do for corner in slow fast; do \
+	    $(call view_session,block_view,BLOCK_VIEWS=$(BLOCK_VIEWS) BLOCK_WRAPPER=$(VIEWS_OUT)/madoc_trk_chip.v \
+	        BLOCK_PORTS=$(VIEWS_OUT)/ports_$(view_case).tcl); \
+	done; done
+	python3 scripts/view_tables.py tables --out $(VIEWS_OUT)
 
 check-levels-group:
 	@mkdir -p $(TARGETS_OUT)
@@ -197,7 +276,7 @@ check-levels-top:
 # every check runs, and the target fails if any of them failed
 targets:
 	@status=0; \
-	for check in check-clocks check-flat-timing check-levels-group check-levels-top; do \
+	for check in check-clocks check-flat-timing check-views check-levels-group check-levels-top; do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -225,37 +304,92 @@ test:
 SIGNOFF_THREADS := 8
 SIGNOFF_OUT := $(BUILD)/signoff
 signoff:
-	$(MAKE) final-group $(GROUP_LEF) $(GROUP_TIMING) final-top
+	$(MAKE) final-group views-group final-top views-top
 	@status=0; \
 	signoff run $(SIGNOFF)/trk_group.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/trk_group || status=1; \
 	signoff run $(SIGNOFF)/madoc_trk.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/madoc_trk || status=1; \
 	$(MAKE) --no-print-directory targets GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group \
 	    TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
-	$(MAKE) --no-print-directory scan-sim-final || status=1; \
+	$(MAKE) --no-print-directory scan-description scan-sim-final || status=1; \
 	exit $$status
 
+# scan description of each routed level for the tester, traced from its netlist
+SCAN_DESCRIPTION_GROUP := $(BUILD)/group/final/trk_group_scan.csv
+SCAN_DESCRIPTION_TOP := $(BUILD)/top/final/madoc_trk_scan.csv
+scan_tracing = scripts/scan_description.py tests/scan/chains.py tests/scan/netlist.py
+
+$(SCAN_DESCRIPTION_GROUP): $(BUILD)/group/7_final.odb $(scan_tracing)
+	python3 scripts/scan_description.py $(BUILD)/group/final/trk_group.v \
+	    --csv $@ --rst $(@:.csv=.rst) --title "Scan chains of trk_group"
+$(SCAN_DESCRIPTION_TOP): $(BUILD)/top/7_final.odb $(BUILD)/group/7_final.odb $(scan_tracing)
+	python3 scripts/scan_description.py $(BUILD)/top/final/madoc_trk.v --partition $(BUILD)/group/final/trk_group.v \
+	    --csv $@ --rst $(@:.csv=.rst) --title "Scan chains of madoc_trk"
+scan-description: $(SCAN_DESCRIPTION_GROUP) $(SCAN_DESCRIPTION_TOP)
+
 # hand-off views of both routed levels
+# Every view is checked before anything is copied, and a missing one fails the target.
+# Parasitics are extracted once with the kit's nominal rules and scaled to each corner.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := $(VIEW_CORNERS)
+HANDOFF_MODES := $(VIEW_MODES)
+handoff_views = $(addprefix $(BUILD)/$(1)/final/$(2),.gds .def .v .pg.v _scan.csv) \
+    $(BUILD)/$(1)/abstract/$(2).lef $(3) $(foreach mode,$(HANDOFF_MODES),constraints/$(2).$(mode).sdc)
+
+# $(call handoff_level,FOLDER,LEVEL,BLOCK_LEF,TIMING_VIEWS)
 define handoff_level
 	mkdir -p $(HANDOFF)/$(2)
-	cp $(BUILD)/$(1)/final/$(2).gds $(BUILD)/$(1)/final/$(2).v $(BUILD)/$(1)/final/$(2).pg.v \
-	    $(BUILD)/$(1)/final/$(2).def constraints/$(2).func.sdc constraints/$(2).scan_shift.sdc $(HANDOFF)/$(2)/
-	$($(BUILD)/$(1)/env) FLOW_INPUT=7_final HANDOFF_OUT=$(HANDOFF)/$(2) \
-	    $(call layout,flow/handoff.tcl,$(HANDOFF)/$(2)/spef.log)
+	cp $(call handoff_views,$(1),$(2),$(4)) $(HANDOFF)/$(2)/
+	HANDOFF_LEF="$(KIT_LEFS) $(3)" HANDOFF_DEF=$(BUILD)/$(1)/final/$(2).def HANDOFF_OUT=$(HANDOFF)/$(2) \
+	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF)/$(2)/spef.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$(2)/spef.log; exit 1; }
+	python3 scripts/spef_corners.py $(HANDOFF)/$(2)/$(2)_typ.spef
 endef
-handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top
-	rm -rf $(HANDOFF)
-	$(call handoff_level,group,trk_group)
-	cp $(GROUP_LEF) $(wildcard $(BUILD)/group/abstract/trk_group_*.lib) $(HANDOFF)/trk_group/
-	$(call handoff_level,top,madoc_trk)
 
-# pictures of the routed levels for the documents
+handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top $(TOP_LEF) $(TOP_TIMING) scan-description
+	@missing=0; \
+	for view in $(call handoff_views,group,trk_group,$(GROUP_VIEWS_LIB)) $(call handoff_views,top,madoc_trk,$(TOP_TIMING)); do \
+	    [ -s $$view ] || { echo "missing: $$view"; missing=1; }; \
+	done; \
+	exit $$missing
+	rm -rf $(HANDOFF)
+	$(call handoff_level,group,trk_group,,$(GROUP_VIEWS_LIB))
+	$(call handoff_level,top,madoc_trk,$(GROUP_LEF),$(TOP_TIMING))
+	@for level in trk_group madoc_trk; do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        [ -s $(HANDOFF)/$$level/$${level}_$$corner.spef ] || { echo "missing: $${level}_$$corner.spef"; exit 1; }; \
+	    done; \
+	done
+	$(MAKE) --no-print-directory check-pins
+	@ls $(HANDOFF)/trk_group $(HANDOFF)/madoc_trk
+
+# pins of the hand-off views: the same names, layers and shapes in the LEF, DEF and GDS of each level
+PYTHON_EXE ?= python3
+check_pins = $(PYTHON_EXE) scripts/check_pins.py --top $(1) --lef $(PINS_VIEWS)/$(1)/$(1).lef \
+    --def $(PINS_VIEWS)/$(1)/$(1).def --gds $(PINS_VIEWS)/$(1)/$(1).gds \
+    --tech-lef $(call kit_file,lef,sg13g2_tech.lef) --layer-map $(PLATFORM)/sg13g2.map
+PINS_VIEWS ?= $(HANDOFF)
+check-pins:
+	@status=0; \
+	$(call check_pins,trk_group) || status=1; \
+	$(call check_pins,madoc_trk) || status=1; \
+	exit $$status
+
+# pictures of the routed levels for the documents, drawn in the GUI without a display
+# The GUI does not pass the script's exit status on, so the picture itself is checked.
+# $(call picture,VIEW,DEF,BLOCK_LEF,OUT,WIDTH)
+define picture
+	rm -f $(4)
+	QT_QPA_PLATFORM=offscreen PICTURE_VIEW=$(1) PICTURE_DEF=$(2) PICTURE_LEF="$(3)" PICTURE_OUT=$(4) PICTURE_WIDTH=$(5) \
+	    openroad -gui -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture.log 2>&1
+	@test -s $(4) || { tail -20 $(BUILD)/picture.log; echo "no picture: $(4)"; exit 1; }
+endef
+
 pictures: final-group final-top
-	QT_QPA_PLATFORM=offscreen PICTURE_LEF="" PICTURE_DEF=$(BUILD)/group/final/trk_group.def \
-	    PICTURE_OUT=doc/trk_group_routed.png PICTURE_WIDTH=600 openroad -no_init -exit scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(GROUP_LEF) PICTURE_DEF=$(BUILD)/top/final/madoc_trk.def \
-	    PICTURE_OUT=doc/layout.png PICTURE_WIDTH=1600 openroad -no_init -exit scripts/picture.tcl
+	$(call picture,routed,$(BUILD)/group/final/trk_group.def,,doc/trk_group_routed.png,600)
+	$(call picture,routed,$(BUILD)/top/final/madoc_trk.def,$(GROUP_LEF),doc/madoc_trk_routed.png,1600)
+	$(call picture,placement,$(BUILD)/top/final/madoc_trk.def,$(GROUP_LEF),doc/layout.png,1600)
 
 model:
 	python3 model/gen_cases.py

@@ -19,7 +19,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # port drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views leave the drive out, because the cells of the level above drive these pins.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # scan ports

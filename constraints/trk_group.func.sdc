@@ -30,8 +30,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # port drive and load
-# The partition's timing views leave the drive out, because the top's own cells drive its pins.
-if {![info exists ::partition_view] || !$::partition_view} {
+# The timing views leave the drive out, because the cells of the level above drive these pins.
+if {![info exists ::timing_view] || !$::timing_view} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.020 [all_outputs]

@@ -1,5 +1,8 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
+if {[info exists ::env(FLAT_THREADS)]} {
+    set_thread_count $::env(FLAT_THREADS)
+}
 set missing {}
 
 proc need {path} {
@@ -56,6 +59,18 @@ foreach group $groups {
 read_spef $top_parasitics
 
 # constraints of the top with the built tree
+# The top's sign-off run resolved every port budget to a reference register of the top, as the
+# SDC's mean clock arrival chose it there. Flat timing reads those resolved constraints, because
+# read afresh on both levels the SDC would take a partition's register as the reference.
 set ::clock_tree_built 1
-read_sdc $::env(TOP_CONSTRAINTS)/madoc_trk.$mode.sdc
+set resolved $::env(TOP_SIGNOFF)/timing/$mode/$cell_corner/effective.sdc
+if {[file exists $resolved]} {
+    # that file gives loads in fF, with no units line
+    set_cmd_units -capacitance fF
+    read_sdc $resolved
+    set_cmd_units -capacitance pF
+} else {
+    need $resolved
+    read_sdc $::env(TOP_CONSTRAINTS)/madoc_trk.$mode.sdc
+}
 set_propagated_clock [all_clocks]

@@ -8,6 +8,7 @@ from concurrent.futures import ThreadPoolExecutor
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--session", required=True, help="command line of a timing session, with {threads} and {script} in place")
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
 script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
@@ -23,8 +24,8 @@ def run(case):
     log = os.path.join(arguments.out, f"flat_{mode}_{corner}.log")
     environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner)
     with open(log, "w") as output:
-        status = subprocess.call(["sta", "-no_init", "-no_splash", "-threads", str(session_threads), "-exit", script],
-                                 env=environment, stdout=output, stderr=subprocess.STDOUT)
+        command = arguments.session.replace("{threads}", str(session_threads)).replace("{script}", script)
+        status = subprocess.call(command, shell=True, env=environment, stdout=output, stderr=subprocess.STDOUT)
     return case, status, open(log).read().splitlines(), log
 
 

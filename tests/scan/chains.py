@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 from pathlib import Path
@@ -8,6 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import BUFFERS, INVERTERS, Netlist  # noqa: E402
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+LATCH = re.compile(r"sg13g2_dl[hl]\w*$")
 
 
 class Tracer:
@@ -43,6 +45,8 @@ class Tracer:
                 found += self.follow(pins["Y"], inverted ^ 1, seen)
             elif SCAN_FLOP.match(master) and pin == "SCD":
                 found.append(("flop", name, inverted))
+            elif LATCH.match(master) and pin == "D":
+                found.append(("latch", name, inverted))
             elif master in self.partitions and pin.startswith("scan_in["):
                 found.append(("partition", (name, pin), inverted))
         return found
@@ -51,6 +55,7 @@ class Tracer:
         length = 0
         inverted = 0
         flops = []
+        latches = []
         net = port
         visited = set()
         while True:
@@ -60,13 +65,20 @@ class Tracer:
                 raise SystemExit(f"chain from {port}: {len(elements)} successors of net {net}: {elements[:4]}")
             kind, thing, inverted = elements[0]
             if kind == "port":
-                return thing, length, inverted, flops
+                return thing, length, inverted, flops, latches
             if kind == "flop":
                 if thing in visited:
                     raise SystemExit(f"chain from {port} loops at {thing}")
                 visited.add(thing)
                 flops.append(thing)
                 length += 1
+                net = self.netlist.cells[thing][1]["Q"]
+            elif kind == "latch":
+                # a lock-up latch passes the bit on within the same shift cycle
+                if thing in visited:
+                    raise SystemExit(f"chain from {port} loops at {thing}")
+                visited.add(thing)
+                latches.append((thing, flops[-1] if flops else port))
                 net = self.netlist.cells[thing][1]["Q"]
             else:
                 instance, pin = thing
@@ -76,6 +88,7 @@ class Tracer:
                 length += inner["length"]
                 inverted ^= inner["inverted"]
                 flops.append(f"{instance}/{pin}: {inner['length']} flops")
+                latches += [(f"{instance}/{latch}", f"{instance}/{after}") for latch, after in inner["latches"]]
                 net = self.netlist.cells[instance][1][f"scan_out{bit}"]
 
 
@@ -88,8 +101,8 @@ def trace_all(netlist, partitions):
     tracer = Tracer(netlist, partitions)
     chains = {}
     for port in chain_ports(netlist):
-        end, length, inverted, flops = tracer.trace(port)
-        chains[port] = {"end": end, "length": length, "inverted": inverted, "flops": flops}
+        end, length, inverted, flops, latches = tracer.trace(port)
+        chains[port] = {"end": end, "length": length, "inverted": inverted, "flops": flops, "latches": latches}
     return chains
 
 
@@ -102,6 +115,14 @@ def reported_lengths(log):
     return lengths
 
 
+def described_lengths(path):
+    with open(path, newline="") as file:
+        rows = list(csv.DictReader(file))
+    if not rows or "scan_in" not in rows[0] or "length" not in rows[0]:
+        raise SystemExit(f"{path}: no scan_in and length columns")
+    return {row["scan_in"]: (row["scan_out"], int(row["length"])) for row in rows}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -109,6 +130,7 @@ def main():
     parser.add_argument("--log", help="placement log with the stitching report")
     parser.add_argument("--include", required=True, help="chain table for the bench")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--description", help="scan description of the hand-off, whose lengths must agree")
     args = parser.parse_args()
 
     partitions = {}
@@ -154,6 +176,19 @@ def main():
             inner = sum(1 for flop in chain["flops"] if "/" not in flop)
             if index in reported and reported[index] != inner:
                 errors.append(f"{port}: {inner} flops traced, {reported[index]} reported")
+
+    # the hand-off's scan description agrees on every chain
+    if args.description:
+        described = described_lengths(args.description)
+        for port in sorted(set(described) - set(chains)):
+            errors.append(f"{port} is described but not in the netlist")
+        for port, chain in chains.items():
+            if port not in described:
+                errors.append(f"{port} is not in the scan description")
+            elif described[port] != (chain["end"], chain["length"]):
+                end, length = described[port]
+                errors.append(f"{port}: {chain['length']} flops to {chain['end']} traced, "
+                              f"{length} to {end} described")
 
     # asynchronous resets of the chain flops, traced to their origin
     resets = {}

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: run.sh OUT NETLIST PLACEMENT_LOG [PARTITION_NETLIST...]
-# SIMULATE holds the simulator's command line with the cell and memory models, and SCAN_EDIT
-# may name a script that spoils NETLIST first
+# SIMULATE holds the simulator's command line with the cell and memory models, SCAN_EDIT
+# may name a script that spoils NETLIST first, and SCAN_DESCRIPTION may name the hand-off's scan
+# description, whose chains must agree with those traced and shifted
 set -u
 cd "$(dirname "$0")/../.."
 out=$1
@@ -13,6 +14,14 @@ shift 3
 if [ -z "${SIMULATE:-}" ]; then
     echo "SCAN FAIL: no simulator command in SIMULATE"
     exit 1
+fi
+description=()
+if [ -n "${SCAN_DESCRIPTION:-}" ]; then
+    if [ ! -f "$SCAN_DESCRIPTION" ]; then
+        echo "SCAN FAIL: no scan description $SCAN_DESCRIPTION"
+        exit 1
+    fi
+    description=(--description "$SCAN_DESCRIPTION")
 fi
 for file in "$netlist" "$log" "$@"; do
     if [ ! -f "$file" ]; then
@@ -39,7 +48,7 @@ partitions=()
 for partition in "$@"; do
     partitions+=(--partition "$partition")
 done
-python3 tests/scan/chains.py "$netlist" "${partitions[@]}" --log "$log" \
+python3 tests/scan/chains.py "$netlist" "${partitions[@]}" --log "$log" "${description[@]}" \
     --include "$out/chains.svh" --report "$out/chains.rpt" > "$out/chains.log" 2>&1
 traced=$?
 grep -E '^(scan_in|ERROR)' "$out/chains.log" | sed 's/^/    /'
