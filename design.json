@@ -45,7 +45,9 @@
       "resets": "+test=resets +case=tests/cases/host",
       "host": "+test=host +case=tests/cases/host",
       "handoff": "+test=handoff +case=tests/cases/handoff",
-      "cancel": "+test=cancel +case=tests/cases/cancel"
+      "cancel": "+test=cancel +case=tests/cases/cancel",
+      "strong_stop": "+test=strong_stop +case=tests/cases/strong_stop",
+      "writes": "+test=writes"
     }
   },
   "spec": "doc/interface.rst",

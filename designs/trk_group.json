@@ -57,7 +57,9 @@
       "resets": "+test=resets +case=tests/cases/host",
       "host": "+test=host +case=tests/cases/host",
       "handoff": "+test=handoff +case=tests/cases/handoff",
-      "cancel": "+test=cancel +case=tests/cases/cancel"
+      "cancel": "+test=cancel +case=tests/cases/cancel",
+      "strong_stop": "+test=strong_stop +case=tests/cases/strong_stop",
+      "writes": "+test=writes"
     },
     "instance": "dut.u_group0"
   },

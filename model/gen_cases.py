@@ -454,12 +454,65 @@ def host_case():
     return Case("host", samples, 12500, script.finish(), check)
 
 
+def strong_stop_case():
+    code = 4
+    rate = 1 << 20
+    length = period(rate)
+    strong, weak = G, 2
+    script = Script()
+    script.add(code_writes([code]))
+    script.add(coefficient_writes([weak], 4000, seed=13))
+    script.add([write(0, COEF_BANK, 1)])
+    script.add(gains(150, 15, 1))
+    script.add([write(0, STRONG, 0x80 | strong)])
+
+    # each weak epoch lies 1,500 samples after a strong epoch, so it is released by the
+    # latest known strong epoch at T = 2E - e1 + 256, before the next strong epoch
+    anchors = {}
+    for index, channel in enumerate((strong, weak)):
+        anchors[channel] = script.ready - TAG_LEAD + index * (PACE + SERVICE)
+    strong_epoch = max(anchors.values()) + tm.START_DELAY_SAMPLES + 150
+    weak_epoch = strong_epoch + 1500
+    signals = {strong: ts.Signal(code, phase_for_epoch(strong_epoch, rate), rate, hz(240e3), 2.0,
+                                 0x1111_1111),
+               weak: ts.Signal(code, phase_for_epoch(weak_epoch, rate), rate, hz(-1900), 0.5,
+                               0x5555_5555)}
+    for channel in (strong, weak):
+        script.add(start(None, channel, signals[channel], anchors[channel]),
+                   anchors[channel] + TAG_LEAD)
+
+    # the strong channel stops while still enabled, after its second epoch is served and
+    # before the weak channel's second epoch, which then has no known strong epoch and
+    # waits until STRONG is cleared
+    stop_at = strong_epoch + length + LATENCY + SERVICE + 45
+    script.add([write(0, STOP_CMD, strong, note="stop %d" % strong)], stop_at)
+    waiting_epoch = weak_epoch + length
+    clear_at = waiting_epoch + 2000
+    script.add([write(0, STRONG, 0)], clear_at)
+
+    count = waiting_epoch + length + 200 + tm.EVENT_REACH_SAMPLES + SERVICE + PACE
+    samples = ts.make_samples(list(signals.values()), count, 1.5, seed=606)
+
+    def check(bank):
+        assert [r["channel"] for r in sorted(bank.records, key=lambda r: r["epoch"])] == [
+            strong, weak, strong, weak, weak], bank.records
+        first, waiting, last = records_of(bank, weak)
+        assert first["record"][1] & 0x30 == 0x10
+        assert first["start"] >= 2 * first["epoch"] - strong_epoch + tm.EVENT_REACH_SAMPLES
+        assert waiting["epoch"] == waiting_epoch and waiting["record"][1] & 0x30 == 0
+        assert waiting["start"] >= clear_at
+        assert last["record"][1] & 0x30 == 0
+
+    return Case("strong_stop", samples, 12500, script.finish(), check)
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "saturation": saturation,
     "handoff": handoff_case,
     "cancel": cancel_case,
     "host": host_case,
+    "strong_stop": strong_stop_case,
 }
 
 

@@ -1,7 +1,7 @@
 M1: tests for the surviving mutants
 ===================================
 
-The sign-off mutation check of runs G6 and T6 left 6 survivors in ``trk_group`` (4 of 30 general, 2 of 20 control) and 7 in ``madoc_trk`` (4 of 30 general, 3 of 20 control). The draw is fixed by the frozen RTL, so every survivor was answered by a test written from the specification, or else by the argument below for why it stands. The RTL and the bench cases were not changed. Every new check is in the testbench, and the same runs now serve both levels.
+The sign-off mutation check of runs G6 and T6 left 6 survivors in ``trk_group`` (4 of 30 general, 2 of 20 control) and 7 in ``madoc_trk`` (4 of 30 general, 3 of 20 control). The draw is fixed by the frozen RTL, so every survivor was answered by a test written from the specification, or else by the argument below for why it stands. The RTL was not changed. The work took two rounds. The first changed only the testbench. The second added two bench runs and a bench case, after two sentences were added to the specification (see Specification). The same runs serve both levels.
 
 Testbench changes
 -----------------
@@ -9,6 +9,12 @@ Testbench changes
 The ``resets`` run starts the six spare channels in group 0 instead of group 3, and queues their six hand-offs together, so each hand-off waits in the link while the loop engine starts the one before it. Each spare channel must give two records before the first reset, so that both of its dump banks hold a record when the bench compares them across ``rst_n``. The two probes of each group in the bank probes (local channels 0 and 3) now share a code phase, so every epoch of one is an epoch of the other, and both records wait for the dump buffer at once.
 
 The ``saturation`` run has two more checks after the saturation figures. Four bursts of 32 samples at 50 MHz, each followed by 101 samples at 40 MHz, start at different FIFO positions and never leave more than four samples waiting, so ``SAMPLE_COUNT`` must grow by every sample given and ``OVERFLOW`` must stay zero. Then 60 ``scan_clk`` edges are given with ``test_mode`` high and ``scan_en`` low, while ``core_clk`` and ``samp_clk`` do not reach the design, and ``SAMPLE_COUNT`` must grow by at least 16. ``test_mode`` changes only while all three clocks are low. The port monitors skip the ``s_axi_aclk`` checks while ``scan_clk`` drives it.
+
+The second round added the following.
+
+* A check of the event fields at the ports of every ``trk_group`` instance was written and then taken out again (see trk_group 17 and 93 below).
+* The ``writes`` run stops and then starts each of the 24 channels by a hand-off, and writes a code word to the next group while each start's go is still on its way to the channel. ``cw_addr`` is common to all groups, so that write changes the pins of the started group too. The bench drives the hand-off one ``core_clk`` cycle after an ``s_axi_aclk`` edge for odd offsets, so the code writes reach the spine at eight offsets one cycle apart around the go, and channel ``n`` takes offset ``n mod 8`` at channel slot ``n mod 3``. Every channel must give a correct first record. The run takes 25,000 ``core_clk`` cycles.
+* The ``strong_stop`` run plays a new case from the reference model, in which a strong channel is stopped while enabled shortly before a weak channel's epoch (Bench cases, section Cases).
 
 Survivors
 ---------
@@ -32,54 +38,56 @@ Survivors
      - ``acq_ready`` rises one cycle after a complete hand-off even while the link still holds it
      - Caught (``resets``). The next queued hand-off overwrites the one that waits, and spare channels 1, 3 and 4 never start.
    * - madoc_trk 21
-     - known-epoch count of channel 13 read with bit 1 set when channel 13 is a strong channel
-     - Not answered yet. See below.
+     - known-epoch count of channel 6 read with bit 1 set by the scan of the event queue (the label ``known[13]`` names bit 13 of the packed vector, which is bit 1 of channel 6)
+     - Caught (``strong_stop``). After the strong channel's stop the queue still sees two known epochs, releases the weak epoch at ``T = 2E - e1 + 256`` and applies the stale strong record.
    * - madoc_trk 94
      - host register file loaded in every ``axi_clk`` cycle
      - Stands. See below.
    * - madoc_trk 107
      - ``ev_bank`` of group 1 loaded in every cycle
-     - Stands in functional operation. See below.
+     - Stands at the top. See below.
    * - trk_group 22
      - ``control0`` of engine 1 without its reset
      - Stands. See below.
    * - trk_group 24
      - engine 0 asks for a refill of the word ahead at every turn
      - Stands. See below.
-   * - trk_group 17, 20, 93
-     - ``ev_chan`` without its reset, stops of engine 1 lost on the older write slot, and ``ev_stamp`` loaded while ``ev_valid`` is low
-     - Not answered yet. Each changes only the partition's own pins in a way that the top never drives or never reads. See below.
+   * - trk_group 17
+     - ``ev_chan`` without its reset
+     - Stands. See below.
+   * - trk_group 93
+     - ``ev_stamp`` loaded while ``ev_valid`` is low
+     - Stands. See below.
    * - trk_group 102
      - ``slot_go[1]`` follows the last write address in every cycle
-     - Not answered yet. See below.
+     - Caught (``writes``). The go of channel 0 is lost when the code write to group 1 reaches the pins while the go waits in slot 1, and channel 0 gives no record.
+   * - trk_group 20
+     - stops of engine 1 lost on the older write slot
+     - Stands. See below.
 
 Mutants that stand
 ~~~~~~~~~~~~~~~~~~
 
 **madoc_trk 94.** The register file of the host takes ``write_address`` and ``write_data`` in every ``axi_clk`` cycle instead of only in the execute state. Both hold the last accepted write until the next one is accepted, and each register that such a load writes is a function of them and of ``code_word``, ``code_group``, ``code_broadcast`` and ``coef_low``, which only a write to another address changes. The repeated loads therefore write the values that the execute state wrote, until the next write's own execute state. The handshakes, held responses and action requests come from the write state machine, which the change does not touch. No port changes in either mode.
 
-**madoc_trk 107.** ``ev_bank`` of group 1 is loaded in every cycle, so it differs only while ``ev_valid`` is low. In the cycle after an event the original and the mutant load the same ``event_bank``. The spine carries ``ev_bank`` to the event queue, where it is used only for an accepted event (``latest_bank`` on a clock that ``accept`` enables, and the strong channel's view on ``view_accept``), and ``accept`` needs the event's valid bit. No port changes in functional operation. With ``test_mode`` high the clock gates are open, so ``latest_bank`` takes the idle value on every capture edge, and a port could differ only if functional operation then resumed without ``rst_n``. The specification does not say what state test mode leaves, and the sentence proposed below would close that.
+**trk_group 17 and 93, madoc_trk 107.** Mutant 17 keeps ``ev_chan`` through ``rst_n``, mutant 93 lets ``ev_stamp`` follow the record being drained between events, and mutant 107 does the same with ``ev_bank`` of group 1. The specification now forbids all three at the partition ports, but the top reads the event fields only with ``ev_valid``, and in the event's cycle each holds the event's value. ``ev_stamp`` and ``ev_bank`` are loaded in the cycle before the event from the same record, while its last words are written, so they already hold the event's values. No port of the top changes in functional operation, and after test mode the state is undefined until ``rst_n``.
+
+A check of the fields at the groups' ports catches all three. It was written as a module bound into ``trk_group`` (an earlier form named ``dut.u_group0`` to ``dut.u_group3``), which requires the fields to be zero while ``rst_n`` is low and to change only in a cycle with ``ev_valid`` high. With it, the group's mutation check caught 17 and 93 in every run (``build/signoff/mut_group2``, 27 of 30 general and 20 of 20 control). The top's mutation check simulates one flat netlist with no ``trk_group`` left, so the bound check was absent there and 107 survived (``build/signoff/mut_top2``), and the form with ``dut.u_group0`` did not build at all. The sign-off design check then failed with ``bench/inside`` ("1 places where the bench reaches inside the design: tb/group_ports.svh:63 bind trk_group", ``build/signoff/func_top2``), because a sign-off bench may not reach inside the design. The check was taken out, and the three mutants stand. A bench of ``trk_group`` alone (``[[extra_bench]]``) could hold the check at the group's own ports, but sign-off does not count it at a release.
 
 **trk_group 22.** ``control0`` of engine 1 keeps its input ``control0_next`` but loses its asynchronous reset. ``control0_next`` is formed from ``control2`` and the two write paths, never from ``control0`` itself, and both are zero while the partition's reset station holds ``reset_n`` low. The station keeps ``reset_n`` low for at least two core_clk edges after ``rst_n`` rises, whatever the pulse length, so ``control0`` is zero at every release, as in the original. With ``test_mode`` high the station never asserts ``reset_n`` in either design. A difference needs ``reset_n`` low with no core_clk edge, which only a ``test_mode`` low pulse shorter than a core_clk period during ``rst_n`` can give. Resets does not count that as a reset.
 
 **trk_group 24.** ``need_ahead`` is always true in engine 0, so each active or armed channel of that engine asks for the word ahead whenever it has no refill pending, at most once in six cycles per channel. The refill writes that word into the window half that already holds it, or should, so the chips are the same unless the host has rewritten that code word, where the specification leaves the channel's chips undefined for two words. Host writes and reads keep their priority over refills, so their timing does not change. Engine 0's requests fill at most three cycles in six, engine 1 is granted in the others, and a refill has at least 61 chips of slack, so no tap of engine 1 reads a stale word. The records, events and read data are unchanged.
 
-Mutants not answered yet
-~~~~~~~~~~~~~~~~~~~~~~~~
+**trk_group 20.** Engine 1 ignores a stop that arrives through the slot that the pointer names. That slot is the older of two waiting writes, so a stop is lost only if a second write that loads a slot (next, start phase, start rate, start go or stop, to the same group) reaches the pins while the stop still waits. The pins take a write at most every three cycles, and a slot write waits at most until the sweep of the current sample reaches stage 2 and the write slot counter comes round to its channel. The stop must therefore be followed by the second write exactly three cycles later, and still wait in the cycle after that write loads.
 
-**trk_group 17, 20 and 93** can only be caught by a bench of ``trk_group`` itself, which this run did not add. The top reads ``ev_chan``, ``ev_bank``, ``ev_stamp`` and ``ev_gen`` only with ``ev_valid``, so mutant 17 (``ev_chan`` keeps its value across ``rst_n``) and mutant 93 (``ev_stamp`` follows the record being drained between events) change nothing at the top's ports. The specification does require mutant 17's value: ``rst_n`` clears every register of the groups, and ``ev_chan`` comes from a register. It says nothing of the event fields between events, so mutant 93 needs the sentence proposed below. Mutant 20 loses a stop of engine 1 that is still waiting in the older write slot when the next channel write arrives three cycles later. The loop engine never sends a channel write within about 18 cycles after a stop, so the top cannot show it, but the partition's port rule (one write every three cycles) allows it. A partition bench would send a stop followed by another channel write three cycles later, and check that the stopped channel gives no event, that the event fields are zero through a reset and until the first event, and that they hold between events.
+From the top this cannot happen. Host code writes are of kind 0 and load no slot, so only the loop engine sends such writes. After the stop leaves its output register the loop engine is idle. Its next write is a start phase, a next or another stop. A start phase waits for the phase advance, which takes 16 cycles or more from the take. A next waits for the twelve dump reads of a service and the discriminators. Another stop needs a new ``STOP_CMD`` handshake at the host port, whose response is held until the first stop is taken. In the spine a loop engine write is held for at most the group's three-cycle spacing and one turn of a waiting host code write, and a later loop engine write never overtakes an earlier one. Two loop engine writes to one group, the first a stop, therefore reach the pins at least 13 cycles apart, which is far more than the longest slot wait. This is an argument from the RTL and was not measured.
 
-**trk_group 102.** ``slot_go[1]`` follows the kind of the last write at the partition pins while slot 1 waits. A start whose go write waits in slot 1 is lost when any other write reaches the group's half of the spine before the go reaches its channel, and a waiting next or stop becomes a start. From the top this needs a write to any group within three to six cycles after a go. The loop engine's own writes never come that close, but host code writes, which alternate with the loop engine's writes in the spine, can. A run that starts channels by hand-off while the host writes code words to an unused code number would catch it, but the bench does not yet do this deterministically.
+A bench of ``trk_group`` alone would drive the pins directly. It would send a stop to a channel of engine 1 and another channel write three cycles later, with samples every three cycles so that the stop waits, and check that the stopped channel gives no further event. Sign-off does not count such a bench at a release, so none was added.
 
-**madoc_trk 21.** Channel 13 is a strong channel in the ``cancel`` case, and the mutant makes the event queue see two known epochs of it after its stop. The waiting epoch then ends at ``T >= 2E - e1 + 256`` and uses the stale epoch ``e1`` when it lies within 24,000 samples of ``E``. In ``cancel`` the stop comes more than 24,000 samples before that epoch, so the result is the same. A case generated by the model, with a strong channel restarted or stopped within a few thousand samples before a weak channel's epoch, would catch it. It has not been written.
+Specification
+-------------
 
-Proposed specification sentences
---------------------------------
-
-* Partition ports, the row of ``ev_valid``: "``ev_chan``, ``ev_bank``, ``ev_gen`` and ``ev_stamp`` change only in a cycle in which ``ev_valid`` is high, and are zero from ``rst_n`` until the first event."
-* Resets, after the paragraph on ``scan_shift`` mode: "With ``test_mode`` high and ``scan_en`` low, every register takes its functional input on each rising edge of ``scan_clk``, with every clock gate open, so samples are taken and counted with ``scan_clk`` in place of ``samp_clk`` and ``core_clk``. After ``test_mode`` has been high, the state of every register is undefined until ``rst_n`` is applied."
-
-The new test-mode check relies on the first of these two Resets sentences, which the present text (every register is clocked by ``scan_clk``) implies but does not state.
+Two sentences were added to the interface specification. The row of the event ports in the Partition ports table now says that ``ev_chan``, ``ev_bank``, ``ev_gen`` and ``ev_stamp`` are zero after ``rst_n``, take an event's values in the cycle in which ``ev_valid`` is high, and hold them until the next event. Resets now says that with ``test_mode`` high and ``scan_en`` low every register takes its functional input at each rising edge of ``scan_clk`` with every clock gate open, and that the state of every register is undefined after test mode until ``rst_n`` has been applied. No check in the sign-off bench can follow the first sentence, for the reason given under trk_group 17 and 93. The test-mode capture check follows the second.
 
 Results
 -------
@@ -89,71 +97,93 @@ Results
 
    * - Level
      - Before (G6, T6)
-     - After
-     - Run
+     - First round
+     - Second round
    * - trk_group, general
      - 26 of 30
      - 26 of 30
-     - ``--only mutants --out build/signoff/mut_group``
+     - 26 of 30
    * - trk_group, control
      - 18 of 20
      - 18 of 20
-     - ``--only mutants --out build/signoff/mut_group``
+     - 19 of 20
    * - madoc_trk, general
      - 26 of 30
      - 29 of 30
-     - ``--only mutants --out build/signoff/mut_top``
+     - 30 of 30
    * - madoc_trk, control
      - 17 of 20
      - 18 of 20
-     - ``--only mutants --out build/signoff/mut_top``
+     - 18 of 20
 
-The top's count rose from 87% to 97% general and from 85% to 90% control. The group's stayed at 87% and 90%, because its four remaining answers need a bench of the partition itself. ``--only lock,design,bench,coverage`` then passed at both levels (``--out build/signoff/func_group`` and ``build/signoff/func_top``), with ``lock`` not applicable outside the main checkout. Coverage did not change: ``trk_group`` 100% of lines and 99.123% of branches, ``madoc_trk`` 99.408% and 97.724%, as in G6 and T6. The top's ``bench`` check first failed on the new ``scan_clk`` edges, because ``design.json`` gave ``scan_clk`` no period. It now gives 40.0 ns, the period that the test-mode run applies. The mutants runs came before that edit, which changes no run.
+The first round is ``--only mutants --out build/signoff/mut_group`` and ``build/signoff/mut_top``. The second is ``--only mutants -j 4 --out build/signoff/mut_group3`` and ``build/signoff/mut_top2``, run one at a time. ``mut_top2`` ran while the bound port check was still in the testbench, where it had nothing to bind to in the flat netlist, and was not repeated after the check was taken out. In the second round ``trk_group`` 102 was caught by ``writes`` and ``madoc_trk`` 21 by ``strong_stop``. The survivors are ``trk_group`` 17, 20, 22, 24 and 93 and ``madoc_trk`` 94 and 107, each argued above. The group stands at 87% general and 95% control, and the top at 100% and 90%.
 
 .. list-table:: Bench runs, Verilator through the sign-off command
    :header-rows: 1
 
    * - Run
-     - Simulated, before (us)
-     - Simulated, after (us)
-     - Wall, before (s)
-     - Wall, after (s)
+     - Simulated, G6 (us)
+     - Simulated, now (us)
+     - Wall, G6 (s)
+     - Wall, first round (s)
+     - Wall, second round (s)
    * - workload
      - 2,000
      - 2,000
      - 6.18
      - 3.74
+     - 4.21
    * - saturation
      - 137
      - 155
      - 0.47
      - 0.35
+     - 0.34
    * - resets
      - 727
      - 765
      - 2.28
      - 1.55
+     - 1.94
    * - host
      - 597
      - 597
      - 2.35
      - 1.39
+     - 1.50
    * - handoff
      - 1,000
      - 1,000
      - 3.79
      - 2.44
+     - 3.16
    * - cancel
      - 2,000
      - 2,000
      - 4.97
      - 3.92
+     - 4.57
+   * - strong_stop
+     -
+     - 982
+     -
+     -
+     - 2.35
+   * - writes
+     -
+     - 187
+     -
+     -
+     - 0.55
    * - total
      -
      -
      - 20.03
      - 13.39
+     - 18.61
 
-Before is the bench check of run G6, and after is the top's bench check in ``build/signoff/func_top``. Verilator prints whole milliseconds above 1 ms. The wall times were taken on a machine loaded differently, so only the simulated times compare: the new checks add 18 us to ``saturation`` and 38 us to ``resets``. All six runs also pass in the simulator named in ``tools/README.rst`` (seed 1), and ``python3 model/gen_cases.py --check`` passes.
+G6 is the bench check of run G6, the first round is the top's bench check in ``build/signoff/func_top``, and the second is the one in ``build/signoff/func_top3``. Verilator prints whole milliseconds above 1 ms. The wall times were taken on machines loaded differently (another sign-off ran beside the second round), so only the simulated times compare. The first round's checks added 18 us to ``saturation`` and 38 us to ``resets``, and the second round adds two runs of 982 us and 187 us. All eight runs stay well under the 40 s that the bench allows together.
 
-Not checked: gate-level simulation of the new runs (the sign-off ``gatesim`` check) was not run, nor any other check of a full sign-off run. The record check compares the workload's figures, which did not change.
+The second round's ``--only design,bench,coverage`` passed at both levels (``--out build/signoff/func_top3`` and ``build/signoff/func_group3``). Coverage did not change: ``madoc_trk`` 99.408% of lines and 97.724% of branches. ``python3 model/gen_cases.py --check`` passes with the new case, and all eight runs also pass in the simulator named in ``tools/README.rst`` (seed 1).
+
+Not checked: gate-level simulation of the new runs (the sign-off ``gatesim`` check) was not run, nor any other check of a full sign-off run. The top's mutation check was not repeated after the port check was taken out. The argument for ``trk_group`` 20 was not tested by simulation. The record check compares the workload's figures, which did not change.

@@ -57,7 +57,8 @@ function automatic longint start_sample(logic [15:0] tag, longint count, output 
 endfunction
 
 function automatic void start_probe_prediction(int channel, longint count_low, longint count_high, logic [15:0] tag,
-                                               logic [31:0] code_phase, logic [31:0] frequency);
+                                               logic [31:0] code_phase, logic [31:0] frequency,
+                                               logic [31:0] rate = PROBE_RATE);
   longint tag_index;
   longint late_index;
   longint early;
@@ -69,11 +70,11 @@ function automatic void start_probe_prediction(int channel, longint count_low, l
     return;
   end
   probe_generation[channel] = generation[channel];
-  probe_phase[channel] = (longint'(code_phase) + (early - tag_index) * longint'(PROBE_RATE)) % CODE_PHASE_LIMIT;
+  probe_phase[channel] = (longint'(code_phase) + (early - tag_index) * longint'(rate)) % CODE_PHASE_LIMIT;
   probe_next_index[channel] = early;
   probe_count[channel] = 0;
   probe_frequency[channel] = frequency;
-  probe_rate[channel] = PROBE_RATE;
+  probe_rate[channel] = rate;
   probe_records[channel] = 0;
   probe_active[channel] = 1'b1;
 endfunction
