@@ -240,7 +240,10 @@ check-flat-timing:
 
 # view against flat timing at every partition pin and block port, from the sign-off runs; flat
 # timing runs in the layout tool, which joins both levels' parasitics on a net across a partition's edge
+# A view may read at most VIEW_MARGIN better than flat timing, the margin that the integration
+# notes ask chip integration to keep at a partition's pins when it times the block by the views.
 VIEWS_OUT ?= $(BUILD)/views
+VIEW_MARGIN := 0.02
 GROUP_VIEWS ?= $(BUILD)/group/abstract
 BLOCK_VIEWS ?= $(BUILD)/top/abstract
 view_case = $${mode}_$${corner}
@@ -259,7 +262,7 @@ check-views:
 	    $(call view_session,block_view,BLOCK_VIEWS=$(BLOCK_VIEWS) BLOCK_WRAPPER=$(VIEWS_OUT)/madoc_trk_chip.v \
 	        BLOCK_PORTS=$(VIEWS_OUT)/ports_$(view_case).tcl); \
 	done; done
-	python3 scripts/view_tables.py tables --out $(VIEWS_OUT)
+	python3 scripts/view_tables.py tables --out $(VIEWS_OUT) --tolerance $(VIEW_MARGIN)
 
 check-levels-group:
 	@mkdir -p $(TARGETS_OUT)

@@ -70,6 +70,7 @@ set macro_area 0.0
 set hold_area 0.0
 set hold_cells [dict create]
 set physical_area 0.0
+set placed_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size [area [$inst getBBox]]
@@ -82,6 +83,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $size}]
+    incr placed_cells
     foreach pattern $hold_patterns {
         if {[regexp $pattern [$inst getName]]} {
             set hold_area [expr {$hold_area + $size}]
@@ -94,6 +96,7 @@ set counted [join [lmap pattern $hold_patterns {
     format "%d %s" [expr {[dict exists $hold_cells $pattern] ? [dict get $hold_cells $pattern] : 0}] \
         [string map {^ "" $ "" {[0-9]+} <N> {[0-9]*} <N>} $pattern]
 }] ", "]
+puts [format "%-14s %9d %7s  standard cells of this level, decap and fill aside" "placed cells" $placed_cells -]
 set hold_limit 8.0
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "%-14s %8.2f%% %6.1f%%  %s, %.0f of %.0f um2 of standard cells %s" "hold buffers" \

@@ -61,10 +61,11 @@ read_spef $top_parasitics
 # constraints of the top with the built tree
 # The top's sign-off run resolved every port budget to a reference register of the top, as the
 # SDC's mean clock arrival chose it there. Flat timing reads those resolved constraints, because
-# read afresh on both levels the SDC would take a partition's register as the reference.
+# read afresh on both levels the SDC would take a partition's register as the reference. A
+# script that compares references itself sets flat_own_constraints to read the SDC as written.
 set ::clock_tree_built 1
 set resolved $::env(TOP_SIGNOFF)/timing/$mode/$cell_corner/effective.sdc
-if {[file exists $resolved]} {
+if {[file exists $resolved] && ![info exists ::flat_own_constraints]} {
     # that file gives loads in fF, with no units line
     set_cmd_units -capacitance fF
     read_sdc $resolved

@@ -30,6 +30,7 @@ proc need {path} {
 # view, or a wrapper of the block's own view
 switch $side {
     flat {
+        set ::flat_own_constraints 1
         source [file dirname [info script]]/flat_load.tcl
     }
     group_view {
