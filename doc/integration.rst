@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Madoc-TRK is delivered as one hard block, ``madoc_trk``, which holds four copies of the hardened partition ``trk_group``. The block is 6,706.08 x 1,338.12 um, a 5.01:1 rectangle, and routes signals up to TopMetal1. The chip's TopMetal2 straps cross the whole block. Ports, registers and behaviour are specified in :doc:`interface`, and structure, floorplan and budgets in :doc:`plan`.
+Madoc-TRK is delivered as one hard block, ``madoc_trk``, which holds four copies of the hardened partition ``trk_group``. The block is 6,706.08 x 1,338.12 um, a 5.01:1 rectangle frozen with the RTL, and routes signals up to TopMetal1. The chip's TopMetal2 straps cross the whole block and land on its supply pins. Ports, registers and behaviour are specified in :doc:`interface`, and structure, floorplan and budgets in :doc:`plan`. Figures below come from the sign-off runs G7 (``trk_group``) and T7 (``madoc_trk``) and the commands named with them.
 
 Hand-off views
 --------------
@@ -38,12 +38,14 @@ Hand-off views
 
 Each level's abstract is written from its routed database. It holds the block's size, its pins, the supply pins and an obstruction over the whole die on every layer that the level uses. The obstructions of ``madoc_trk.lef`` stop at TopMetal1, because the chip's TopMetal2 straps land on the block's TopMetal2 supply pins. ``make handoff`` ends with ``make check-pins``, which fails unless every pin of each level has the same name, direction, layers and shapes in its LEF and DEF, every shape lies on the 0.005 um manufacturing grid, and the GDS holds the same pin shapes with each pin's label on one of its own shapes. A GDS pin shape without a label (the supply straps after the first) is checked for layer and shape only.
 
-Each timing view is written in a session with only its corner loaded. The parasitics of a level come from one extraction of its final layout with the kit's nominal rules (``IHP_rcx_patterns.rules``). The typical file is that extraction. The slow file has every capacitance multiplied by 1.12 and the fast file by 0.88, which are the maximum and minimum RC that sign-off times at those corners, and resistance is the same in all three. On runs G6 and T6 each file equals the sign-off run's parasitics of the same corner to within 5 ppm of any net's capacitance, which is the rounding of the scaled values. A level's views are timed together with the SPEF of the same corner: slow with slow, fast with fast.
+Each timing view is written in a session with only its corner loaded. The parasitics of a level come from one extraction of its final layout with the kit's nominal rules (``IHP_rcx_patterns.rules``). The typical file is that extraction. The slow file has every capacitance multiplied by 1.12 and the fast file by 0.88, which are the maximum and minimum RC that sign-off times at those corners, and resistance is the same in all three. On runs G6 and T6 each file equaled the sign-off run's parasitics of the same corner to within 5 ppm of any net's capacitance, which is the rounding of the scaled values. A level's views are timed together with the SPEF of the same corner: slow with slow, fast with fast.
 
 Pins and supplies
 -----------------
 
-The sample bus and ``samp_clk`` enter on the west edge, the AXI4-Lite port, ``core_clk``, the resets and the test controls on the south edge of the centre column, and the acquisition link on its north edge. Scan chains 0 to 15 have their pins on the south edge below their group, and chains 16 to 19 beside the AXI port. The block's supply pins are the TopMetal2 straps of VDD and VSS (5.0 um wide, 75.6 um pitch), and the chip's own TopMetal2 straps must land on them. Each group's TopMetal1 supply pins are joined to them inside the block.
+The sample bus and ``samp_clk`` enter on the west edge, on Metal3. The AXI4-Lite port, ``core_clk``, the resets and the test controls are on the south edge of the centre column, and the acquisition link on its north edge, on Metal4. Scan chains 0 to 15 have their pins on the south edge below their group, and chains 16 to 19 beside the AXI port.
+
+The block's supply pins are horizontal TopMetal2 straps, 5.0 um wide, from x = 10.08 um to x = 6,696.00 um. There are 17 straps of each net at a 75.6 um pitch: VSS centred at y = 49.14 + 75.6 k um and VDD at y = 86.94 + 75.6 k um (k = 0 to 16), so the two nets alternate every 37.8 um. The chip's TopMetal2 straps must lie on these, at the same width, pitch and offset, or join them in TopMetal2. Nothing else of the block uses TopMetal2, and its abstract obstructs no layer above TopMetal1. Inside the block, TopMetal1 straps join the TopMetal2 straps to every group's TopMetal1 supply pins and to the top's Metal5 and Metal1 grid. Static drop is 0.105% in a group (G7) and 0.097% at the top (T7), each with ideal supplies at its own pins, against 1.5% a level.
 
 Antenna values of the abstracts
 -------------------------------
@@ -99,6 +101,39 @@ Clocks and modes
 
 In ``func`` both ``test_mode`` and ``scan_en`` are low. In ``scan_shift`` both are high, scan_clk clocks every register, and the 20 chains shift from ``scan_in`` to ``scan_out`` (chain 16 holds the samp_clk registers). ``rst_n`` and ``samp_rst_n`` are asynchronous and enter only reset synchronizers.
 
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget (ns)
+     - Counted from
+   * - ``samp_i``, ``samp_q``
+     - func
+     - input 2.0 to 11.0
+     - the samp_clk edge at the ``samp_clk`` pin
+   * - ``s_axi_*``
+     - func
+     - input and output 0 to 6.8
+     - the edge of ``s_axi_aclk`` at its own pin
+   * - ``acq_*``, ``scan_in``, ``scan_out`` (chains other than 16)
+     - func
+     - 0 to 3.0
+     - the register nearest the mean core_clk arrival of the top's registers
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - func
+     - input 2.0 to 11.0, output 0 to 11.0
+     - the register nearest the mean samp_clk arrival
+   * - every port
+     - scan_shift
+     - input 1.0 to 16.0, output 0 to 16.0
+     - the register nearest the mean scan_clk arrival of the top's registers
+
+A budget that counts from the mean arrival takes one register of the top as its reference (in T7 at the slow corner, ``u_loop_engine.tap_q[56]`` for core_clk in func and ``u_loop_engine.frequency[14]`` for scan_clk). The chip sets its own budgets from that register's clock arrival. The hand-off SDC finds the same register when it is read on the top with the groups as views. Read on both levels flat, it may pick a group's register instead, which arrived up to 0.06 ns later on runs G6 and T6, so flat timing of the block should read the constraints as the top's sign-off resolved them, as ``make check-flat-timing`` does. ``s_axi_aclk`` leaves through a delay cell behind its port buffer, so that it follows the block's registers in scan shift.
+
 Scan chains
 -----------
 
@@ -106,7 +141,7 @@ The 20 chains shift on the rising edge of scan_clk while ``test_mode`` and ``sca
 
 ``make scan-description`` traces the chains in the routed netlists and writes ``madoc_trk_scan.csv`` and ``trk_group_scan.csv``, with one row a chain: ``chain``, ``scan_in``, ``scan_out``, ``level``, ``length`` (flops), ``shift_clock``, ``shift_edge``, ``functional_clock``, ``inverting`` and ``lockup_latches`` (a count, and each latch with the flop it follows). The scan shift simulation of the routed netlists (``make scan-sim-final``) traces the chains again, shifts patterns through each one over the length that it traced, and fails where a chain's ends or length differ from the description.
 
-.. list-table:: Scan chains of ``madoc_trk``, runs G6 and T6 (``make scan-description``)
+.. list-table:: Scan chains of ``madoc_trk``, runs G7 and T7 (``make scan-description``)
    :header-rows: 1
 
    * - Chains
@@ -150,29 +185,11 @@ Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The block holds 30,506 chai
 Clock tree and offsets
 ----------------------
 
-core_clk reaches every register of the block within 2.796 ns at the slow corner, against a limit of 5.1 ns, and the registers without a scheduled offset lie within 0.287 ns of each other across the top and all four groups (``make check-clocks`` on run T6). The samp_clk tree is delayed at its root, so that its registers arrive with core_clk's in ``scan_shift`` (mean 2.637 ns against 2.663 ns in the flow's estimate).
+core_clk reaches every register and macro clock pin of the block within 2.701 ns at the slow corner, against a limit of 5.1 ns, and the registers without a scheduled offset lie within 0.453 ns of each other across the top and all four groups (``make check-clocks`` on G7 and T7, both levels flat in the layout tool). The chip's clock should reach the ``core_clk`` pin balanced against a block whose insertion is 1.164 ns minimum, 2.393 ns mean and 2.701 ns maximum at the slow corner, and 0.503, 1.073 and 1.160 ns at the fast corner. The samp_clk tree is delayed at its root, so that its registers arrive with core_clk's in ``scan_shift``.
 
-``make clock-table`` times the sign-off runs' netlists and parasitics flat at the slow and the fast corner, in ``func``, and gives the arrivals below. The limits are judged at the slow corner, where the specification sets them, and the fast corner is given for information. All arrivals are counted from the ``core_clk`` pin.
+``make clock-table`` times the sign-off runs' netlists and parasitics flat at the slow and the fast corner, in ``func``. The limits are judged at the slow corner, where the specification sets them, and the fast corner is given for information. Arrivals are counted from the ``core_clk`` pin, and an offset from the mean arrival of the registers without an offset at the same corner, so a planned arrival is that mean plus the planned offset.
 
-.. list-table:: core_clk insertion delay in ns, runs G6 and T6 (``make clock-table``)
-   :header-rows: 1
-
-   * - Corner
-     - Minimum
-     - Mean
-     - Maximum
-   * - slow
-     - 1.464
-     - 2.645
-     - 2.796
-   * - fast
-     - 0.615
-     - 1.140
-     - 1.194
-
-The minimum is at the centre SRAMs' clock pins, and the maximum at a spine station register at the slow corner and at an engine register in ``u_group3`` at the fast one. Of the 30,452 sinks, 30,436 are registers without an offset and 16 are the SRAM clock pins below.
-
-.. list-table:: Scheduled offsets and clock arrivals in ns, runs G6 and T6 (``make clock-table``)
+.. list-table:: Clock arrivals in ns, runs G7 and T7 (``make clock-table``)
    :header-rows: 1
 
    * - Sink
@@ -182,104 +199,160 @@ The minimum is at the centre SRAMs' clock pins, and the maximum at a spine stati
      - Offset, slow
      - Arrival, fast
      - Offset, fast
+   * - core_clk insertion, minimum
+     - 
+     - 
+     - 1.164
+     - 
+     - 0.503
+     - 
+   * - core_clk insertion, mean
+     - 
+     - 
+     - 2.393
+     - 
+     - 1.073
+     - 
+   * - core_clk insertion, maximum
+     - 
+     - 
+     - 2.701
+     - 
+     - 1.160
+     - 
    * - registers without an offset, mean
-     - 0
-     - 2.646
-     - 2.646
-     - 0
-     - 1.140
-     - 0
-   * - ``u_group0``, code RAM clock
+     - 0.000
+     - 2.393
+     - 2.393
+     - 0.000
+     - 1.073
+     - 0.000
+   * - ``u_group0/u_code_store.u_code_ram.u_macro/A_CLK``
      - -1.000
-     - 1.646
-     - 1.679
-     - -0.967
-     - 0.771
-     - -0.369
-   * - ``u_group0``, dump RAM clocks A and B
+     - 1.393
+     - 1.402
+     - -0.992
+     - 0.679
+     - -0.394
+   * - ``u_group0/u_dump_store.u_dump_ram.u_macro/A_CLK``
      - -1.000
-     - 1.646
-     - 1.647
-     - -0.998
-     - 0.748
-     - -0.392
-   * - ``u_group1``, code RAM clock
+     - 1.393
+     - 1.371
+     - -1.023
+     - 0.656
+     - -0.417
+   * - ``u_group0/u_dump_store.u_dump_ram.u_macro/B_CLK``
      - -1.000
-     - 1.646
-     - 1.702
-     - -0.944
-     - 0.755
-     - -0.385
-   * - ``u_group1``, dump RAM clocks A and B
+     - 1.393
+     - 1.371
+     - -1.023
+     - 0.657
+     - -0.417
+   * - ``u_group1/u_code_store.u_code_ram.u_macro/A_CLK``
      - -1.000
-     - 1.646
-     - 1.670
-     - -0.975
-     - 0.732
-     - -0.408
-   * - ``u_group2``, code RAM clock
+     - 1.393
+     - 1.367
+     - -1.026
+     - 0.643
+     - -0.430
+   * - ``u_group1/u_dump_store.u_dump_ram.u_macro/A_CLK``
      - -1.000
-     - 1.646
-     - 1.740
-     - -0.906
-     - 0.766
-     - -0.374
-   * - ``u_group2``, dump RAM clocks A and B
-     - -1.000
-     - 1.646
-     - 1.709
-     - -0.937
-     - 0.743
-     - -0.397
-   * - ``u_group3``, code RAM clock
-     - -1.000
-     - 1.646
-     - 1.734
-     - -0.911
-     - 0.787
-     - -0.352
-   * - ``u_group3``, dump RAM clocks A and B
-     - -1.000
-     - 1.646
-     - 1.703
-     - -0.943
-     - 0.764 (A), 0.765 (B)
-     - -0.375
-   * - ``u_coef_ram0`` clock
-     - -1.000
-     - 1.646
-     - 1.464
-     - -1.182
-     - 0.616
-     - -0.524
-   * - ``u_coef_ram1`` clock
-     - -1.000
-     - 1.646
-     - 1.472
-     - -1.174
-     - 0.617
-     - -0.523
-   * - ``u_loop_ram`` clock
-     - -1.000
-     - 1.646
-     - 1.467
-     - -1.178
-     - 0.615
-     - -0.524
-   * - ``u_meas_ram`` port A clock
-     - -1.000
-     - 1.646
-     - 1.643
-     - -1.002
-     - 0.687
+     - 1.393
+     - 1.336
+     - -1.057
+     - 0.620
      - -0.453
+   * - ``u_group1/u_dump_store.u_dump_ram.u_macro/B_CLK``
+     - -1.000
+     - 1.393
+     - 1.336
+     - -1.057
+     - 0.620
+     - -0.453
+   * - ``u_group2/u_code_store.u_code_ram.u_macro/A_CLK``
+     - -1.000
+     - 1.393
+     - 1.389
+     - -1.004
+     - 0.665
+     - -0.409
+   * - ``u_group2/u_dump_store.u_dump_ram.u_macro/A_CLK``
+     - -1.000
+     - 1.393
+     - 1.358
+     - -1.035
+     - 0.642
+     - -0.431
+   * - ``u_group2/u_dump_store.u_dump_ram.u_macro/B_CLK``
+     - -1.000
+     - 1.393
+     - 1.358
+     - -1.035
+     - 0.642
+     - -0.431
+   * - ``u_group3/u_code_store.u_code_ram.u_macro/A_CLK``
+     - -1.000
+     - 1.393
+     - 1.499
+     - -0.894
+     - 0.751
+     - -0.323
+   * - ``u_group3/u_dump_store.u_dump_ram.u_macro/A_CLK``
+     - -1.000
+     - 1.393
+     - 1.468
+     - -0.925
+     - 0.728
+     - -0.345
+   * - ``u_group3/u_dump_store.u_dump_ram.u_macro/B_CLK``
+     - -1.000
+     - 1.393
+     - 1.468
+     - -0.925
+     - 0.728
+     - -0.345
+   * - ``u_loop_engine.u_coef_ram0.u_macro/A_CLK``
+     - -1.000
+     - 1.393
+     - 1.164
+     - -1.229
+     - 0.503
+     - -0.570
+   * - ``u_loop_engine.u_coef_ram1.u_macro/A_CLK``
+     - -1.000
+     - 1.393
+     - 1.359
+     - -1.034
+     - 0.582
+     - -0.491
+   * - ``u_loop_engine.u_loop_ram.u_macro/A_CLK``
+     - -1.000
+     - 1.393
+     - 1.366
+     - -1.028
+     - 0.584
+     - -0.489
+   * - ``u_loop_engine.u_meas_ram.u_macro/A_CLK``
+     - -1.000
+     - 1.393
+     - 1.353
+     - -1.041
+     - 0.577
+     - -0.496
 
-Offsets are counted from the mean arrival of the registers without an offset at the same corner, and a planned arrival is that mean plus the planned offset. At the slow corner every offset is within 0.25 ns of plan and at most 1.5 ns. At the fast corner the offsets shrink to -0.35 to -0.52 ns, near the -0.45 ns that the SRAM input hold budget of :doc:`plan` assumes there.
+At the slow corner every offset is within 0.25 ns of plan and at most 1.5 ns. The largest error is ``u_coef_ram0`` at -1.229 ns, 0.229 ns early. At the fast corner the offsets shrink to -0.35 to -0.57 ns.
+
+Decap, fill and density
+-----------------------
+
+Each level holds decap cells of five times the capacitance that it switches in one cycle (:doc:`plan`, Decoupling): 1.000 nF in each group (26,533 ``sg13g2_decap_8`` and 3,244 ``sg13g2_decap_4``) and 0.925 nF in the top's own core (24,805 and 2,466). They were placed before detailed routing, and the kit's deck found no marker at either level. The remaining core area holds plain fill cells. No metal fill was added and the DRC ran without density rules, so metal fill, and the density of every layer over the block, are left to the chip.
 
 Hold buffers
 ------------
 
-.. list-table:: Hold buffers, ``make check-levels-group`` (run G6) and ``make check-levels-top`` (run T6)
+Every cell that the flow inserts to fix hold is counted: hold repair's buffers and delay cells in every stage, the scan shift ECO included, and the delay cell behind the ``s_axi_aclk`` port buffer.
+
+.. list-table:: Hold buffers, ``make check-levels-group`` (run G7) and ``make check-levels-top`` (run T7)
    :header-rows: 1
 
    * - Level
@@ -293,14 +366,485 @@ Hold buffers
      - 0.02%
      - 8%
    * - ``madoc_trk``
-     - 984
-     - 8,139
-     - 1.20%
+     - 1,074 and 1 port delay cell
+     - 9,197
+     - 1.35%
      - 8%
 
-Most of the top's hold buffers sit on scan chain links, where the scan shift repair pads hold slack up to its 0.1 ns margin.
+Of the top's hold cells, 698 come from the scan shift ECO on the routed design, which pads every scan shift hold path up to its 0.1 ns margin, and the rest from the repairs after the clock tree (46 and 11) and on the global routes (319).
 
 Timing across the levels
 ------------------------
 
-The top times each group by its Liberty view. Flat timing of both routed levels, with each level's extracted parasitics from its sign-off run, is run by ``make check-flat-timing``. On runs G6 and T6 it gives, at the worst corner, +1.208 ns of setup and +0.096 ns of hold in ``func``, and +2.450 ns of setup and +0.009 ns of hold in ``scan_shift``. The group's Liberty view reads hold at its ``scan_in`` pins about 0.14 ns better than flat timing does, so the top puts a delay cell ahead of each of those pins. Any chip-level use of the views should leave that margin at the group's pins, or time the block flat.
+The top's sign-off times each group by its Liberty view. ``make check-flat-timing`` times both routed levels flat, with each level's parasitics from its sign-off run and the top's constraints as that run resolved them. On G7 and T7 it gives +0.985 ns of setup and +0.070 ns of hold in ``func``, and +2.746 ns of setup and +0.019 ns of hold in ``scan_shift`` (at ``s_axi_aclk``), each at its worst corner.
+
+``make check-views`` compares each view with flat timing at every pin of every group and every port of the block, in both modes at both corners. Its slacks are taken without common path pessimism removal on either side, so they are lower than sign-off's and serve only the comparison. A difference is the view's slack less the flat slack, so a positive figure means the view reads better. The check fails where a view reads more than 0.02 ns better than flat timing at a pin whose flat slack is under 0.5 ns. The tables below are written by that command.
+
+.. list-table:: Partition pins, the top with the group's view against flat timing, runs G7 and T7
+   :header-rows: 1
+
+   * - Class
+     - Mode
+     - Corner
+     - Setup, view (ns)
+     - Setup, flat (ns)
+     - Largest setup difference (ns)
+     - Hold, view (ns)
+     - Hold, flat (ns)
+     - Largest hold difference (ns)
+   * - sample and code-write inputs
+     - func
+     - fast
+     - +5.209
+     - +5.211
+     - -0.012 (u_group3/cw_data[41])
+     - +0.341
+     - +0.343
+     - +0.011 (u_group3/cw_data[41])
+   * - sample and code-write inputs
+     - func
+     - slow
+     - +1.101
+     - +1.104
+     - -0.014 (u_group3/cw_data[41])
+     - +1.094
+     - +1.096
+     - +0.014 (u_group3/cw_data[41])
+   * - sample and code-write inputs
+     - scan_shift
+     - fast
+     - +37.672
+     - +37.674
+     - -0.012 (u_group3/cw_data[41])
+     - +0.322
+     - +0.324
+     - +0.011 (u_group3/cw_data[41])
+   * - sample and code-write inputs
+     - scan_shift
+     - slow
+     - +33.528
+     - +33.530
+     - -0.014 (u_group3/cw_data[41])
+     - +1.038
+     - +1.040
+     - +0.014 (u_group3/cw_data[41])
+   * - dump-read inputs
+     - func
+     - fast
+     - +5.446
+     - +5.445
+     - -0.006 (u_group3/dr_addr[8])
+     - +0.224
+     - +0.226
+     - +0.005 (u_group3/dr_addr[8])
+   * - dump-read inputs
+     - func
+     - slow
+     - +1.857
+     - +1.857
+     - -0.011 (u_group3/dr_addr[8])
+     - +0.777
+     - +0.779
+     - +0.010 (u_group3/dr_addr[8])
+   * - dump-read inputs
+     - scan_shift
+     - fast
+     - +37.909
+     - +37.908
+     - -0.006 (u_group3/dr_addr[8])
+     - +0.205
+     - +0.207
+     - +0.005 (u_group3/dr_addr[8])
+   * - dump-read inputs
+     - scan_shift
+     - slow
+     - +34.283
+     - +34.283
+     - -0.011 (u_group3/dr_addr[8])
+     - +0.721
+     - +0.723
+     - +0.010 (u_group3/dr_addr[8])
+   * - dump-read outputs
+     - func
+     - fast
+     - +5.396
+     - +5.396
+     - +0.025 (u_group0/dr_data[1])
+     - +0.224
+     - +0.223
+     - -0.033 (u_group0/dr_data[1])
+   * - dump-read outputs
+     - func
+     - slow
+     - +1.909
+     - +1.911
+     - -0.016 (u_group0/dr_data[14])
+     - +0.594
+     - +0.595
+     - +0.010 (u_group0/dr_data[8])
+   * - dump-read outputs
+     - scan_shift
+     - fast
+     - +37.859
+     - +37.859
+     - +0.025 (u_group0/dr_data[1])
+     - +0.205
+     - +0.204
+     - -0.034 (u_group0/dr_data[1])
+   * - dump-read outputs
+     - scan_shift
+     - slow
+     - +34.335
+     - +34.338
+     - -0.016 (u_group0/dr_data[14])
+     - +0.538
+     - +0.539
+     - +0.010 (u_group0/dr_data[8])
+   * - event outputs
+     - func
+     - fast
+     - +5.590
+     - +5.591
+     - -0.002 (u_group1/ev_chan[2])
+     - +0.247
+     - +0.246
+     - +0.003 (u_group0/ev_stamp[1])
+   * - event outputs
+     - func
+     - slow
+     - +2.495
+     - +2.493
+     - -0.003 (u_group1/ev_chan[1])
+     - +0.613
+     - +0.613
+     - +0.003 (u_group0/ev_stamp[1])
+   * - event outputs
+     - scan_shift
+     - fast
+     - +38.053
+     - +38.054
+     - -0.002 (u_group0/ev_stamp[1])
+     - +0.228
+     - +0.227
+     - +0.003 (u_group0/ev_stamp[1])
+   * - event outputs
+     - scan_shift
+     - slow
+     - +34.922
+     - +34.919
+     - -0.003 (u_group1/ev_chan[1])
+     - +0.557
+     - +0.557
+     - +0.003 (u_group1/ev_stamp[7])
+   * - scan inputs
+     - func
+     - fast
+     - +3.542
+     - +3.589
+     - -0.010 (u_group0/scan_in[2])
+     - +0.106
+     - +0.072
+     - +0.011 (u_group0/scan_in[2])
+   * - scan inputs
+     - func
+     - slow
+     - +2.288
+     - +2.433
+     - -0.014 (u_group0/scan_in[2])
+     - +0.488
+     - +0.369
+     - +0.014 (u_group0/scan_in[2])
+   * - scan inputs
+     - scan_shift
+     - fast
+     - +23.009
+     - +23.052
+     - -0.011 (u_group0/scan_in[2])
+     - +1.084
+     - +1.054
+     - +0.011 (u_group0/scan_in[2])
+   * - scan inputs
+     - scan_shift
+     - slow
+     - +21.715
+     - +21.855
+     - -0.015 (u_group0/scan_in[2])
+     - +1.432
+     - +1.317
+     - +0.014 (u_group0/scan_in[2])
+   * - scan outputs
+     - func
+     - fast
+     - +3.577
+     - +3.541
+     - -0.002 (u_group1/scan_out[2])
+     - +0.205
+     - +0.242
+     - -0.003 (u_group0/scan_out[1])
+   * - scan outputs
+     - func
+     - slow
+     - +2.592
+     - +2.474
+     - -0.003 (u_group1/scan_out[3])
+     - +0.542
+     - +0.676
+     - -0.002 (u_group0/scan_out[1])
+   * - scan outputs
+     - scan_shift
+     - fast
+     - +23.037
+     - +23.005
+     - -0.002 (u_group1/scan_out[0])
+     - +0.189
+     - +0.223
+     - -0.003 (u_group0/scan_out[1])
+   * - scan outputs
+     - scan_shift
+     - slow
+     - +22.018
+     - +21.904
+     - -0.003 (u_group2/scan_out[3])
+     - +0.487
+     - +0.616
+     - -0.002 (u_group0/scan_out[1])
+
+.. list-table:: Block ports, a wrapper of the block's view against flat timing, runs G7 and T7
+   :header-rows: 1
+
+   * - Class
+     - Mode
+     - Corner
+     - Setup, view (ns)
+     - Setup, flat (ns)
+     - Largest setup difference (ns)
+     - Hold, view (ns)
+     - Hold, flat (ns)
+     - Largest hold difference (ns)
+   * - sample bus
+     - func
+     - fast
+     - +14.048
+     - +14.045
+     - +0.003 (samp_q[0])
+     - +1.468
+     - +1.471
+     - -0.004 (samp_q[0])
+   * - sample bus
+     - func
+     - slow
+     - +14.332
+     - +14.327
+     - +0.005 (samp_i[0])
+     - +0.850
+     - +0.855
+     - -0.005 (samp_q[2])
+   * - sample bus
+     - scan_shift
+     - fast
+     - +22.799
+     - +22.799
+     - -0.000 (samp_i[1])
+     - +1.583
+     - +1.583
+     - +0.000 (samp_q[0])
+   * - sample bus
+     - scan_shift
+     - slow
+     - +21.519
+     - +21.519
+     - -0.000 (samp_q[1])
+     - +2.337
+     - +2.337
+     - +0.000 (samp_q[1])
+   * - forwarded clock s_axi_aclk
+     - func
+     - fast
+     - not modelled
+     - +3.728
+     - 
+     - not modelled
+     - +0.270
+     - 
+   * - forwarded clock s_axi_aclk
+     - func
+     - slow
+     - not modelled
+     - +3.042
+     - 
+     - not modelled
+     - +0.697
+     - 
+   * - forwarded clock s_axi_aclk
+     - scan_shift
+     - fast
+     - not modelled
+     - +3.469
+     - 
+     - not modelled
+     - +0.014
+     - 
+   * - forwarded clock s_axi_aclk
+     - scan_shift
+     - slow
+     - not modelled
+     - +2.973
+     - 
+     - not modelled
+     - +0.193
+     - 
+   * - AXI4-Lite
+     - func
+     - fast
+     - not modelled
+     - +6.887
+     - 
+     - not modelled
+     - -0.016
+     - 
+   * - AXI4-Lite
+     - func
+     - slow
+     - not modelled
+     - +5.177
+     - 
+     - not modelled
+     - +0.054
+     - 
+   * - AXI4-Lite
+     - scan_shift
+     - fast
+     - not modelled
+     - +22.842
+     - 
+     - not modelled
+     - +0.175
+     - 
+   * - AXI4-Lite
+     - scan_shift
+     - slow
+     - not modelled
+     - +21.480
+     - 
+     - not modelled
+     - +0.593
+     - 
+   * - acquisition link
+     - func
+     - fast
+     - +3.592
+     - +3.594
+     - -0.002 (acq_ready)
+     - +0.033
+     - +0.035
+     - -0.002 (acq_data[3])
+   * - acquisition link
+     - func
+     - slow
+     - +2.411
+     - +2.416
+     - -0.005 (acq_ready)
+     - +0.214
+     - +0.218
+     - -0.004 (acq_data[0])
+   * - acquisition link
+     - scan_shift
+     - fast
+     - +23.057
+     - +23.057
+     - -0.005 (acq_data[26])
+     - +0.308
+     - +0.309
+     - +0.004 (acq_data[26])
+   * - acquisition link
+     - scan_shift
+     - slow
+     - +21.846
+     - +21.846
+     - -0.007 (acq_data[26])
+     - +1.001
+     - +1.001
+     - +0.006 (acq_data[26])
+   * - scan inputs
+     - func
+     - fast
+     - +3.591
+     - +3.589
+     - +0.002 (scan_in[16])
+     - +0.035
+     - +0.036
+     - -0.003 (scan_in[16])
+   * - scan inputs
+     - func
+     - slow
+     - +2.437
+     - +2.433
+     - +0.004 (scan_in[10])
+     - +0.166
+     - +0.169
+     - -0.004 (scan_in[10])
+   * - scan inputs
+     - scan_shift
+     - fast
+     - +22.535
+     - +22.535
+     - -0.004 (scan_in[17])
+     - +1.018
+     - +1.018
+     - +0.003 (scan_in[17])
+   * - scan inputs
+     - scan_shift
+     - slow
+     - +20.445
+     - +20.447
+     - -0.005 (scan_in[17])
+     - +1.118
+     - +1.117
+     - +0.005 (scan_in[17])
+   * - scan outputs
+     - func
+     - fast
+     - +3.393
+     - +3.396
+     - -0.004 (scan_out[1])
+     - +0.243
+     - +0.242
+     - +0.003 (scan_out[16])
+   * - scan outputs
+     - func
+     - slow
+     - +1.872
+     - +1.877
+     - -0.008 (scan_out[1])
+     - +0.678
+     - +0.676
+     - +0.002 (scan_out[19])
+   * - scan outputs
+     - scan_shift
+     - fast
+     - +22.640
+     - +22.640
+     - -0.002 (scan_out[1])
+     - +0.222
+     - +0.223
+     - -0.002 (scan_out[16])
+   * - scan outputs
+     - scan_shift
+     - slow
+     - +20.404
+     - +20.407
+     - -0.004 (scan_out[16])
+     - +0.614
+     - +0.616
+     - -0.006 (scan_out[16])
+
+When the block is timed by these views, keep 0.02 ns of hold margin at each group's pins and at the block's ports. The views give no arc for ``s_axi_aclk`` and tie the ``s_axi_*`` arcs to core_clk rather than to the divided clock, so the AXI4-Lite port and the forwarded clock must be timed from the netlists and the SPEF of the corner (``madoc_trk.v``, ``trk_group.v``, ``madoc_trk_slow.spef`` and ``trk_group_slow.spef`` with ``-path`` for each group, and the same at the fast corner), with the hand-off SDC.
+
+Not checked
+-----------
+
+* The block's timing at the chip's own clock insertion: every figure here is counted from the block's own pins.
+* Dynamic supply drop and the benefit of the decap. Only static drop was computed.
+* Density and metal fill, which are left to the chip.
+* The typical-corner views are written but not compared with flat timing.
+* The kit's stricter antenna deck was run once by hand on an earlier top (T6) and is not one of the project's checks.

@@ -258,7 +258,7 @@ Each level gets decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) of five 
      - Power (sign-off)
      - Switched in a cycle
      - Decap target
-     - Cells placed
+     - Cells placed (G7, T7)
      - Area
    * - ``trk_group``
      - 38.3 mW (G6)
@@ -270,8 +270,8 @@ Each level gets decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) of five 
      - 35.4 mW (T6, 188.7 mW less 153.3 mW in groups and SRAMs)
      - 185 pF
      - 0.925 nF
-     - 24,748 + 2,581
-     - 333,051 um2
+     - 24,805 + 2,466
+     - 332,941 um2
 
 The cells' capacitance comes from the kit's transistor models at the typical corner, 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4`` (``make decap-capacitance``). The cells are inserted after global routing and antenna repair, where the static drop is highest, so they gather where current is drawn: around the clock tree's buffers and among the flops of the engines and the loop engine. The SRAMs' timing views carry almost no power, so the drop map does not favour them. The decap beside them is what the neighbouring logic draws there: 1,627 decap cells of the group lie within 40 um of an SRAM's halo. The decap is placed before detailed routing, because decap cells added beside routed wires break Metal1 rule M1.b. Placed this way, the group's layout with 29,777 decap cells passed the kit's DRC deck with no marker (run G7). The fill that follows routing is plain fill cells.
 

@@ -176,3 +176,23 @@ Every run that decided something has a record beside this table. Slacks are at t
      -
      -
      - ``12_mutants.rst``
+   * - G7
+     - trk_group
+     - sign-off PASS, outline set, decap, views from sign-off's extraction
+     - +0.985
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 520,871 cells, 20,821 placed
+     - ``18_hand_off_rebuild.rst``, ``13_frozen_outline.rst``, ``14_decap.rst``, ``15_antenna_values.rst``, ``16_timing_views.rst``, ``17_hold_cells.rst``
+   * - T7
+     - madoc_trk
+     - sign-off PASS, outline set, decap, antenna-valued group abstract
+     - +1.04
+     - 0
+     - +0.069 (func, fast)
+     - 0
+     - 0
+     - 679,068 std cells, 36,022 placed
+     - ``18_hand_off_rebuild.rst``

@@ -5,35 +5,35 @@ madoc_trk,bench_engine_msps,44.338
 madoc_trk,bench_records,136
 madoc_trk,bench_tracking_from_ns,1.49508e+06
 madoc_trk,bench_tracking_to_ns,1.70765e+06
-madoc_trk,cell_area_um2,681037
+madoc_trk,cell_area_um2,679068
 madoc_trk,core_area_um2,8.79493e+06
 madoc_trk,die_area_um2,8.97354e+06
 madoc_trk,excepted_endpoints,72
 madoc_trk,exceptions,14
-madoc_trk,hold_slack_ns,0.040356
+madoc_trk,hold_slack_ns,0.069016
 madoc_trk,max_delays_ns,12.518
 madoc_trk,period_ns,7.518
-madoc_trk,power_mw,188.735
-madoc_trk,setup_slack_ns,1.20814
+madoc_trk,power_mw,188.766
+madoc_trk,setup_slack_ns,1.03565
 madoc_trk,synth_cells,27565
 madoc_trk,timed_endpoints,29688
-madoc_trk,wire_length_um,3.13357e+06
+madoc_trk,wire_length_um,3.11168e+06
 trk_group,bench_channels_tracking,24
 trk_group,bench_cycles,231726
 trk_group,bench_engine_msps,44.338
 trk_group,bench_records,136
 trk_group,bench_tracking_from_ns,1.49508e+06
 trk_group,bench_tracking_to_ns,1.70765e+06
-trk_group,cell_area_um2,520230
+trk_group,cell_area_um2,520871
 trk_group,core_area_um2,1.39333e+06
 trk_group,die_area_um2,1.44463e+06
 trk_group,excepted_endpoints,8
 trk_group,exceptions,8
-trk_group,hold_slack_ns,0.095963
+trk_group,hold_slack_ns,0.095239
 trk_group,max_delays_ns,5
 trk_group,period_ns,7.518
-trk_group,power_mw,38.3219
-trk_group,setup_slack_ns,1.28605
+trk_group,power_mw,38.3508
+trk_group,setup_slack_ns,0.985038
 trk_group,synth_cells,15913
 trk_group,timed_endpoints,24615
-trk_group,wire_length_um,1.40383e+06
+trk_group,wire_length_um,1.40332e+06
