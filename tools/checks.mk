@@ -11,7 +11,7 @@ kit_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 check_sim = poppy sim --seed 1 --threads $(CHECKS_THREADS) $(kit_models)
 
-.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final
+.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final group-bench-sim
 
 # reset from x on the RTL
 # RESET_CASE is a folder of RTL files that replace those of the same name
@@ -49,3 +49,22 @@ scan-sim-final:
 	    build/group/final/trk_group.v build/group/4_place.log
 	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_TOP) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top_final \
 	    build/top/final/madoc_trk.v build/top/4_place.log build/group/final/trk_group.v
+
+# the partition bench on the RTL, every run
+# GROUP_BENCH_CASE is a folder whose edit.py spoils trk_group.sv; the target then must fail
+GROUP_BENCH_CASE ?=
+GROUP_BENCH_RUNS := events stops
+group_bench_out = $(CHECKS_BUILD)/$(if $(GROUP_BENCH_CASE),$(notdir $(GROUP_BENCH_CASE)),group_bench)
+
+group-bench-sim:
+	rm -rf $(group_bench_out) && mkdir -p $(group_bench_out)
+	$(if $(GROUP_BENCH_CASE),python3 $(GROUP_BENCH_CASE)/edit.py,cp) rtl/trk_group.sv $(group_bench_out)/trk_group.sv
+	grep -v PDK_ROOT tb/trk_group_tb.f | sed 's#^rtl/trk_group.sv$$#$(group_bench_out)/trk_group.sv#' > $(group_bench_out)/files.f
+	@status=0; \
+	for run in $(GROUP_BENCH_RUNS); do \
+	    $(check_sim) -f $(group_bench_out)/files.f --top trk_group_tb +test=$$run > $(group_bench_out)/$$run.log 2>&1; \
+	    verdict=$$(grep '^BENCH' $(group_bench_out)/$$run.log | tail -1); \
+	    echo "$$run: $${verdict:-no verdict}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
