@@ -63,3 +63,10 @@ from = ["rst_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 modes = ["func"]
 reason = "the partition's reset is asserted asynchronously and released through its own two-flop station"
+
+# partition bench
+
+[[extra_bench]]
+top = "trk_group_tb"
+files = ["tb/trk_group_tb.sv"]
+plusargs = ["+test=events", "+test=stops"]
