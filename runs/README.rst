@@ -196,3 +196,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - 679,068 std cells, 36,022 placed
      - ``18_hand_off_rebuild.rst``
+   * - R1
+     - both
+     - release 1.0 from a clean checkout of 36adf56: ``make signoff``, ``make handoff``, ``--release`` at both levels, PASS
+     - +0.985
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - as G7 and T7
+     - ``19_release_1_0.rst``
