@@ -206,3 +206,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - as G7 and T7
      - ``19_release_1_0.rst``
+   * - R2
+     - both
+     - release 1.0 rebuilt from an empty build folder on a new build machine at fdb585c: ``make signoff``, ``make handoff``, ``--release`` at both levels and CI, PASS
+     - +0.985
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - as G7 and T7
+     - ``20_release_rebuild.rst``
