@@ -11,7 +11,7 @@ kit_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 check_sim = poppy sim --seed 1 --threads $(CHECKS_THREADS) $(kit_models)
 
-.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final group-bench-sim
+.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final group-bench-sim top-bench-sim
 
 # reset from x on the RTL
 # RESET_CASE is a folder of RTL files that replace those of the same name
@@ -50,6 +50,9 @@ scan-sim-final:
 	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_TOP) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top_final \
 	    build/top/final/madoc_trk.v build/top/4_place.log build/group/final/trk_group.v
 
+# BENCH_EXTRA adds sources to both bench targets below, such as a monitor bound into trk_group
+BENCH_EXTRA ?=
+
 # the partition bench on the RTL, every run
 # GROUP_BENCH_CASE is a folder whose edit.py spoils trk_group.sv; the target then must fail
 GROUP_BENCH_CASE ?=
@@ -62,8 +65,29 @@ group-bench-sim:
 	grep -v PDK_ROOT tb/trk_group_tb.f | sed 's#^rtl/trk_group.sv$$#$(group_bench_out)/trk_group.sv#' > $(group_bench_out)/files.f
 	@status=0; \
 	for run in $(GROUP_BENCH_RUNS); do \
-	    $(check_sim) -f $(group_bench_out)/files.f --top trk_group_tb +test=$$run > $(group_bench_out)/$$run.log 2>&1; \
+	    $(check_sim) -f $(group_bench_out)/files.f $(BENCH_EXTRA) --top trk_group_tb +test=$$run > $(group_bench_out)/$$run.log 2>&1; \
 	    verdict=$$(grep '^BENCH' $(group_bench_out)/$$run.log | tail -1); \
+	    echo "$$run: $${verdict:-no verdict}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
+# the top's bench on the RTL, every run of design.json unless TOP_BENCH_RUNS names some
+# TOP_BENCH_CASE is a folder whose edit.py spoils trk_group.sv
+TOP_BENCH_CASE ?=
+bench_plusargs = python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; print(runs[sys.argv[1]] if sys.argv[1:] else " ".join(runs))'
+TOP_BENCH_RUNS ?= $(shell $(bench_plusargs))
+top_bench_out = $(CHECKS_BUILD)/top_bench/$(if $(TOP_BENCH_CASE),$(notdir $(TOP_BENCH_CASE)),rtl)
+
+top-bench-sim:
+	rm -rf $(top_bench_out) && mkdir -p $(top_bench_out)
+	$(if $(TOP_BENCH_CASE),python3 $(TOP_BENCH_CASE)/edit.py,cp) rtl/trk_group.sv $(top_bench_out)/trk_group.sv
+	grep -v PDK_ROOT tb/madoc_trk_tb.f | sed 's#^rtl/trk_group.sv$$#$(top_bench_out)/trk_group.sv#' > $(top_bench_out)/files.f
+	@status=0; \
+	for run in $(TOP_BENCH_RUNS); do \
+	    args=$$($(bench_plusargs) $$run) || { echo "$$run: no such run in design.json"; status=1; continue; }; \
+	    $(check_sim) -f $(top_bench_out)/files.f $(BENCH_EXTRA) --top madoc_trk_tb $$args > $(top_bench_out)/$$run.log 2>&1; \
+	    verdict=$$(grep '^BENCH' $(top_bench_out)/$$run.log | tail -1); \
 	    echo "$$run: $${verdict:-no verdict}"; \
 	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; \
