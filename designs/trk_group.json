@@ -59,7 +59,8 @@
       "handoff": "+test=handoff +case=tests/cases/handoff",
       "cancel": "+test=cancel +case=tests/cases/cancel",
       "strong_stop": "+test=strong_stop +case=tests/cases/strong_stop",
-      "writes": "+test=writes"
+      "writes": "+test=writes",
+      "stop_crowding": "+test=stop_crowding"
     },
     "instance": "dut.u_group0"
   },

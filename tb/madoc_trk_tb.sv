@@ -138,6 +138,7 @@ module madoc_trk_tb;
   `include "case_runs.svh"
   `include "reset_run.svh"
   `include "write_crowding.svh"
+  `include "stop_crowding.svh"
 
   task automatic core_clock_loop();
     forever begin
@@ -164,7 +165,7 @@ module madoc_trk_tb;
       $display("core_clk period %0.3f ns", core_period);
     void'($value$plusargs("poll_ns=%f", poll_gap_ns));
 
-    if ((test_name != "resets" && test_name != "writes") || has_case_file("params.hex"))
+    if ((test_name != "resets" && test_name != "writes" && test_name != "stop_crowding") || has_case_file("params.hex"))
       load_case();
     if ($value$plusargs("watchdog_us=%f", watchdog_ns))
       watchdog_ns = watchdog_ns * 1000.0;
@@ -188,10 +189,12 @@ module madoc_trk_tb;
     join_none
 
     if (test_name != "workload" && test_name != "handoff" && test_name != "cancel" && test_name != "host"
-        && test_name != "saturation" && test_name != "resets" && test_name != "strong_stop" && test_name != "writes")
+        && test_name != "saturation" && test_name != "resets" && test_name != "strong_stop" && test_name != "writes"
+        && test_name != "stop_crowding")
       fail($sformatf("unknown test %s", test_name));
     if (error_count == 0) begin
-      samp_edge_limit = ((test_name == "resets" || test_name == "writes") && expected_total == 0) ? 0 : sample_total + 3;
+      samp_edge_limit = ((test_name == "resets" || test_name == "writes" || test_name == "stop_crowding") && expected_total == 0)
+                        ? 0 : sample_total + 3;
       power_up_reset();
       if (test_name == "host")
         host_register_checks();
@@ -210,6 +213,8 @@ module madoc_trk_tb;
         saturation_checks();
       else if (test_name == "writes")
         write_crowding();
+      else if (test_name == "stop_crowding")
+        stop_crowding();
       else if (test_name == "resets" && expected_total == 0)
         while (!commands_done)
           @(bench_progress);
@@ -217,7 +222,7 @@ module madoc_trk_tb;
         case_end();
       if (test_name == "resets")
         reset_sweep();
-      else if (test_name != "saturation" && test_name != "writes")
+      else if (test_name != "saturation" && test_name != "writes" && test_name != "stop_crowding")
         case_report();
     end
     finish_run();
