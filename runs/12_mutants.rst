@@ -93,7 +93,7 @@ The partition bench drives the pins directly and sends exactly that sequence (it
 
 A fourth round added the top's run ``stop_crowding``, written from the host stop, the acquisition hand-off, the spine's alternation of its two write sources and the rule that a stopped channel gives no further record or event. In each group and round it stops a running channel of each engine with ``STOP_CMD`` and starts two others of the group by hand-offs, whose second beat transfers from 22 cycles before to 21 cycles after the ``s_axi_aclk`` edge after which the stop is presented, one offset for each group and round. Over that range the start first holds back the stop and then waits behind it, and from offset 17 also behind a second host stop, which the first step of each group sends straight after the first stop's response. A broadcast code write follows every stop. Each of the 44 offsets is taken with the stop in both engines, 88 stops of running channels and 44 second stops in all. A stopped channel must leave its record and dump bank 1 unchanged (no channel writes bank 1 in this run), and every started channel must give its first record as predicted. The run takes 30,530 core_clk cycles (230 us simulated, 0.45 s in Verilator). It passes in ``build/signoff/stop_top`` and ``build/signoff/stop_group`` (``--only lock,design,bench``) and in the simulator (``make -f tools/checks.mk top-bench-sim``), and fails on ``tests/cases/top_bench_stop_ignored``, where engine 1 ignores every stop, with "channel 3 wrote dump bank 1 after its stop: word 7 held xxxxxxxx, then 3ef0fffe".
 
-It does not catch 20: with ``TOP_BENCH_CASE=tests/cases/group_bench_stop_lost`` all nine runs pass in the simulator. The monitor ``tests/stop_window/stop_window.sv``, bound into every ``trk_group`` through ``BENCH_EXTRA`` and kept out of the sign-off bench, measured the argument above. Over the nine runs 175 stops reached the groups' pins. The closest slot write followed 9 cycles after a stop (the second host stop, closer than the 13 cycles of the argument but still well past the longest slot wait), a hand-off's start phase came 19 cycles or more after one, no slot write loaded while a stop waited and every stop reached its engine through the newer slot. In the partition bench's ``stops`` run the same monitor counts 107 slot writes exactly 3 cycles after a stop and 36 stops through the older slot. ``--only design,bench,mutants -j 4 --out build/signoff/stop_mut_group`` again caught 20 only in ``stops`` and left 22 and 24 (28 of 30 general, 20 of 20 control), with "all: 86.7% by the design's own bench alone, which is what binds at a release" and the same note of 95.0% for control. ``--only design,bench,coverage,mutants -j 4 --out build/signoff/stop_mut_top`` caught 30 of 30 general and 19 of 20 control, with 107 the only survivor, and coverage stayed at 99.408% of lines and 97.724% of branches. That run proved 94 equivalent, with 99 and 103, and counted 20 other control mutants, where 94 had survived in ``mut_top2``. At a release the argument above remains the answer for 20.
+It does not catch 20: with ``TOP_BENCH_CASE=tests/cases/group_bench_stop_lost`` all nine runs pass in the simulator. The monitor ``tests/stop_window/stop_window.sv``, bound into every ``trk_group`` through ``BENCH_EXTRA`` and kept out of the sign-off bench, measured the argument above. Over the nine runs 175 stops reached the groups' pins. The closest slot write followed 9 cycles after a stop (the second host stop, closer than the 13 cycles of the argument but still well past the longest slot wait), a hand-off's start phase came 19 cycles or more after one, no slot write loaded while a stop waited and every stop reached its engine through the newer slot. In the partition bench's ``stops`` run the same monitor counts 107 slot writes exactly 3 cycles after a stop and 36 stops through the older slot. ``--only design,bench,mutants -j 4 --out build/signoff/stop_mut_group`` again caught 20 only in ``stops`` and left 22 and 24 (28 of 30 general, 20 of 20 control), with "all: 86.7% by the design's own bench alone, which is what binds at a release" and the same note of 95.0% for control. ``--only design,bench,coverage,mutants -j 4 --out build/signoff/stop_mut_top`` caught 30 of 30 general and 19 of 20 control, with 107 the only survivor, and coverage stayed at 99.408% of lines and 97.724% of branches. That run proved 94 equivalent, with 99 and 103, and counted 20 other control mutants, where 94 had survived in ``mut_top2``. At a release the argument above remains the answer for 20. A whole ``make signoff`` with the new run then passed at both levels on the layouts of G7 and T7 (SIGNOFF PASS, ``record`` equal, ``gatesim`` now 18 items at the group), and there the top's mutation check counted 94 and 107 as survivors again, as at the release, so 94 keeps its argument. CI passed in a fresh clone at the same commit.
 
 Specification
 -------------
