@@ -45,4 +45,21 @@ The ``record`` check of all four sign-off runs found every figure equal to ``run
 
 Each timing view is written in a session of its own with only its corner loaded. The views of R2 were read for that. At the smallest slew and load, the clock-to-output arc of ``ev_valid`` in the group's views starts at 1.762 ns (slow), 1.116 ns (typical) and 0.753 ns (fast), and that of ``acq_ready`` in the top's ``func`` views at 3.763, 2.362 and 1.565 ns. No view that was read carries another corner's delays.
 
-Not run in R2: as in R1, the kit's stricter antenna deck, a dynamic drop analysis and the typical-corner view comparison.
+The kit's antenna deck was then run by hand in its stricter form on both GDS files of R2, in KLayout on one core each. That form is made at run time from the kit's deck, outside the repository: the diode flag is never set, and a net's ratio at a layer counts as zero only where a diode of more than 0.16 um2 is joined at or below that layer, so that a diode reached only through a higher metal protects nothing. Neither level gave a marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Markers
+     - Time
+   * - ``trk_group`` (G7 layout)
+     - 0
+     - 5.9 min
+   * - ``madoc_trk`` with its four groups (T7 layout)
+     - 0
+     - 20.3 min, 3.9 GB
+
+This run is not one of the project's checks, and the stricter form was not seen to fail on a bad input here, so a result of no marker shows only that the deck ran to its end on both files.
+
+Not run in R2: a dynamic drop analysis and the typical-corner view comparison.
