@@ -847,4 +847,4 @@ Not checked
 * Dynamic supply drop and the benefit of the decap. Only static drop was computed.
 * Density and metal fill, which are left to the chip.
 * The typical-corner views are written but not compared with flat timing.
-* The kit's antenna deck in its stricter form, which counts a diode only where it is joined at or below the metal being judged, is not one of the project's checks. It was run by hand on the GDS of both levels as rebuilt in run R2 and gave no marker (``runs/20_release_rebuild.rst``), and it was never seen to fail on a bad input.
+* The kit's antenna deck in its stricter form, which counts a diode only where it is joined at or below the metal being judged, is not one of the project's checks. It was run by hand on the GDS of both levels as rebuilt in run R2 and gave no marker (``runs/20_release_rebuild.rst``). It was seen to fail on a small bad input there.

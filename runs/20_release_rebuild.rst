@@ -60,6 +60,6 @@ The kit's antenna deck was then run by hand in its stricter form on both GDS fil
      - 0
      - 20.3 min, 3.9 GB
 
-This run is not one of the project's checks, and the stricter form was not seen to fail on a bad input here, so a result of no marker shows only that the deck ran to its end on both files.
+The stricter form was seen to fail on ``tests/cases/antenna_strict/make_gds.py``, which writes two gates of 0.13 um2 under a Metal2 plate of 100 um2, one without a diode and one with a diode that joins the net only on Metal3. The kit's deck marked only the first (6 markers, Ant.b_Metal2 to Ant.b_TopMetal2), and the stricter form marked both (12 markers). This run is not one of the project's checks, and no make target runs it.
 
 Not run in R2: a dynamic drop analysis and the typical-corner view comparison.
