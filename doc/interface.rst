@@ -1,7 +1,7 @@
 Interface and behaviour
 =======================
 
-Madoc-TRK tracks up to ``CHANNELS`` signals at once (24 with two engines a group, up to 48 with four). Each channel wipes its own carrier off a common complex baseband stream, correlates the result with a local copy of its spreading code at five code offsets, and hands the sums to a central loop engine once per code period. The loop engine closes the carrier and code loops, writes new NCO words back to the channel and leaves a measurement record for the host. This page gives every rule that is visible at the ports of ``madoc_trk`` and of the partition ``trk_group``, and the arithmetic that fixes each result to the bit. The reference model in ``model/`` implements the same rules.
+Madoc-TRK tracks up to ``CHANNELS`` signals at once (24 with two engines a group, up to 48 with four). Each channel wipes its own carrier off a common complex baseband stream, correlates the result with a local copy of its spreading code at five code offsets, and hands the sums to a central loop engine once per code period. The loop engine closes the carrier and code loops, writes new NCO words back to the channel and leaves a measurement record for the host. This page gives every rule that is visible at the ports of ``madoc_trk`` and of the partition ``trk_group``, and the arithmetic that fixes each result to the bit. It describes release 1.1. Release 1.0 differs only in the rule for a strong channel that does not run, given under Revisions. The reference model in ``model/`` implements the rules of release 1.0, and the model of release 1.1 is made from it by the patches in ``eco/``.
 
 Numbers are two's complement where signed. Sample indices are 32 bits wide and are compared by their difference modulo 2^32, read as signed. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity. Widths wrap unless a rule says otherwise.
 
@@ -308,7 +308,7 @@ The slave takes one write and one read at a time. A write completes when both th
    * - 0x0010
      - ``STRONG``
      - RW
-     - [5:0] first strong channel, [7] its enable, [13:8] second strong channel, [15] its enable
+     - [5:0] first strong channel, [7] its enable, [13:8] second strong channel, [15] its enable (an enabled strong channel takes part only while it runs)
    * - 0x0014
      - ``PLL_GAIN``
      - RW
@@ -431,9 +431,25 @@ For the served channel ``c`` with epoch ``E``, each enabled strong channel ``s``
 * If some known epoch of ``s`` is at or after ``E``, the nearest known epoch is taken.
 * Otherwise the event waits. It stops waiting when an epoch of ``s`` at or after ``E`` becomes known, and the nearest known epoch is then taken. Where ``s`` has a known epoch, it also stops when ``T >= 2E - e1 + 256``, and ``e1`` is then taken. In any case it stops when ``T >= E + 24000 + 256``, and ``s`` then contributes the nearest of its known epochs that lie within 24,000 samples of ``E``, or nothing where none does.
 
-An epoch becomes known when its event reaches the loop engine and is not dropped. At most 255 samples pass between an epoch and that moment. A start or stop of ``s`` discards its known epochs, but a record already chosen for a waiting service is kept. A strong channel number above ``CHANNELS - 1`` counts as disabled. ``STRONG``, the gains and the bank in use are read when a service starts.
+An epoch becomes known when its event reaches the loop engine and is not dropped. At most 255 samples pass between an epoch and that moment. A start or stop of ``s`` discards its known epochs. A strong channel number above ``CHANNELS - 1`` counts as disabled. ``STRONG``, the gains and the bank in use are read when a service starts.
 
-A strong channel that is enabled but not running makes every other channel's service wait the full limit, so services fall behind and events replace each other (``OVERRUN``). The host must clear a strong channel's enable before it stops that channel. The prompt of ``s`` is its accumulators 4 and 5 (``PI``, ``PQ``). Because the wipe-off multiplies each sample by ``exp(-j*theta)``, the signal of ``s`` reaches the correlators of ``c`` turned by ``exp(j*(theta_s - theta_c))``, so the prompt is turned by the difference of the two records' window start phases before it is applied. With ``ps`` the window start phase of the strong record and ``pc`` that of the served record:
+A strong channel takes part only while it runs. It runs from the cycle in which the loop engine takes its start until the cycle in which the loop engine takes its stop, and it does not run from reset until its first start. A strong channel that does not run counts as disabled in every rule of this section, whatever its enable bit holds, so no event waits for it and it contributes nothing. The host can therefore stop a strong channel without first clearing its enable, and the channel contributes again from its next start.
+
+The record of each strong channel is chosen when the service starts, from the known epochs of that moment, by the rules above. A service that has started keeps the records it has chosen, because the loop engine takes no start or stop until that service ends. A waiting event holds no record. Where a start or stop of ``s`` meets a service of another channel ``c``, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The event of ``c`` waits for ``s`` when the stop of ``s`` is taken
+     - From that cycle the event no longer waits for ``s``. It is served once no other strong channel holds it, and ``s`` contributes nothing to it.
+   * - A stop of ``s`` and the start of a service of ``c`` are due in the same cycle
+     - The stop is taken first, and the service starts afterwards with ``s`` disabled, so ``s`` contributes nothing to it.
+   * - ``s`` is started again while the event of ``c`` is queued or waits
+     - The start is taken first and discards the known epochs of ``s``. From that cycle the event follows the rules above with the epochs of the new start only, as for any strong channel that has just started, and waits for an epoch of ``s`` at or after ``E`` or for the limit. The first epoch of ``s`` ends a code period after its start sample ``S``, and ``S`` lies at least 128 samples after the start is taken, so an event of ``c`` that waits for it can miss the next epoch of ``c``. The host avoids that by choosing the start's tag so that the first epoch of ``s`` follows an epoch of ``c`` closely.
+
+The prompt of ``s`` is its accumulators 4 and 5 (``PI``, ``PQ``). Because the wipe-off multiplies each sample by ``exp(-j*theta)``, the signal of ``s`` reaches the correlators of ``c`` turned by ``exp(j*(theta_s - theta_c))``, so the prompt is turned by the difference of the two records' window start phases before it is applied. With ``ps`` the window start phase of the strong record and ``pc`` that of the served record:
 
 * ``d = (ps - pc) mod 2^16``
 * ``m = ((d + 512) >> 10) mod 64``
@@ -540,3 +556,16 @@ Requests that meet
      - Replaces it and counts in ``OVERRUN``.
    * - Two events in one cycle
      - Both are queued. Events from different groups never concern the same channel.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Difference from the one before
+   * - 1.1
+     - A strong channel that does not run counts as disabled (see Cancellation). The record of a strong channel is chosen when the service starts.
+   * - 1.0
+     - First release. A strong channel counts as disabled only where its enable bit is clear or its number is above ``CHANNELS - 1``. A strong channel that is enabled but not running makes every other channel's event wait the full limit, so services fall behind and events replace each other (``OVERRUN``), and the host must clear a strong channel's enable before it stops that channel. The rule for a start or stop of ``s`` reads: a start or stop of ``s`` discards its known epochs, but a record already chosen for a waiting service is kept.
