@@ -11,7 +11,7 @@ kit_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 check_sim = poppy sim --seed 1 --threads $(CHECKS_THREADS) $(kit_models)
 
-.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final group-bench-sim top-bench-sim
+.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final scan-sim-eco group-bench-sim top-bench-sim
 
 # reset from x on the RTL
 # RESET_CASE is a folder of RTL files that replace those of the same name
@@ -49,6 +49,12 @@ scan-sim-final:
 	    build/group/final/trk_group.v build/group/4_place.log
 	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_TOP) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top_final \
 	    build/top/final/madoc_trk.v build/top/4_place.log build/group/final/trk_group.v
+
+# the same on the routed netlist of release 1.1, whose added registers are on no chain
+SCAN_DESCRIPTION_ECO ?= build/eco/top/final/madoc_trk_scan.csv
+scan-sim-eco:
+	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_ECO) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_eco_final \
+	    build/eco/top/final/madoc_trk.v build/top/4_place.log build/group/final/trk_group.v
 
 # BENCH_EXTRA adds sources to both bench targets below, such as a monitor bound into trk_group
 BENCH_EXTRA ?=
