@@ -421,7 +421,7 @@ The top extends each event's 8-bit stamp to the full epoch index ``E``. It is th
 Order of service
 ~~~~~~~~~~~~~~~~
 
-A queued event is ready unless it waits for a strong channel, as below. The loop engine serves the ready event with the lowest ``E``, and the lowest channel number among equal ``E``. The results do not depend on this order. Every write-back must reach its group before the channel's next epoch. The service bound that makes this hold is given in the plan.
+A queued event is ready unless it waits for a strong channel, as below. The loop engine serves the ready event with the lowest ``E``, and the lowest channel number among equal ``E``. Events that become ready in the same sample are served in the order in which the loop engine's scan over the channels finds them ready, so a higher channel number can come first. The results do not depend on this order, except where a start or stop is taken between two such services (see Cancellation). Every write-back must reach its group before the channel's next epoch. The service bound that makes this hold is given in the plan.
 
 Cancellation
 ~~~~~~~~~~~~
