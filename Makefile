@@ -26,7 +26,8 @@ TOP_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BU
         groute-group groute-top route-group route-top final-group final-top views-group views-top \
         check-floorplan check-floorplan-top check-clocks check-flat-timing check-views \
         check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance ci-flow \
-        equivalence-group test signoff scan-description handoff pictures model clean FORCE
+        equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco \
+        scan-description-eco targets-eco checks-eco clean FORCE
 
 all: place-group place-top
 
@@ -171,13 +172,17 @@ $(TOP_PARASITICS): $(BUILD)/top/7_final.odb $(GROUP_LEF) flow/extract.tcl
 	$(call extract,top,madoc_trk,$(GROUP_LEF),$@)
 
 # the whole block as the chip sees it, both levels flat; a session for each mode and corner
+# $(call top_views,FOLDER,PARASITICS)
+define top_views
+for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(1)/abstract VIEW_CONSTRAINTS=constraints \
+    VIEW_NETLIST=$(1)/final/madoc_trk.v VIEW_PARASITICS=$(2) \
+    VIEW_GROUP_NETLIST=$(BUILD)/group/final/trk_group.v VIEW_GROUP_PARASITICS=$(GROUP_PARASITICS) \
+    FLOW_THREADS=$(LAYOUT_THREADS) $(call layout,flow/block_view.tcl,$(1)/abstract_$${mode}_$${corner}.log) || exit 1; \
+done; done
+endef
 $(TOP_TIMING) &: $(TOP_PARASITICS) $(GROUP_PARASITICS) flow/block_view.tcl flow/parasitics.tcl
-	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(BUILD)/top/abstract VIEW_CONSTRAINTS=constraints \
-	    VIEW_NETLIST=$(BUILD)/top/final/madoc_trk.v VIEW_PARASITICS=$(TOP_PARASITICS) \
-	    VIEW_GROUP_NETLIST=$(BUILD)/group/final/trk_group.v VIEW_GROUP_PARASITICS=$(GROUP_PARASITICS) \
-	    FLOW_THREADS=$(LAYOUT_THREADS) $(call layout,flow/block_view.tcl,$(BUILD)/top/abstract_$${mode}_$${corner}.log) || exit 1; \
-	done; done
+	$(call top_views,$(BUILD)/top,$(TOP_PARASITICS))
 
 # the routed top as the chip sees it, with the antenna values of its pins
 $(TOP_LEF): $(BUILD)/top/7_final.odb flow/block_lef.tcl flow/antenna.tcl
@@ -270,9 +275,10 @@ check-levels-group:
 	    $(call layout,scripts/check_levels.tcl,$(TARGETS_OUT)/levels_group.log)
 	@$(call show_table,$(TARGETS_OUT)/levels_group.log)
 
+TOP_RESULTS ?= $(BUILD)/top
 check-levels-top:
 	@mkdir -p $(TARGETS_OUT)
-	$($(BUILD)/top/env) FLOW_THREADS=$(TARGETS_THREADS) SIGNOFF_RUN=$(TOP_SIGNOFF_RUN) \
+	$($(BUILD)/top/env) FLOW_RESULTS=$(TOP_RESULTS) FLOW_THREADS=$(TARGETS_THREADS) SIGNOFF_RUN=$(TOP_SIGNOFF_RUN) \
 	    $(call layout,scripts/check_levels.tcl,$(TARGETS_OUT)/levels_top.log)
 	@$(call show_table,$(TARGETS_OUT)/levels_top.log)
 
@@ -306,15 +312,18 @@ test:
 # which needs it, and the project's own checks; every step runs, and any failure fails the target
 SIGNOFF_THREADS := 8
 SIGNOFF_OUT := $(BUILD)/signoff
+# Release 1.1's top, the ECO on release 1.0's routed top, follows with its own run and checks.
 signoff:
-	$(MAKE) final-group views-group final-top views-top
+	$(MAKE) final-group views-group final-top views-top final-eco views-eco
 	@status=0; \
 	signoff run $(SIGNOFF)/trk_group.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/trk_group || status=1; \
 	signoff run $(SIGNOFF)/madoc_trk.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/madoc_trk || status=1; \
+	signoff run $(SIGNOFF)/madoc_trk_eco1.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/madoc_trk_eco1 || status=1; \
 	$(MAKE) --no-print-directory targets GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group \
 	    TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory scan-description scan-sim-final || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 
 # scan description of each routed level for the tester, traced from its netlist
@@ -330,7 +339,88 @@ $(SCAN_DESCRIPTION_TOP): $(BUILD)/top/7_final.odb $(BUILD)/group/7_final.odb $(s
 	    --csv $@ --rst $(@:.csv=.rst) --title "Scan chains of madoc_trk"
 scan-description: $(SCAN_DESCRIPTION_GROUP) $(SCAN_DESCRIPTION_TOP)
 
-# hand-off views of both routed levels
+# functional ECO 1 (release 1.1)
+# The patches in eco/ apply to a copy of the released RTL, model and testbench under build/, never
+# to the checkout, so that the released design rebuilds as it was signed off. The patched model
+# then writes the copy's bench cases.
+ECO := $(BUILD)/eco
+ECO_TREE := $(ECO)/tree
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch)
+ECO_SOURCES := $(TOP_RTL) $(wildcard tb/* model/*.py) design.json
+ECO_RTL = $(addprefix $(ECO_TREE)/,$(TOP_RTL))
+ECO_NETLIST := $(ECO)/synth/madoc_trk.v
+
+$(ECO)/tree.sha256: FORCE
+	$(call digest,$(ECO_PATCHES) $(ECO_SOURCES) $(wildcard tests/cases/*/*.hex))
+$(ECO_TREE)/done: $(ECO)/tree.sha256
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/tests
+	cp -r rtl tb model design.json $(ECO_TREE)/
+	cp -r tests/cases $(ECO_TREE)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
+	python3 $(ECO_TREE)/model/gen_cases.py > $(ECO)/cases.log 2>&1 || { tail -20 $(ECO)/cases.log; exit 1; }
+	touch $@
+eco-tree: $(ECO_TREE)/done
+
+$(ECO)/synth/inputs.sha256: $(ECO_TREE)/done $(GROUP_TIMING) FORCE
+	$(call digest,$(ECO_RTL) $(TOP_SDC) tools/synth.tcl $(GROUP_TIMING))
+$(ECO_NETLIST): $(ECO)/synth/inputs.sha256
+	$(call synthesize,madoc_trk,$(@D),$(ECO_RTL),$(TOP_SDC),trk_group,$(GROUP_TIMING))
+synth-eco: $(ECO_NETLIST)
+
+# the ECO on the released top's routed database; cells, nets and pins that it changes are listed
+# in $(ECO)/top beside the layout
+ECO_REGISTERS := u_loop_engine.u_event_queue.running* u_loop_engine.u_event_queue.scan2_excluded* u_loop_engine.lead_enable*
+ECO_TOP := $(ECO)/top
+$(ECO_TOP)/cones.tcl: $(ECO_NETLIST) $(BUILD)/top/7_final.odb scripts/eco_cones.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py $(ECO_NETLIST) $(BUILD)/top/final/madoc_trk.v \
+	    --lef $(call kit_file,lef,sg13g2_stdcell.lef) --registers $(foreach register,$(ECO_REGISTERS),'$(register)') --tcl $@ --report $(@D)/cones.txt
+$(ECO_TOP)/7_final.sha256: $(ECO_TOP)/cones.tcl FORCE
+	$(call digest,$(BUILD)/top/7_final.odb $(ECO_TOP)/cones.tcl $(TOP_SDC) $(FLOW_COMMON) flow/madoc_trk.tcl flow/eco.tcl)
+$(ECO_TOP)/7_final.odb: $(ECO_TOP)/7_final.sha256
+	cp $(BUILD)/top/7_final.odb $(ECO_TOP)/0_release.odb
+	$($(BUILD)/top/env) FLOW_RESULTS=$(ECO_TOP) FLOW_INPUT=0_release ECO_CONES=$(ECO_TOP)/cones.tcl \
+	    $(call layout,flow/eco.tcl,$(ECO_TOP)/eco.log)
+$(ECO_TOP)/final/madoc_trk.gds: $(ECO_TOP)/7_final.odb flow/gds.py $(GROUP_GDS)
+	klayout -zz -r flow/gds.py -rd top=madoc_trk -rd in_def=$(ECO_TOP)/final/madoc_trk.def -rd out=$@ \
+	    -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	    -rd lefs="$(KIT_LEFS) $(GROUP_LEF)" -rd cells="$(KIT_GDS) $(GROUP_GDS)" > $(ECO_TOP)/final/gds.log 2>&1 \
+	    || { tail -20 $(ECO_TOP)/final/gds.log; exit 1; }
+eco-top: $(ECO_TOP)/7_final.odb
+final-eco: $(ECO_TOP)/final/madoc_trk.gds
+
+# views of the ECO's top, as of the released one
+ECO_PARASITICS := $(ECO_TOP)/abstract/madoc_trk.nominal.spef
+ECO_LEF := $(ECO_TOP)/abstract/madoc_trk.lef
+ECO_TIMING := $(subst $(BUILD)/top/,$(ECO_TOP)/,$(TOP_TIMING))
+$(ECO_PARASITICS): $(ECO_TOP)/7_final.odb $(GROUP_LEF) flow/extract.tcl
+	$(call extract,eco/top,madoc_trk,$(GROUP_LEF),$@)
+$(ECO_TIMING) &: $(ECO_PARASITICS) $(GROUP_PARASITICS) flow/block_view.tcl flow/parasitics.tcl
+	$(call top_views,$(ECO_TOP),$(ECO_PARASITICS))
+$(ECO_LEF): $(ECO_TOP)/7_final.odb flow/block_lef.tcl flow/antenna.tcl
+	$($(BUILD)/top/env) FLOW_RESULTS=$(ECO_TOP) FLOW_INPUT=7_final $(call layout,flow/block_lef.tcl,$(ECO_TOP)/block_lef.log)
+views-eco: $(ECO_LEF) $(ECO_TIMING)
+
+# the project's own checks on the ECO's layout, against its own sign-off run
+SCAN_DESCRIPTION_ECO := $(ECO_TOP)/final/madoc_trk_scan.csv
+$(SCAN_DESCRIPTION_ECO): $(ECO_TOP)/7_final.odb $(BUILD)/group/7_final.odb $(scan_tracing)
+	python3 scripts/scan_description.py $(ECO_TOP)/final/madoc_trk.v --partition $(BUILD)/group/final/trk_group.v \
+	    --csv $@ --rst $(@:.csv=.rst) --title "Scan chains of madoc_trk, release 1.1"
+scan-description-eco: $(SCAN_DESCRIPTION_ECO)
+eco_checks = GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk_eco1 \
+    TOP_DATABASE=$(ECO_TOP)/7_final.odb TOP_RESULTS=$(ECO_TOP) TARGETS_OUT=$(BUILD)/targets_eco \
+    VIEWS_OUT=$(BUILD)/views_eco BLOCK_VIEWS=$(ECO_TOP)/abstract
+targets-eco: views-eco
+	$(MAKE) --no-print-directory targets $(eco_checks)
+checks-eco: views-eco scan-description-eco
+	@status=0; \
+	$(MAKE) --no-print-directory targets $(eco_checks) || status=1; \
+	$(MAKE) --no-print-directory reset-sim RESET_CASE=$(ECO_TREE)/rtl || status=1; \
+	$(MAKE) --no-print-directory scan-sim-eco || status=1; \
+	exit $$status
+
+# hand-off views of both routed levels of release 1.0, and of release 1.1's top in madoc_trk_eco1
+# beside them (its partition is release 1.0's)
 # Every view is checked before anything is copied, and a missing one fails the target.
 # Parasitics are extracted once with the kit's nominal rules and scaled to each corner.
 HANDOFF := $(BUILD)/handoff
@@ -338,45 +428,96 @@ HANDOFF_THREADS := 4
 HANDOFF_CORNERS := $(VIEW_CORNERS)
 HANDOFF_MODES := $(VIEW_MODES)
 handoff_views = $(addprefix $(BUILD)/$(1)/final/$(2),.gds .def .v .pg.v _scan.csv) \
-    $(BUILD)/$(1)/abstract/$(2).lef $(3) $(foreach mode,$(HANDOFF_MODES),constraints/$(2).$(mode).sdc)
+    $(BUILD)/$(1)/abstract/$(2).lef $(3)
 
-# $(call handoff_level,FOLDER,LEVEL,BLOCK_LEF,TIMING_VIEWS)
+# The constraints source the sign-off helper for each budget's reference register, so each level
+# hands off a file a mode and corner with the budgets counted from that register's clock arrival
+# as its own sign-off run resolved it: $(call handoff_sdc,LEVEL,SIGNOFF_RUN,SDC_FILES,OUT)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+handoff_sdc = tclsh scripts/handoff_sdc.tcl -level $(1) -signoff $(2) -out $(4) -corners "$(HANDOFF_CORNERS)" $(3)
+handoff_sdc_level = $(call handoff_sdc,$(1),$(HANDOFF_SIGNOFF)/$(2),$(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc),$(HANDOFF)/$(2))
+
+# $(call handoff_level,FOLDER,LEVEL,BLOCK_LEF,TIMING_VIEWS,NAME), NAME being the sign-off configuration
 define handoff_level
-	mkdir -p $(HANDOFF)/$(2)
-	cp $(call handoff_views,$(1),$(2),$(4)) $(HANDOFF)/$(2)/
-	HANDOFF_LEF="$(KIT_LEFS) $(3)" HANDOFF_DEF=$(BUILD)/$(1)/final/$(2).def HANDOFF_OUT=$(HANDOFF)/$(2) \
-	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF)/$(2)/spef.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/$(2)/spef.log; exit 1; }
-	python3 scripts/spef_corners.py $(HANDOFF)/$(2)/$(2)_typ.spef
+	mkdir -p $(HANDOFF)/$(5)
+	cp $(call handoff_views,$(1),$(2),$(4)) $(HANDOFF)/$(5)/
+	HANDOFF_LEF="$(KIT_LEFS) $(3)" HANDOFF_DEF=$(BUILD)/$(1)/final/$(2).def HANDOFF_OUT=$(HANDOFF)/$(5) \
+	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF)/$(5)/spef.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$(5)/spef.log; exit 1; }
+	python3 scripts/spef_corners.py $(HANDOFF)/$(5)/$(2)_typ.spef
+	$(call handoff_sdc_level,$(2),$(5))
 endef
 
-handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top $(TOP_LEF) $(TOP_TIMING) scan-description
+# configuration and module of each handed-off level
+HANDOFF_LEVELS := trk_group:trk_group madoc_trk:madoc_trk madoc_trk_eco1:madoc_trk
+
+handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top $(TOP_LEF) $(TOP_TIMING) scan-description \
+         final-eco $(ECO_LEF) $(ECO_TIMING) scan-description-eco
 	@missing=0; \
-	for view in $(call handoff_views,group,trk_group,$(GROUP_VIEWS_LIB)) $(call handoff_views,top,madoc_trk,$(TOP_TIMING)); do \
+	for view in $(call handoff_views,group,trk_group,$(GROUP_VIEWS_LIB)) $(call handoff_views,top,madoc_trk,$(TOP_TIMING)) \
+	        $(call handoff_views,eco/top,madoc_trk,$(ECO_TIMING)); do \
 	    [ -s $$view ] || { echo "missing: $$view"; missing=1; }; \
 	done; \
 	exit $$missing
 	rm -rf $(HANDOFF)
-	$(call handoff_level,group,trk_group,,$(GROUP_VIEWS_LIB))
-	$(call handoff_level,top,madoc_trk,$(GROUP_LEF),$(TOP_TIMING))
-	@for level in trk_group madoc_trk; do \
+	$(call handoff_level,group,trk_group,,$(GROUP_VIEWS_LIB),trk_group)
+	$(call handoff_level,top,madoc_trk,$(GROUP_LEF),$(TOP_TIMING),madoc_trk)
+	$(call handoff_level,eco/top,madoc_trk,$(GROUP_LEF),$(ECO_TIMING),madoc_trk_eco1)
+	@for pair in $(HANDOFF_LEVELS); do \
+	    name=$${pair%%:*}; level=$${pair##*:}; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        [ -s $(HANDOFF)/$$level/$${level}_$$corner.spef ] || { echo "missing: $${level}_$$corner.spef"; exit 1; }; \
+	        [ -s $(HANDOFF)/$$name/$${level}_$$corner.spef ] || { echo "missing: $$name/$${level}_$$corner.spef"; exit 1; }; \
 	    done; \
 	done
 	$(MAKE) --no-print-directory check-pins
-	@ls $(HANDOFF)/trk_group $(HANDOFF)/madoc_trk
+	$(MAKE) --no-print-directory check-handoff-sdc
+	@ls $(addprefix $(HANDOFF)/,$(foreach pair,$(HANDOFF_LEVELS),$(firstword $(subst :, ,$(pair)))))
 
-# pins of the hand-off views: the same names, layers and shapes in the LEF, DEF and GDS of each level
+.PHONY: handoff-sdc check-handoff-sdc
+handoff-sdc:
+	$(call handoff_sdc_level,trk_group,trk_group)
+	$(call handoff_sdc_level,madoc_trk,madoc_trk)
+	$(call handoff_sdc_level,madoc_trk,madoc_trk_eco1)
+
+# every hand-off SDC read alone in a clean timing session with its level's hand-off netlist and
+# parasitics of the same corner, the top with the partition's view; an error, a warning or a query
+# that finds nothing fails it
+# HANDOFF_SDC_CASE is a folder of SDC files that replace those of the same name
+HANDOFF_SDC_CASE ?=
+HANDOFF_SDC_LOGS ?= $(BUILD)/check_handoff_sdc
+check-handoff-sdc:
+	@rm -rf $(HANDOFF_SDC_LOGS) && mkdir -p $(HANDOFF_SDC_LOGS)
+	@status=0; \
+	for pair in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    folder=$${pair%%:*}; level=$${pair##*:}; \
+	    name=$$level.$$mode.$$corner; sdc=$(HANDOFF)/$$folder/$$name.sdc; log=$(HANDOFF_SDC_LOGS)/$$folder.$$mode.$$corner.log; \
+	    if [ -n "$(HANDOFF_SDC_CASE)" ] && [ -f $(HANDOFF_SDC_CASE)/$$name.sdc ]; then sdc=$(HANDOFF_SDC_CASE)/$$name.sdc; fi; \
+	    blocks=; [ $$level = madoc_trk ] && blocks=$(HANDOFF)/trk_group/trk_group_$$corner.lib; \
+	    CHECK_CORNER=$$corner CHECK_TOP=$$level CHECK_NETLIST=$(HANDOFF)/$$folder/$$level.v \
+	        CHECK_SPEF=$(HANDOFF)/$$folder/$${level}_$$corner.spef CHECK_SDC=$$sdc CHECK_BLOCK_LIBS="$$blocks" \
+	        sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; \
+	    result=$$?; \
+	    if [ $$result -eq 0 ] && grep -q "^read $$sdc: clocks" $$log && ! grep -qiE '^(warning|error)|\[(warning|error)' $$log; then \
+	        echo "PASS $$folder $$name: $$(sed -n 's/^read .*: clocks/clocks/p' $$log)"; \
+	    else \
+	        echo "FAIL $$folder $$name ($$sdc, exit $$result), log $$log"; grep -iE 'warning|error|unmatched' $$log | head -5; status=1; \
+	    fi; \
+	done; done; done; \
+	exit $$status
+
+# pins of the hand-off views: the same names, layers and shapes in the LEF, DEF and GDS of each level,
+# and release 1.1's top LEF the same as release 1.0's in every pin: $(call check_pins,FOLDER,LEVEL,OPTIONS)
 PYTHON_EXE ?= python3
-check_pins = $(PYTHON_EXE) scripts/check_pins.py --top $(1) --lef $(PINS_VIEWS)/$(1)/$(1).lef \
-    --def $(PINS_VIEWS)/$(1)/$(1).def --gds $(PINS_VIEWS)/$(1)/$(1).gds \
-    --tech-lef $(call kit_file,lef,sg13g2_tech.lef) --layer-map $(PLATFORM)/sg13g2.map
+check_pins = $(PYTHON_EXE) scripts/check_pins.py --top $(2) --lef $(PINS_VIEWS)/$(1)/$(2).lef \
+    --def $(PINS_VIEWS)/$(1)/$(2).def --gds $(PINS_VIEWS)/$(1)/$(2).gds \
+    --tech-lef $(call kit_file,lef,sg13g2_tech.lef) --layer-map $(PLATFORM)/sg13g2.map $(3)
 PINS_VIEWS ?= $(HANDOFF)
+PINS_RELEASED ?= $(PINS_VIEWS)/madoc_trk/madoc_trk.lef
 check-pins:
 	@status=0; \
-	$(call check_pins,trk_group) || status=1; \
-	$(call check_pins,madoc_trk) || status=1; \
+	$(call check_pins,trk_group,trk_group) || status=1; \
+	$(call check_pins,madoc_trk,madoc_trk) || status=1; \
+	$(call check_pins,madoc_trk_eco1,madoc_trk,--released $(PINS_RELEASED)) || status=1; \
 	exit $$status
 
 # pictures of the routed levels for the documents, drawn in the GUI without a display

@@ -30,8 +30,8 @@ Hand-off views
      - ``madoc_trk_slow.spef``, ``madoc_trk_typ.spef``, ``madoc_trk_fast.spef``
      - ``trk_group_slow.spef``, ``trk_group_typ.spef``, ``trk_group_fast.spef``
    * - constraints
-     - ``madoc_trk.func.sdc``, ``madoc_trk.scan_shift.sdc``
-     - ``trk_group.func.sdc``, ``trk_group.scan_shift.sdc``
+     - ``madoc_trk.<mode>.<corner>.sdc``, for ``func`` and ``scan_shift`` at ``slow``, ``typ`` and ``fast``
+     - ``trk_group.<mode>.<corner>.sdc``, the same six
    * - scan description
      - ``madoc_trk_scan.csv``
      - ``trk_group_scan.csv``
@@ -132,7 +132,78 @@ Port budgets
      - input 1.0 to 16.0, output 0 to 16.0
      - the register nearest the mean scan_clk arrival of the top's registers
 
-A budget that counts from the mean arrival takes one register of the top as its reference (in T7 at the slow corner, ``u_loop_engine.tap_q[56]`` for core_clk in func and ``u_loop_engine.frequency[14]`` for scan_clk). The chip sets its own budgets from that register's clock arrival. The hand-off SDC finds the same register when it is read on the top with the groups as views. Read on both levels flat, it may pick a group's register instead, which arrived up to 0.06 ns later on runs G6 and T6, so flat timing of the block should read the constraints as the top's sign-off resolved them, as ``make check-flat-timing`` does. ``s_axi_aclk`` leaves through a delay cell behind its port buffer, so that it follows the block's registers in scan shift.
+A budget that counts from the mean arrival takes one register of the level as its reference, which the level's sign-off chooses at each mode and corner. The hand-off SDC gives each such budget as a plain port delay against the clock at its own port, counted from that register's clock arrival as the level's sign-off run recorded it, so one file is handed off for each level, mode and corner, and none needs the sign-off helper. A maximum budget counts from the late arrival and a minimum budget from the early one, which are the recorded arrival times the SDC's derates of 1.05 and 0.95, as sign-off timed them. An input's delay is the budget plus that arrival and an output's is the budget less it, so the minimum delay of an output is negative. Each file is written for the routed level, with propagated clocks and without the scheduled offsets. ``make handoff`` writes the files (``make handoff-sdc`` alone rewrites them) and then runs ``make check-handoff-sdc``, which reads each file in a clean timing session with only the hand-off netlist and parasitics of its level at that corner, the top with the partition's view, and fails on any error or warning, a query that finds nothing included.
+
+.. list-table:: Reference registers of the port budgets, from each level's sign-off run (``make handoff-sdc``)
+   :header-rows: 1
+
+   * - Level, mode
+     - Clock
+     - Corner
+     - Register
+     - Arrival (ns)
+   * - ``trk_group``, func and scan_shift
+     - core_clk, scan_clk
+     - slow
+     - ``u_dump_store.g_stage[3].data_q[115]``
+     - 1.394
+   * - ``trk_group``, func and scan_shift
+     - core_clk, scan_clk
+     - typ
+     - ``g_engine[1].u_engine.state2[607]``
+     - 0.890
+   * - ``trk_group``, func and scan_shift
+     - core_clk, scan_clk
+     - fast
+     - ``g_engine[0].u_engine.state1[474]``
+     - 0.602
+   * - ``madoc_trk``, func
+     - core_clk
+     - slow
+     - ``u_loop_engine.tap_q[56]``
+     - 2.517
+   * - ``madoc_trk``, func
+     - core_clk
+     - typ
+     - ``u_loop_engine.channel[3]``
+     - 1.621
+   * - ``madoc_trk``, func
+     - core_clk
+     - fast
+     - ``u_loop_engine.magnitude_sum[12]``
+     - 1.109
+   * - ``madoc_trk``, func
+     - samp_clk
+     - slow
+     - ``u_sample_fifo.memory[0][1]``
+     - 2.415
+   * - ``madoc_trk``, func
+     - samp_clk
+     - typ
+     - ``u_sample_fifo.memory[0][5]``
+     - 1.526
+   * - ``madoc_trk``, func
+     - samp_clk
+     - fast
+     - ``u_sample_fifo.memory[5][4]``
+     - 1.028
+   * - ``madoc_trk``, scan_shift
+     - scan_clk
+     - slow
+     - ``u_loop_engine.frequency[14]``
+     - 3.074
+   * - ``madoc_trk``, scan_shift
+     - scan_clk
+     - typ
+     - ``u_acq_link.start_code_phase[24]``
+     - 1.940
+   * - ``madoc_trk``, scan_shift
+     - scan_clk
+     - fast
+     - ``u_loop_engine.u_event_queue.g_channel[20].latest[21]``
+     - 1.295
+
+The top's references are registers of the top, chosen with the groups as views. Timed with the sign-off runs' netlists and parasitics, the hand-off files gave the same slacks at the ports of ``trk_group`` as sign-off's own resolved constraints to within 0.000004 ns, and at the ports of ``madoc_trk`` to within 0.0022 ns, by which the recorded arrival differs from the register's arrival in a timing session of its own. That comparison was run by hand on 9 ports of ``trk_group`` and 13 of ``madoc_trk`` in both modes at all three corners, and is not part of any make target. ``s_axi_aclk`` leaves through a delay cell behind its port buffer, so that it follows the block's registers in scan shift.
 
 Scan chains
 -----------
@@ -838,7 +909,7 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
      - +0.616
      - -0.006 (scan_out[16])
 
-When the block is timed by these views, keep 0.02 ns of hold margin at each group's pins and at the block's ports. The views give no arc for ``s_axi_aclk`` and tie the ``s_axi_*`` arcs to core_clk rather than to the divided clock, so the AXI4-Lite port and the forwarded clock must be timed from the netlists and the SPEF of the corner (``madoc_trk.v``, ``trk_group.v``, ``madoc_trk_slow.spef`` and ``trk_group_slow.spef`` with ``-path`` for each group, and the same at the fast corner), with the hand-off SDC.
+When the block is timed by these views, keep 0.02 ns of hold margin at each group's pins and at the block's ports. In func the AXI4-Lite port is timed against s_axi_aclk, which axi_clk drives from the divider's clock gate inside the block. The view writer relates an arc only to a clock at a port of the block, and related these pins to core_clk, the source of axi_clk, at every core_clk edge. Those arcs are removed when each func view is written, so no ``s_axi_*`` data or handshake pin of a func view has a timing arc, and the port is left untimed by the view rather than timed wrongly. ``s_axi_aclk`` keeps its arc from core_clk, which is the forwarded clock's delay through the divider's clock gate. The scan_shift views keep their arcs against scan_clk, which is the clock that the scan_shift constraints give these ports. The AXI4-Lite port and the forwarded clock in func must therefore be timed from the netlists and the SPEF of the corner (``madoc_trk.v``, ``trk_group.v``, ``madoc_trk_slow.spef`` and ``trk_group_slow.spef`` with ``-path`` for each group, and the same at the fast corner), with the hand-off SDC of that corner.
 
 Not checked
 -----------

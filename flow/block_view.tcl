@@ -29,4 +29,47 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_CONSTRAINTS)/madoc_trk.$mode.sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name madoc_trk_${mode}_$corner -cell_name madoc_trk $out/madoc_trk_${mode}_$corner.lib
+set view $out/madoc_trk_${mode}_$corner.lib
+write_timing_model -library_name madoc_trk_${mode}_$corner -cell_name madoc_trk $view
+
+# host port arcs
+# The s_axi_* ports are timed against s_axi_aclk, which axi_clk drives from the divider's clock
+# gate inside the block. The view writer relates an arc only to a clock at a port of the block, and
+# relates these pins to core_clk, the source of axi_clk, at every core_clk edge. Those arcs are
+# removed, so that the view leaves the host port untimed rather than timed against the wrong clock.
+if {[llength [get_clocks -quiet s_axi_aclk]]} {
+    set in [open $view]
+    set lines [split [read $in] \n]
+    close $in
+    set kept {}
+    set dropped 0
+    set pin ""
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        regexp {^\s*(?:pin|bus)\("([^"]+)"\)\s*\{} $line -> pin
+        if {![regexp {^\s*timing\(\)\s*\{} $line] || ![string match s_axi_* $pin] || $pin eq "s_axi_aclk"} {
+            lappend kept $line
+            continue
+        }
+        set group {}
+        set depth 0
+        for {} {$index < [llength $lines]} {incr index} {
+            set line [lindex $lines $index]
+            lappend group $line
+            incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+            if {$depth == 0} break
+        }
+        if {[regexp {related_pin\s*:\s*"?core_clk"?\s*;} [join $group \n]]} {
+            incr dropped
+        } else {
+            lappend kept {*}$group
+        }
+    }
+    if {!$dropped} {
+        error "no s_axi_* arc against core_clk in $view"
+    }
+    set file [open $view w]
+    puts -nonewline $file [join $kept \n]
+    close $file
+    puts "removed $dropped arcs against core_clk from the s_axi_* pins of $view"
+}

@@ -157,6 +157,22 @@ def unmatched(first, second, tolerance):
     return missing, left
 
 
+def pin_texts(path):
+    texts = {}
+    name = None
+    for line in open(path):
+        words = line.split()
+        if name is None and len(words) == 2 and words[0] == "PIN":
+            name = words[1]
+            texts[name] = []
+        elif name is not None:
+            if words == ["END", name]:
+                name = None
+            else:
+                texts[name].append(" ".join(words))
+    return texts
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the pins of a level's LEF, DEF and GDS.")
     parser.add_argument("--top", required=True)
@@ -165,6 +181,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--layer-map", required=True)
+    parser.add_argument("--released", help="LEF of the released level, whose pins must be the same, text and all")
     args = parser.parse_args()
     missing = [path for path in (args.lef, args.def_file, args.gds, args.tech_lef, args.layer_map)
                if not os.path.isfile(path)]
@@ -222,6 +239,22 @@ def main():
         labelled.add(text)
     for name in sorted(set(defined) - labelled):
         faults.append(f"pin {name} has no label in the GDS")
+
+    # every pin of the LEF as in the released LEF
+    if args.released:
+        if not os.path.isfile(args.released):
+            faults.append(f"missing released LEF {args.released}")
+        else:
+            ours = pin_texts(args.lef)
+            released = pin_texts(args.released)
+            for name in sorted(set(ours) | set(released)):
+                if name not in ours:
+                    faults.append(f"pin {name} is in the released LEF only")
+                elif name not in released:
+                    faults.append(f"pin {name} is not in the released LEF")
+                elif ours[name] != released[name]:
+                    faults.append(f"pin {name} differs from the released LEF")
+            print(f"{args.top}: {len(ours)} LEF pins against {len(released)} of {args.released}")
 
     print(f"{args.top}: {len(defined)} DEF pins, {len(lef)} LEF pins, "
           f"{len(def_shapes)} DEF shapes, {len(gds_shapes)} GDS pin shapes, {len(labels)} GDS labels")
