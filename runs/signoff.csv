@@ -18,6 +18,25 @@ madoc_trk,setup_slack_ns,1.03565
 madoc_trk,synth_cells,27565
 madoc_trk,timed_endpoints,29688
 madoc_trk,wire_length_um,3.11168e+06
+madoc_trk_eco1,bench_channels_tracking,24
+madoc_trk_eco1,bench_cycles,231726
+madoc_trk_eco1,bench_engine_msps,44.338
+madoc_trk_eco1,bench_records,136
+madoc_trk_eco1,bench_tracking_from_ns,1.49508e+06
+madoc_trk_eco1,bench_tracking_to_ns,1.70765e+06
+madoc_trk_eco1,cell_area_um2,682820
+madoc_trk_eco1,core_area_um2,8.79493e+06
+madoc_trk_eco1,die_area_um2,8.97354e+06
+madoc_trk_eco1,excepted_endpoints,72
+madoc_trk_eco1,exceptions,14
+madoc_trk_eco1,hold_slack_ns,0.069244
+madoc_trk_eco1,max_delays_ns,12.518
+madoc_trk_eco1,period_ns,7.518
+madoc_trk_eco1,power_mw,189.002
+madoc_trk_eco1,setup_slack_ns,1.00202
+madoc_trk_eco1,synth_cells,28277
+madoc_trk_eco1,timed_endpoints,29760
+madoc_trk_eco1,wire_length_um,3.15014e+06
 trk_group,bench_channels_tracking,24
 trk_group,bench_cycles,231726
 trk_group,bench_engine_msps,44.338
