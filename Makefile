@@ -27,7 +27,7 @@ TOP_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BU
         check-floorplan check-floorplan-top check-clocks check-flat-timing check-views \
         check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance ci-flow \
         equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco \
-        scan-description-eco targets-eco checks-eco clean FORCE
+        scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
 
 all: place-group place-top
 
@@ -534,6 +534,12 @@ pictures: final-group final-top
 	$(call picture,routed,$(BUILD)/group/final/trk_group.def,,doc/trk_group_routed.png,600)
 	$(call picture,routed,$(BUILD)/top/final/madoc_trk.def,$(GROUP_LEF),doc/madoc_trk_routed.png,1600)
 	$(call picture,placement,$(BUILD)/top/final/madoc_trk.def,$(GROUP_LEF),doc/layout.png,1600)
+
+# release 1.1's cells, highlighted in the loop engine's region of the placed top
+pictures-eco: export PICTURE_HIGHLIGHT = eco1_* *.running*
+pictures-eco: export PICTURE_AREA = 3000 300 3800 750
+pictures-eco: final-eco
+	$(call picture,placement,$(ECO_TOP)/final/madoc_trk.def,$(GROUP_LEF),doc/madoc_trk_eco1.png,1200)
 
 model:
 	python3 model/gen_cases.py

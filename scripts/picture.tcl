@@ -1,5 +1,6 @@
 # picture of a routed level: PICTURE_DEF, PICTURE_LEF (list), PICTURE_OUT, PICTURE_WIDTH, and
-# PICTURE_VIEW, either placement or routed; PICTURE_AREA may give a window in um
+# PICTURE_VIEW, either placement or routed; PICTURE_AREA may give a window in um, and
+# PICTURE_HIGHLIGHT a list of instance name patterns to highlight
 # Runs in the GUI, where an error would leave the window open, so every error ends the session.
 proc draw {} {
     set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -78,6 +79,23 @@ proc draw {} {
             set x [expr {([$first xMin] + [$first xMax]) / 2.0 / $dbu}]
             set y [expr {([$core yMin] + $band_top) / 2.0 / $dbu}]
             add_label -position [list $x $y] -anchor center -color white -size 18 "spine band"
+        }
+    }
+
+    if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+        set highlighted 0
+        foreach inst [$block getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            foreach pattern $::env(PICTURE_HIGHLIGHT) {
+                if {[string match $pattern $name]} {
+                    gui::highlight_inst [$inst getName] 0
+                    incr highlighted
+                    break
+                }
+            }
+        }
+        if {!$highlighted} {
+            error "no instance matches $::env(PICTURE_HIGHLIGHT)"
         }
     }
 
