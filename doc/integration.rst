@@ -6,7 +6,7 @@ Madoc-TRK is delivered as one hard block, ``madoc_trk``, which holds four copies
 Hand-off views
 --------------
 
-``make handoff`` builds both levels and collects their views in ``build/handoff/``, one folder a level. The target fails if any view is missing.
+``make handoff`` builds both levels and collects their views in ``build/handoff/``, one folder a level, and release 1.1's top in ``madoc_trk_eco1`` beside them with the same file names (see Release 1.1 below). The target fails if any view is missing.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +39,17 @@ Hand-off views
 Each level's abstract is written from its routed database. It holds the block's size, its pins, the supply pins and an obstruction over the whole die on every layer that the level uses. The obstructions of ``madoc_trk.lef`` stop at TopMetal1, because the chip's TopMetal2 straps land on the block's TopMetal2 supply pins. ``make handoff`` ends with ``make check-pins``, which fails unless every pin of each level has the same name, direction, layers and shapes in its LEF and DEF, every shape lies on the 0.005 um manufacturing grid, and the GDS holds the same pin shapes with each pin's label on one of its own shapes. A GDS pin shape without a label (the supply straps after the first) is checked for layer and shape only.
 
 Each timing view is written in a session with only its corner loaded. The parasitics of a level come from one extraction of its final layout with the kit's nominal rules (``IHP_rcx_patterns.rules``). The typical file is that extraction. The slow file has every capacitance multiplied by 1.12 and the fast file by 0.88, which are the maximum and minimum RC that sign-off times at those corners, and resistance is the same in all three. On runs G6 and T6 each file equaled the sign-off run's parasitics of the same corner to within 5 ppm of any net's capacitance, which is the rounding of the scaled values. A level's views are timed together with the SPEF of the same corner: slow with slow, fast with fast.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top alone, as a functional ECO on the routed top of release 1.0 (run E1, ``runs/21_eco1.rst``). Its partition is release 1.0's ``trk_group``, so the group views in ``build/handoff/trk_group`` serve both releases. For chip integration the following holds:
+
+* The outline, the pins, their order and shapes, the supply pins and the abstract's obstructions are those of release 1.0. ``make check-pins`` compares the LEF of ``madoc_trk_eco1`` with release 1.0's pin by pin, text and all, and found no difference.
+* The software interface is unchanged. A strong channel that does not run counts as disabled, so the host may stop a strong channel without first clearing its ``STRONG`` enable. Software that clears it first, as release 1.0 required, behaves as before.
+* Timing and power change little: setup +1.002 ns and hold +0.069 ns against +1.036 and +0.069 ns, and 189.00 mW against 188.77 mW on the bench workload. The block's views, SDC and SPEF must be those of ``madoc_trk_eco1``, because the netlist differs.
+* The 24 added ``running`` registers are clocked by existing core_clk leaves and reset by existing reset nets, and lie on no scan chain. The chains, their lengths and the scan description are those of release 1.0, and those 24 registers are not covered by scan patterns.
+* The ECO added 386 cells and removed 34 in the loop engine's region, with every released cell in its place. The decap of release 1.0 is kept, and fill was placed again.
 
 Pins and supplies
 -----------------

@@ -216,3 +216,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - as G7 and T7
      - ``20_release_rebuild.rst``
+   * - E1
+     - madoc_trk
+     - release 1.1: functional ECO on T7's routed database, routed, filled and signed off as ``madoc_trk_eco1``
+     - +1.002
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 682,820 cells, 386 added and 34 removed
+     - ``21_eco1.rst``
