@@ -145,7 +145,7 @@ Port budgets
 
 A budget that counts from the mean arrival takes one register of the level as its reference, which the level's sign-off chooses at each mode and corner. The hand-off SDC gives each such budget as a plain port delay against the clock at its own port, counted from that register's clock arrival as the level's sign-off run recorded it, so one file is handed off for each level, mode and corner, and none needs the sign-off helper. A maximum budget counts from the late arrival and a minimum budget from the early one, which are the recorded arrival times the SDC's derates of 1.05 and 0.95, as sign-off timed them. An input's delay is the budget plus that arrival and an output's is the budget less it, so the minimum delay of an output is negative. Each file is written for the routed level, with propagated clocks and without the scheduled offsets. ``make handoff`` writes the files (``make handoff-sdc`` alone rewrites them) and then runs ``make check-handoff-sdc``, which reads each file in a clean timing session with only the hand-off netlist and parasitics of its level at that corner, the top with the partition's view, and fails on any error or warning, a query that finds nothing included.
 
-.. list-table:: Reference registers of the port budgets, from each level's sign-off run (``make handoff-sdc``)
+.. list-table:: Reference registers of the port budgets of release 1.0, from the sign-off runs of G7 and T7 as rebuilt from commit 16a5d29 (``make handoff-sdc``)
    :header-rows: 1
 
    * - Level, mode
@@ -214,7 +214,7 @@ A budget that counts from the mean arrival takes one register of the level as it
      - ``u_loop_engine.u_event_queue.g_channel[20].latest[21]``
      - 1.295
 
-The top's references are registers of the top, chosen with the groups as views. Timed with the sign-off runs' netlists and parasitics, the hand-off files gave the same slacks at the ports of ``trk_group`` as sign-off's own resolved constraints to within 0.000004 ns, and at the ports of ``madoc_trk`` to within 0.0022 ns, by which the recorded arrival differs from the register's arrival in a timing session of its own. That comparison was run by hand on 9 ports of ``trk_group`` and 13 of ``madoc_trk`` in both modes at all three corners, and is not part of any make target. ``s_axi_aclk`` leaves through a delay cell behind its port buffer, so that it follows the block's registers in scan shift.
+The top's references are registers of the top, chosen with the groups as views. Each hand-off SDC file names its reference registers and their arrivals in its first lines, and those of release 1.1's top (``madoc_trk_eco1``) come from its own sign-off run, at the slow corner in func ``u_loop_engine.tap_q[59]`` at 2.518 ns for core_clk. Timed with the sign-off runs' netlists and parasitics, the hand-off files gave the same slacks at the ports of ``trk_group`` as sign-off's own resolved constraints to within 0.000004 ns, and at the ports of ``madoc_trk`` to within 0.0022 ns, by which the recorded arrival differs from the register's arrival in a timing session of its own. That comparison was run by hand on 9 ports of ``trk_group`` and 13 of ``madoc_trk`` in both modes at all three corners, and is not part of any make target. ``s_axi_aclk`` leaves through a delay cell behind its port buffer, so that it follows the block's registers in scan shift.
 
 Scan chains
 -----------
