@@ -53,6 +53,13 @@ $(BUILD)/synth/madoc_trk/inputs.sha256: $(GROUP_TIMING) FORCE
 $(TOP_NETLIST): $(BUILD)/synth/madoc_trk/inputs.sha256
 	$(call synthesize,madoc_trk,$(@D),$(TOP_RTL),$(TOP_SDC),trk_group,$(GROUP_TIMING))
 
+# the same, for a stage whose settings are given on its command line: $(call digest_settings,FILES,SETTINGS)
+define digest_settings
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo "$(2)"; } > $@.new
+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
 # layout, one folder a level:
 # $(call layout_level,FOLDER,LEVEL,NETLIST,SDC,BLOCK_LEF,BLOCK_LIB,BLOCK_GDS,SHIFT_SDC,ROUTE_INPUT,FINAL_INPUT)
 # A level whose scan shift paths need hold repair of their own routes from 5_shift, and
@@ -418,6 +425,30 @@ checks-eco: views-eco scan-description-eco
 	$(MAKE) --no-print-directory reset-sim RESET_CASE=$(ECO_TREE)/rtl || status=1; \
 	$(MAKE) --no-print-directory scan-sim-eco || status=1; \
 	exit $$status
+
+# release 1.2: spare clusters on both routed levels, and release 1.1's added registers on scan
+# The group starts from release 1.0's routed partition and the top from release 1.1's routed top.
+ECO2 := $(BUILD)/eco2
+ECO2_GROUP := $(ECO2)/group
+SPARE_RADIUS := 160
+spare_grid = python3 scripts/spare_grid.py --radius $(SPARE_RADIUS) --lef $(KIT_LEFS) $(3) --def $(1) --tcl $(2) $(4) > $(2:.tcl=.txt) \
+    || { cat $(2:.tcl=.txt); exit 1; }
+SPARE_GROUP_SITES := --origin 0 0 \
+    --extra 'engine0=g_engine[0].u_engine.control*,g_engine[0].u_engine.request*,g_engine[0].u_engine.step*,g_engine[0].u_engine.epoch*' \
+    --extra 'engine1=g_engine[1].u_engine.control*,g_engine[1].u_engine.request*,g_engine[1].u_engine.step*,g_engine[1].u_engine.epoch*' \
+    --extra 'slots=slot_*,sweep_*'
+
+$(ECO2_GROUP)/clusters.sha256: $(BUILD)/group/7_final.odb FORCE
+	$(call digest_settings,$(BUILD)/group/final/trk_group.def scripts/spare_grid.py,$(SPARE_RADIUS) $(SPARE_GROUP_SITES))
+$(ECO2_GROUP)/clusters.tcl: $(ECO2_GROUP)/clusters.sha256
+	$(call spare_grid,$(BUILD)/group/final/trk_group.def,$@,,$(SPARE_GROUP_SITES))
+$(ECO2_GROUP)/7_final.sha256: $(ECO2_GROUP)/clusters.tcl FORCE
+	$(call digest,$(BUILD)/group/7_final.odb $(ECO2_GROUP)/clusters.tcl $(GROUP_SDC) $(FLOW_COMMON) flow/trk_group.tcl flow/spares.tcl)
+$(ECO2_GROUP)/7_final.odb: $(ECO2_GROUP)/7_final.sha256
+	cp $(BUILD)/group/7_final.odb $(ECO2_GROUP)/0_release.odb
+	$($(BUILD)/group/env) FLOW_RESULTS=$(ECO2_GROUP) FLOW_INPUT=0_release SPARE_CLUSTERS=$(ECO2_GROUP)/clusters.tcl \
+	    $(call layout,flow/spares.tcl,$(ECO2_GROUP)/spares.log)
+spares-group: $(ECO2_GROUP)/7_final.odb
 
 # hand-off views of both routed levels of release 1.0, and of release 1.1's top in madoc_trk_eco1
 # beside them (its partition is release 1.0's)

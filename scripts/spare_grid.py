@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+"""Places the spare clusters of a routed level on a diamond lattice over its standard-cell rows.
+
+The lattice holds a point every 2R along a row of points, with rows R apart and every second row
+shifted by R, so that every point of the plane lies within R (Manhattan) of a lattice point. A
+point that falls on a macro or outside the rows moves to the nearest row site clear of the
+macros, and is dropped where that is more than R away. Extra clusters stand at the centroid of
+named registers.
+"""
+import argparse
+import re
+import sys
+
+import numpy
+
+
+def lef_macros(paths):
+    macros = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            kind = re.search(r"CLASS\s+(\w+)", match.group(2))
+            if size:
+                macros[match.group(1)] = (float(size.group(1)), float(size.group(2)), kind.group(1) if kind else "")
+    return macros
+
+
+def read_def(path, macros):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = []
+    site_height = min(height for width, height, kind in macros.values() if kind == "CORE")
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in match.groups())
+        rows.append((x / units, y / units, (x + count * step) / units, y / units + site_height))
+    blockages = [tuple(int(value) / units for value in match.groups()) for match in re.finditer(
+        r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
+    components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    blocks = []
+    cells = []
+    for match in re.finditer(r"^\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", components, re.M | re.S):
+        name, master, x, y, orient = match.groups()
+        if master not in macros:
+            sys.exit(f"spare_grid: no LEF for {master}")
+        width, height, kind = macros[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x0, y0 = int(x) / units, int(y) / units
+        if kind == "BLOCK":
+            blocks.append((x0, y0, x0 + width, y0 + height))
+        elif not re.match(r"sg13g2_(fill|decap)_", master):
+            cells.append((name.replace("\\", ""), master, x0 + width / 2, y0 + height / 2))
+    return rows, blocks, blockages, cells
+
+
+def free_intervals(rows, obstacles, keepout, shortest):
+    found = []
+    for x0, y0, x1, y1 in rows:
+        spans = [(x0, x1)]
+        for bx0, by0, bx1, by1 in obstacles:
+            if by1 + keepout <= y0 or by0 - keepout >= y1:
+                continue
+            kept = []
+            for left, right in spans:
+                if bx1 + keepout <= left or bx0 - keepout >= right:
+                    kept.append((left, right))
+                    continue
+                if left < bx0 - keepout:
+                    kept.append((left, bx0 - keepout))
+                if bx1 + keepout < right:
+                    kept.append((bx1 + keepout, right))
+            spans = kept
+        found += [(left, right, (y0 + y1) / 2) for left, right in spans if right - left >= shortest]
+    return found
+
+
+def nearest_site(point, intervals, margin):
+    best = None
+    for left, right, y in intervals:
+        x = min(max(point[0], left + margin), right - margin)
+        distance = abs(x - point[0]) + abs(y - point[1])
+        if best is None or distance < best[0]:
+            best = (distance, (x, y))
+    return best
+
+
+def lattice(core, radius, origin_x, origin_y):
+    x0, y0, x1, y1 = core
+    points = []
+    row = -1
+    while y0 + origin_y + radius * row <= y1 + radius:
+        y = y0 + origin_y + radius * row
+        shift = origin_x + (radius if row % 2 else 0)
+        column = -2
+        while x0 + shift + 2 * radius * column <= x1 + 2 * radius:
+            points.append((x0 + shift + 2 * radius * column, y))
+            column += 1
+        row += 1
+    return points
+
+
+def clusters(rows, intervals, radius, origin, margin):
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    placed = {}
+    for point in lattice(core, radius, *origin):
+        distance, site = nearest_site(point, intervals, margin)
+        if distance <= radius:
+            placed.setdefault((round(site[0], 1), round(site[1], 1)), (point, site))
+    return list(placed.values())
+
+
+def worst_distance(cells, sites):
+    centres = numpy.array([(x, y) for _, _, x, y in cells])
+    distance = numpy.full(len(centres), numpy.inf)
+    for x, y in sites:
+        distance = numpy.minimum(distance, numpy.abs(centres[:, 0] - x) + numpy.abs(centres[:, 1] - y))
+    worst = int(numpy.argmax(distance))
+    return distance[worst], cells[worst][0]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--radius", type=float, required=True)
+    parser.add_argument("--origin", type=float, nargs=2, default=(0.0, 0.0))
+    parser.add_argument("--keepout", type=float, default=5.0)
+    parser.add_argument("--margin", type=float, default=15.0)
+    parser.add_argument("--extra", action="append", default=[], help="NAME=PATTERN[,PATTERN...] of registers")
+    parser.add_argument("--search", action="store_true", help="report every origin on a quarter-radius step")
+    parser.add_argument("--tcl")
+    args = parser.parse_args()
+
+    macros = lef_macros(args.lef)
+    rows, blocks, blockages, cells = read_def(args.def_file, macros)
+    if not rows or not cells:
+        sys.exit("spare_grid: no rows or no placed cells")
+    intervals = free_intervals(rows, blocks + blockages, args.keepout, 2 * args.margin)
+
+    if args.search:
+        for step_x in range(8):
+            for step_y in range(4):
+                origin = (step_x * args.radius / 4, step_y * args.radius / 4)
+                found = clusters(rows, intervals, args.radius, origin, args.margin)
+                worst, _ = worst_distance(cells, [site for _, site in found])
+                print(f"origin {origin[0]:7.1f} {origin[1]:7.1f}  clusters {len(found):4d}  worst {worst:7.1f} um")
+        return
+
+    found = clusters(rows, intervals, args.radius, args.origin, args.margin)
+    entries = [(f"c{index:02d}", "grid", site) for index, (_, site) in enumerate(sorted(found, key=lambda f: (f[1][1], f[1][0])))]
+    for extra in args.extra:
+        name, patterns = extra.split("=", 1)
+        wanted = re.compile("|".join(re.escape(p).replace(r"\*", ".*") for p in patterns.split(",")) + "$")
+        members = [(x, y) for cell, master, x, y in cells if "df" in master and wanted.match(cell)]
+        if not members:
+            sys.exit(f"spare_grid: no register matches {patterns}")
+        centre = (sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members))
+        _, site = nearest_site(centre, intervals, args.margin)
+        entries.append((f"c{len(entries):02d}", name, site))
+        print(f"{entries[-1][0]} beside {name}: centroid of {len(members)} registers at {centre[0]:.1f} {centre[1]:.1f}")
+
+    worst, cell = worst_distance(cells, [site for _, _, site in entries])
+    print(f"{len(entries)} clusters, radius {args.radius:g} um, origin {args.origin[0]:g} {args.origin[1]:g}")
+    print(f"worst distance from a placed cell to a cluster site {worst:.1f} um ({cell})")
+    if args.tcl:
+        with open(args.tcl, "w") as out:
+            out.write("# generated by scripts/spare_grid.py\nset spare_clusters {\n")
+            for name, kind, (x, y) in entries:
+                out.write(f"    {{{name} {kind} {x:.2f} {y:.2f}}}\n")
+            out.write("}\n")
+
+
+if __name__ == "__main__":
+    main()
