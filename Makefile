@@ -179,12 +179,12 @@ $(TOP_PARASITICS): $(BUILD)/top/7_final.odb $(GROUP_LEF) flow/extract.tcl
 	$(call extract,top,madoc_trk,$(GROUP_LEF),$@)
 
 # the whole block as the chip sees it, both levels flat; a session for each mode and corner
-# $(call top_views,FOLDER,PARASITICS)
+# $(call top_views,FOLDER,PARASITICS[,GROUP_NETLIST,GROUP_PARASITICS])
 define top_views
 for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
     VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(1)/abstract VIEW_CONSTRAINTS=constraints \
     VIEW_NETLIST=$(1)/final/madoc_trk.v VIEW_PARASITICS=$(2) \
-    VIEW_GROUP_NETLIST=$(BUILD)/group/final/trk_group.v VIEW_GROUP_PARASITICS=$(GROUP_PARASITICS) \
+    VIEW_GROUP_NETLIST=$(or $(3),$(BUILD)/group/final/trk_group.v) VIEW_GROUP_PARASITICS=$(or $(4),$(GROUP_PARASITICS)) \
     FLOW_THREADS=$(LAYOUT_THREADS) $(call layout,flow/block_view.tcl,$(1)/abstract_$${mode}_$${corner}.log) || exit 1; \
 done; done
 endef
@@ -449,6 +449,83 @@ $(ECO2_GROUP)/7_final.odb: $(ECO2_GROUP)/7_final.sha256
 	$($(BUILD)/group/env) FLOW_RESULTS=$(ECO2_GROUP) FLOW_INPUT=0_release SPARE_CLUSTERS=$(ECO2_GROUP)/clusters.tcl \
 	    $(call layout,flow/spares.tcl,$(ECO2_GROUP)/spares.log)
 spares-group: $(ECO2_GROUP)/7_final.odb
+
+# GDS and views of a routed level, each made again only when the content of its inputs changes
+# $(call merge_gds,RESULTS,LEVEL,BLOCK_LEF,BLOCK_GDS)
+define merge_gds
+$(1)/final/$(2).gds.sha256: $(1)/7_final.odb $(4) FORCE
+	$$(call digest,$(1)/final/$(2).def flow/gds.py $(KIT_LEFS) $(KIT_GDS) $(3) $(4))
+$(1)/final/$(2).gds: $(1)/final/$(2).gds.sha256
+	klayout -zz -r flow/gds.py -rd top=$(2) -rd in_def=$(1)/final/$(2).def -rd out=$$@ \
+	    -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	    -rd lefs="$(KIT_LEFS) $(3)" -rd cells="$(KIT_GDS) $(4)" > $(1)/final/gds.log 2>&1 \
+	    || { tail -20 $(1)/final/gds.log; exit 1; }
+endef
+
+ECO2_GROUP_PARASITICS := $(ECO2_GROUP)/abstract/trk_group.nominal.spef
+ECO2_GROUP_LEF := $(ECO2_GROUP)/abstract/trk_group.lef
+ECO2_GROUP_TIMING := $(foreach corner,$(VIEW_CORNERS),$(ECO2_GROUP)/abstract/trk_group_$(corner).lib)
+ECO2_GROUP_GDS := $(ECO2_GROUP)/final/trk_group.gds
+$(eval $(call merge_gds,$(ECO2_GROUP),trk_group,,))
+
+$(ECO2_GROUP_PARASITICS).sha256: $(ECO2_GROUP)/7_final.odb FORCE
+	$(call digest,$(ECO2_GROUP)/final/trk_group.def flow/extract.tcl)
+$(ECO2_GROUP_PARASITICS): $(ECO2_GROUP_PARASITICS).sha256
+	$(call extract,eco2/group,trk_group,,$@)
+$(ECO2_GROUP)/abstract/views.sha256: $(ECO2_GROUP_PARASITICS) FORCE
+	$(call digest,$(ECO2_GROUP)/final/trk_group.def $(ECO2_GROUP_PARASITICS) $(GROUP_SDC) $(FLOW_COMMON) flow/trk_group.tcl flow/abstract.tcl flow/parasitics.tcl flow/antenna.tcl)
+$(ECO2_GROUP_LEF) $(ECO2_GROUP_TIMING) &: $(ECO2_GROUP)/abstract/views.sha256
+	for corner in slow typ fast; do \
+	    $($(BUILD)/group/env) FLOW_RESULTS=$(ECO2_GROUP) FLOW_INPUT=7_final FLOW_PARASITICS=$(ECO2_GROUP_PARASITICS) FLOW_CORNER=$$corner \
+	        $(call layout,flow/abstract.tcl,$(ECO2_GROUP)/abstract_$$corner.log) || exit 1; \
+	done
+final-group-eco2: $(ECO2_GROUP_GDS)
+views-group-eco2: $(ECO2_GROUP_LEF) $(ECO2_GROUP_TIMING)
+
+# the top: spare clusters, release 1.2's partition, and the running registers on chains 17 to 19
+ECO2_TOP := $(ECO2)/top
+SPARE_TOP_SITES := --origin 0 40 \
+    --extra 'loop_engine=u_loop_engine.*' --extra 'event_queue=u_loop_engine.u_event_queue.*' --extra 'host=u_host.*'
+SPARE_SCAN_REGISTERS := u_loop_engine.u_event_queue.running*
+SPARE_SCAN_CHAINS := 17 18 19
+
+$(ECO2_TOP)/clusters.sha256: $(ECO_TOP)/7_final.odb FORCE
+	$(call digest_settings,$(ECO_TOP)/final/madoc_trk.def $(GROUP_LEF) scripts/spare_grid.py,$(SPARE_RADIUS) $(SPARE_TOP_SITES))
+$(ECO2_TOP)/clusters.tcl: $(ECO2_TOP)/clusters.sha256
+	$(call spare_grid,$(ECO_TOP)/final/madoc_trk.def,$@,$(GROUP_LEF),$(SPARE_TOP_SITES))
+$(ECO2_TOP)/7_final.sha256: $(ECO2_TOP)/clusters.tcl $(ECO2_GROUP_LEF) FORCE
+	$(call digest_settings,$(ECO_TOP)/7_final.odb $(ECO2_TOP)/clusters.tcl $(TOP_SDC) $(FLOW_COMMON) flow/madoc_trk.tcl \
+	    flow/spares.tcl flow/scan_added.tcl $(ECO2_GROUP_LEF) $(ECO2_GROUP_TIMING),$(SPARE_SCAN_REGISTERS) $(SPARE_SCAN_CHAINS))
+$(ECO2_TOP)/7_final.odb: $(ECO2_TOP)/7_final.sha256
+	cp $(ECO_TOP)/7_final.odb $(ECO2_TOP)/0_release.odb
+	$($(BUILD)/top/env) FLOW_BLOCK_LEF=$(ECO2_GROUP_LEF) FLOW_BLOCK_LIB=$(ECO2_GROUP)/abstract/trk_group_slow.lib \
+	    FLOW_RESULTS=$(ECO2_TOP) FLOW_INPUT=0_release SPARE_CLUSTERS=$(ECO2_TOP)/clusters.tcl SPARE_SCAN=flow/scan_added.tcl \
+	    SPARE_SCAN_REGISTERS='$(SPARE_SCAN_REGISTERS)' SPARE_SCAN_CHAINS='$(SPARE_SCAN_CHAINS)' \
+	    $(call layout,flow/spares.tcl,$(ECO2_TOP)/spares.log)
+spares-top: $(ECO2_TOP)/7_final.odb
+
+ECO2_TOP_PARASITICS := $(ECO2_TOP)/abstract/madoc_trk.nominal.spef
+ECO2_TOP_LEF := $(ECO2_TOP)/abstract/madoc_trk.lef
+ECO2_TOP_TIMING := $(subst $(BUILD)/top/,$(ECO2_TOP)/,$(TOP_TIMING))
+$(eval $(call merge_gds,$(ECO2_TOP),madoc_trk,$(ECO2_GROUP_LEF),$(ECO2_GROUP_GDS)))
+
+$(ECO2_TOP_PARASITICS).sha256: $(ECO2_TOP)/7_final.odb $(ECO2_GROUP_LEF) FORCE
+	$(call digest,$(ECO2_TOP)/final/madoc_trk.def $(ECO2_GROUP_LEF) flow/extract.tcl)
+$(ECO2_TOP_PARASITICS): $(ECO2_TOP_PARASITICS).sha256
+	$(call extract,eco2/top,madoc_trk,$(ECO2_GROUP_LEF),$@)
+$(ECO2_TOP)/abstract/views.sha256: $(ECO2_TOP_PARASITICS) $(ECO2_GROUP_PARASITICS) FORCE
+	$(call digest,$(ECO2_TOP)/final/madoc_trk.v $(ECO2_TOP_PARASITICS) $(ECO2_GROUP)/final/trk_group.v $(ECO2_GROUP_PARASITICS) \
+	    $(wildcard constraints/madoc_trk.*.sdc) flow/block_view.tcl flow/parasitics.tcl)
+$(ECO2_TOP_TIMING) &: $(ECO2_TOP)/abstract/views.sha256
+	$(call top_views,$(ECO2_TOP),$(ECO2_TOP_PARASITICS),$(ECO2_GROUP)/final/trk_group.v,$(ECO2_GROUP_PARASITICS))
+$(ECO2_TOP)/abstract/lef.sha256: $(ECO2_TOP)/7_final.odb $(ECO2_GROUP_LEF) FORCE
+	$(call digest,$(ECO2_TOP)/final/madoc_trk.def $(ECO2_GROUP_LEF) $(TOP_SDC) $(FLOW_COMMON) flow/madoc_trk.tcl flow/block_lef.tcl flow/antenna.tcl)
+$(ECO2_TOP_LEF): $(ECO2_TOP)/abstract/lef.sha256
+	$($(BUILD)/top/env) FLOW_BLOCK_LEF=$(ECO2_GROUP_LEF) FLOW_BLOCK_LIB=$(ECO2_GROUP)/abstract/trk_group_slow.lib \
+	    FLOW_RESULTS=$(ECO2_TOP) FLOW_INPUT=7_final $(call layout,flow/block_lef.tcl,$(ECO2_TOP)/block_lef.log)
+final-top-eco2: $(ECO2_TOP)/final/madoc_trk.gds
+views-top-eco2: $(ECO2_TOP_LEF) $(ECO2_TOP_TIMING)
+
 
 # hand-off views of both routed levels of release 1.0, and of release 1.1's top in madoc_trk_eco1
 # beside them (its partition is release 1.0's)

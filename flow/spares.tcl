@@ -78,107 +78,143 @@ proc new_inst {master_name name} {
 }
 set added {}
 
+# rows and the spans that cells take in them
+# A new cell goes into the nearest gap of a row near its place. Decap can give way to it, at a
+# cost of a few microns, so that a cluster stays compact where the rows are full.
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set decap_removed {}
+set decap_cost [expr {int(6.0 * $dbu)}]
+set search_rows 6
+set search_width [expr {int(80.0 * $dbu)}]
+
+# gaps of a row segment around x, with decap counted as taken or as free
+proc gaps {y segment_x0 segment_x1 x0 x1 soft} {
+    set taken {}
+    if {[dict exists $::spans $y]} {
+        foreach span [dict get $::spans $y] {
+            lassign $span left right inst
+            if {$right <= $x0 || $left >= $x1 || $right <= $segment_x0 || $left >= $segment_x1} {
+                continue
+            }
+            if {$soft && [string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend taken [list $left $right]
+        }
+    }
+    set found {}
+    set start [expr {max($x0, $segment_x0)}]
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span left right
+        if {$left > $start} {
+            lappend found [list $start $left]
+        }
+        set start [expr {max($start, $right)}]
+    }
+    set end [expr {min($x1, $segment_x1)}]
+    if {$end > $start} {
+        lappend found [list $start $end]
+    }
+    return $found
+}
+
+# the nearest place for a cell of a given width to a point, as {cost x y orient soft}
+proc nearest_place {width cx cy} {
+    set best {}
+    set base [expr {$::first_row + (($cy - $::first_row) / $::row_height) * $::row_height}]
+    for {set step 0} {$step <= 2 * $::search_rows} {incr step} {
+        set y [expr {$base + (($step + 1) / 2) * ($step % 2 ? 1 : -1) * $::row_height}]
+        if {![dict exists $::rows $y]} {
+            continue
+        }
+        set dy [expr {abs($y + $::row_height / 2 - $cy)}]
+        foreach segment [dict get $::rows $y] {
+            lassign $segment segment_x0 segment_x1 orient
+            foreach soft {0 1} {
+                foreach gap [gaps $y $segment_x0 $segment_x1 [expr {$cx - $::search_width}] [expr {$cx + $::search_width}] $soft] {
+                    lassign $gap left right
+                    set left [expr {$segment_x0 + (($left - $segment_x0 + $::site_width - 1) / $::site_width) * $::site_width}]
+                    if {$left + $width > $right} {
+                        continue
+                    }
+                    set x [expr {$cx - $width / 2}]
+                    set x [expr {$segment_x0 + (($x - $segment_x0) / $::site_width) * $::site_width}]
+                    set x [expr {min(max($x, $left), $right - $width)}]
+                    set x [expr {$segment_x0 + (($x - $segment_x0) / $::site_width) * $::site_width}]
+                    if {$x < $left} {
+                        continue
+                    }
+                    set cost [expr {abs($x + $width / 2 - $cx) + $dy + $soft * $::decap_cost}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $x $y $orient $soft]
+                    }
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# a new cell at its nearest place, with the decap under it removed
+proc place_cell {inst cx cy} {
+    set width [[$inst getMaster] getWidth]
+    set place [nearest_place $width $cx $cy]
+    if {$place eq ""} {
+        error "spares: no place for [$inst getName] within $::search_rows rows"
+    }
+    lassign $place cost x y orient soft
+    set kept {}
+    foreach span [expr {[dict exists $::spans $y] ? [dict get $::spans $y] : {}}] {
+        lassign $span left right other
+        if {$right > $x && $left < $x + $width} {
+            if {![string match sg13g2_decap_* [[$other getMaster] getName]]} {
+                error "spares: [$inst getName] overlaps [$other getName]"
+            }
+            lappend ::decap_removed [[$other getMaster] getName]
+            odb::dbInst_destroy $other
+            continue
+        }
+        lappend kept $span
+    }
+    lappend kept [list $x [expr {$x + $width}] $inst]
+    dict set ::spans $y $kept
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+set first_row [tcl::mathfunc::min {*}[dict keys $rows]]
+
 # scan twins of added registers, stitched into the nearest chains
 if {[info exists ::env(SPARE_SCAN)]} {
     source $::env(SPARE_SCAN)
 }
 
-# rows and occupied spans by row, for the free area around a cluster
-set rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [$row_height dy]
-set occupants {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    dict lappend occupants [$box yMin] $inst
-}
-
-proc overlap {a0 a1 b0 b1} {
-    return [expr {max(0, min($a1, $b1) - max($a0, $b0))}]
-}
-proc window_rows {x0 y0 x1 y1} {
-    set found {}
-    dict for {y spans} $::rows {
-        if {$y >= $y0 && $y + $::row_height <= $y1} {
-            lappend found $y
-        }
-    }
-    return $found
-}
-proc free_area {x0 y0 x1 y1} {
-    set free 0
-    foreach y [window_rows $x0 $y0 $x1 $y1] {
-        foreach span [dict get $::rows $y] {
-            incr free [overlap $x0 $x1 {*}$span]
-        }
-        if {[dict exists $::occupants $y]} {
-            foreach inst [dict get $::occupants $y] {
-                if {[$inst isPlaced] || [$inst getPlacementStatus] eq "LOCKED" || [$inst getPlacementStatus] eq "FIRM"} {
-                    set box [$inst getBBox]
-                    incr free -[overlap $x0 $x1 [$box xMin] [$box xMax]]
-                }
-            }
-        }
-    }
-    return [expr {$free * double($::row_height)}]
-}
-
-# decap that gives way, nearest to the cluster first
-set decap_removed {}
-proc make_room {x0 y0 x1 y1 cx cy needed} {
-    set decaps {}
-    foreach y [window_rows $x0 $y0 $x1 $y1] {
-        if {![dict exists $::occupants $y]} {
-            continue
-        }
-        set kept {}
-        foreach inst [dict get $::occupants $y] {
-            set box [$inst getBBox]
-            if {[string match sg13g2_decap_* [[$inst getMaster] getName]] && [overlap $x0 $x1 [$box xMin] [$box xMax]] == [$box dx]} {
-                lappend decaps [list [expr {abs(([$box xMin] + [$box xMax]) / 2 - $cx) + abs($y - $cy)}] $inst $y]
-            }
-        }
-    }
-    foreach entry [lsort -integer -index 0 $decaps] {
-        if {[free_area $x0 $y0 $x1 $y1] >= $needed} {
-            break
-        }
-        lassign $entry distance inst y
-        lappend ::decap_removed [[$inst getMaster] getName]
-        dict set ::occupants $y [lsearch -all -inline -not -exact [dict get $::occupants $y] $inst]
-        odb::dbInst_destroy $inst
-    }
-}
-
 # clusters
-# The cells start in a block of rows centred on the cluster's site. Where the rows there hold
-# less than the needed free area, decap in the block gives way, and the block grows a row above
-# and below while it is still short.
-set cluster_width [expr {int(32.0 * $dbu)}]
-set free_factor 1.25
+# The largest cells are placed first, each as near to the cluster's site as a gap allows.
 set tie_count 0
 set cluster_cells {}
-set first_row [tcl::mathfunc::min {*}[dict keys $rows]]
 foreach cluster $spare_clusters {
     lassign $cluster name kind site_x site_y
-    set cx [expr {int($site_x * $dbu)}]
-    set cy [expr {int($site_y * $dbu)}]
     set cells {}
-    set area 0.0
     set inputs {lo {} hi {}}
     foreach {role master count tie} $spare_mix {
         for {set index 0} {$index < $count} {incr index} {
             set inst [new_inst $master $prefix${name}_$role$index]
-            $inst setDoNotTouch 1
             lappend cells $inst
-            set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
                     dict lappend inputs $tie $iterm
@@ -193,51 +229,20 @@ foreach cluster $spare_clusters {
         for {set first 0} {$first < [llength $pins]} {incr first $tie_loads} {
             set index [expr {$first / $tie_loads}]
             set inst [new_inst sg13g2_tie$tie $prefix${name}_tie$tie$index]
-            $inst setDoNotTouch 1
             lappend cells $inst
-            set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
             set net [odb::dbNet_create $block $prefix${name}_$tie$index]
-            $net setDoNotTouch 1
             [$inst findITerm [expr {$tie eq "lo" ? "L_LO" : "L_HI"}]] connect $net
             foreach iterm [lrange $pins $first [expr {$first + $tie_loads - 1}]] {
                 $iterm connect $net
             }
+            $net setDoNotTouch 1
             incr tie_count
         }
     }
 
-    # room for the block of rows
-    set rows_needed [expr {int(ceil($area / ($cluster_width * double($row_height))))}]
-    set half_rows [expr {($rows_needed + 1) / 2}]
-    set base_y [expr {$cy - ($cy - $first_row) % $row_height}]
-    for {set grow 0} {$grow < 4} {incr grow} {
-        set x0 [expr {$cx - $cluster_width / 2}]
-        set x1 [expr {$cx + $cluster_width / 2}]
-        set y0 [expr {$base_y - ($half_rows + $grow) * $row_height}]
-        set y1 [expr {$base_y + ($half_rows + $grow + 1) * $row_height}]
-        make_room $x0 $y0 $x1 $y1 $cx $cy [expr {$free_factor * $area}]
-        if {[free_area $x0 $y0 $x1 $y1] >= $free_factor * $area} {
-            break
-        }
-    }
-
-    # start places, row by row from the site outwards
-    set x $x0
-    set row_offsets [list 0]
-    for {set index 1} {$index <= $half_rows + $grow} {incr index} {
-        lappend row_offsets $index -$index
-    }
-    set row_index 0
     foreach inst $cells {
-        set width [[$inst getMaster] getWidth]
-        if {$x + $width > $x1} {
-            set x $x0
-            incr row_index
-        }
-        set y [expr {$base_y + [lindex $row_offsets [expr {$row_index % [llength $row_offsets]}]] * $row_height}]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        set x [expr {$x + $width}]
+        place_cell $inst [expr {int($site_x * $dbu)}] [expr {int($site_y * $dbu)}]
+        $inst setDoNotTouch 1
     }
     dict set cluster_cells $name $cells
 }
@@ -284,6 +289,7 @@ check_moved
 
 # spread of each cluster from its site
 set widest 0.0
+set spreads {}
 foreach cluster $spare_clusters {
     lassign $cluster name kind site_x site_y
     set spread 0.0
@@ -293,7 +299,11 @@ foreach cluster $spare_clusters {
         set spread [expr {max($spread, $distance)}]
     }
     set widest [expr {max($widest, $spread)}]
+    lappend spreads [format "%s %s %.2f %.2f %.1f" $name $kind $site_x $site_y $spread]
 }
+set spread_file [open $results/spares_clusters.txt w]
+puts $spread_file [join $spreads \n]
+close $spread_file
 puts [format "spares: widest cluster reaches %.1f um from its site" $widest]
 global_connect
 check_supplies
@@ -303,6 +313,14 @@ set touched {}
 dict for {name pins} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
         dict set touched $name 1
+    }
+}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
     }
 }
 foreach name [dict keys $touched] {
