@@ -276,9 +276,10 @@ check-views:
 	done; done
 	python3 scripts/view_tables.py tables --out $(VIEWS_OUT) --tolerance $(VIEW_MARGIN)
 
+GROUP_RESULTS ?= $(BUILD)/group
 check-levels-group:
 	@mkdir -p $(TARGETS_OUT)
-	$($(BUILD)/group/env) FLOW_THREADS=$(TARGETS_THREADS) SIGNOFF_RUN=$(GROUP_SIGNOFF_RUN) \
+	$($(BUILD)/group/env) FLOW_RESULTS=$(GROUP_RESULTS) FLOW_THREADS=$(TARGETS_THREADS) SIGNOFF_RUN=$(GROUP_SIGNOFF_RUN) \
 	    $(call layout,scripts/check_levels.tcl,$(TARGETS_OUT)/levels_group.log)
 	@$(call show_table,$(TARGETS_OUT)/levels_group.log)
 
@@ -431,7 +432,8 @@ checks-eco: views-eco scan-description-eco
 ECO2 := $(BUILD)/eco2
 ECO2_GROUP := $(ECO2)/group
 SPARE_RADIUS := 160
-spare_grid = python3 scripts/spare_grid.py --radius $(SPARE_RADIUS) --lef $(KIT_LEFS) $(3) --def $(1) --tcl $(2) $(4) > $(2:.tcl=.txt) \
+SPARE_ROOM := --room 300 --shift 40 --bound 175
+spare_grid = python3 scripts/spare_grid.py --radius $(SPARE_RADIUS) $(SPARE_ROOM) --lef $(KIT_LEFS) $(3) --def $(1) --tcl $(2) $(4) > $(2:.tcl=.txt) \
     || { cat $(2:.tcl=.txt); exit 1; }
 SPARE_GROUP_SITES := --origin 0 0 \
     --extra 'engine0=g_engine[0].u_engine.control*,g_engine[0].u_engine.request*,g_engine[0].u_engine.step*,g_engine[0].u_engine.epoch*' \
@@ -439,7 +441,7 @@ SPARE_GROUP_SITES := --origin 0 0 \
     --extra 'slots=slot_*,sweep_*'
 
 $(ECO2_GROUP)/clusters.sha256: $(BUILD)/group/7_final.odb FORCE
-	$(call digest_settings,$(BUILD)/group/final/trk_group.def scripts/spare_grid.py,$(SPARE_RADIUS) $(SPARE_GROUP_SITES))
+	$(call digest_settings,$(BUILD)/group/final/trk_group.def scripts/spare_grid.py,$(SPARE_RADIUS) $(SPARE_ROOM) $(SPARE_GROUP_SITES))
 $(ECO2_GROUP)/clusters.tcl: $(ECO2_GROUP)/clusters.sha256
 	$(call spare_grid,$(BUILD)/group/final/trk_group.def,$@,,$(SPARE_GROUP_SITES))
 $(ECO2_GROUP)/7_final.sha256: $(ECO2_GROUP)/clusters.tcl FORCE
@@ -490,7 +492,7 @@ SPARE_SCAN_REGISTERS := u_loop_engine.u_event_queue.running*
 SPARE_SCAN_CHAINS := 17 18 19
 
 $(ECO2_TOP)/clusters.sha256: $(ECO_TOP)/7_final.odb FORCE
-	$(call digest_settings,$(ECO_TOP)/final/madoc_trk.def $(GROUP_LEF) scripts/spare_grid.py,$(SPARE_RADIUS) $(SPARE_TOP_SITES))
+	$(call digest_settings,$(ECO_TOP)/final/madoc_trk.def $(GROUP_LEF) scripts/spare_grid.py,$(SPARE_RADIUS) $(SPARE_ROOM) $(SPARE_TOP_SITES))
 $(ECO2_TOP)/clusters.tcl: $(ECO2_TOP)/clusters.sha256
 	$(call spare_grid,$(ECO_TOP)/final/madoc_trk.def,$@,$(GROUP_LEF),$(SPARE_TOP_SITES))
 $(ECO2_TOP)/7_final.sha256: $(ECO2_TOP)/clusters.tcl $(ECO2_GROUP_LEF) FORCE

@@ -70,38 +70,52 @@ proc driver_centre {net} {
     }
     error "scan: net [$net getName] has no driver"
 }
+# the scan input that a net reaches, directly or through buffers and inverters, as {flop net}
+proc next_scan_input {net depth} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            return [list [$iterm getInst] $net]
+        }
+    }
+    if {$depth == 0} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set found [next_scan_input [$output getNet] [expr {$depth - 1}]]
+                if {[llength $found]} {
+                    return $found
+                }
+            }
+        }
+    }
+    return {}
+}
 set links {}
 set lengths {}
 foreach chain $scan_chains {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
-    while {$net ne "NULL"} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set inst [$iterm getInst]
-            if {$pin eq "SCD"} {
-                lappend links [list $chain $net $inst [driver_centre $net] [centre $inst]]
-                set next [[$inst findITerm Q] getNet]
-                incr length
-                break
-            }
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                set next [[$inst findITerm X] getNet]
-            }
-        }
-        if {$next eq "NULL" && [llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
+    while {1} {
+        set found [next_scan_input $net 8]
+        if {![llength $found]} {
             break
         }
-        if {$next eq "NULL"} {
-            error "scan: chain $chain ends at net [$net getName] before its scan_out port"
-        }
-        set net $next
+        lassign $found inst link
+        lappend links [list $chain $link $inst [driver_centre $link] [centre $inst]]
+        set net [[$inst findITerm Q] getNet]
+        incr length
+    }
+    if {$length == 0} {
+        error "scan: chain $chain reaches no scan flop"
     }
     dict set lengths $chain $length
 }
-puts "scan: chains [join [lmap chain $scan_chains {format "%s of %d" $chain [dict get $lengths $chain]}] {, }] flops"
-
 # nearest links, with an equal share of the registers for each chain
 set share [expr {[llength $twins] / [llength $scan_chains]}]
 if {$share * [llength $scan_chains] != [llength $twins]} {

@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
     dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
 set decap_removed {}
-set decap_cost [expr {int(6.0 * $dbu)}]
+set decap_cost [expr {int(10.0 * $dbu)}]
 set search_rows 6
 set search_width [expr {int(80.0 * $dbu)}]
 
@@ -174,7 +174,15 @@ proc place_cell {inst cx cy} {
     set width [[$inst getMaster] getWidth]
     set place [nearest_place $width $cx $cy]
     if {$place eq ""} {
-        error "spares: no place for [$inst getName] within $::search_rows rows"
+        set ::search_rows [expr {4 * $::search_rows}]
+        set ::search_width [expr {4 * $::search_width}]
+        set place [nearest_place $width $cx $cy]
+        set ::search_rows [expr {$::search_rows / 4}]
+        set ::search_width [expr {$::search_width / 4}]
+        puts "spares: [$inst getName] placed beyond $::search_rows rows or [expr {$::search_width / $::dbu}] um"
+    }
+    if {$place eq ""} {
+        error "spares: no place for [$inst getName] within [expr {4 * $::search_rows}] rows"
     }
     lassign $place cost x y orient soft
     set kept {}
@@ -207,6 +215,7 @@ if {[info exists ::env(SPARE_SCAN)]} {
 # The largest cells are placed first, each as near to the cluster's site as a gap allows.
 set tie_count 0
 set cluster_cells {}
+set cluster_decap {}
 foreach cluster $spare_clusters {
     lassign $cluster name kind site_x site_y
     set cells {}
@@ -240,11 +249,13 @@ foreach cluster $spare_clusters {
         }
     }
 
+    set decap_before [llength $decap_removed]
     foreach inst $cells {
         place_cell $inst [expr {int($site_x * $dbu)}] [expr {int($site_y * $dbu)}]
         $inst setDoNotTouch 1
     }
     dict set cluster_cells $name $cells
+    dict set cluster_decap $name [expr {[llength $decap_removed] - $decap_before}]
 }
 puts "spares: [llength $spare_clusters] clusters, [llength $added] cells added, $tie_count tie nets, [llength $decap_removed] decap cells removed"
 
@@ -299,7 +310,7 @@ foreach cluster $spare_clusters {
         set spread [expr {max($spread, $distance)}]
     }
     set widest [expr {max($widest, $spread)}]
-    lappend spreads [format "%s %s %.2f %.2f %.1f" $name $kind $site_x $site_y $spread]
+    lappend spreads [format "%s %s %.2f %.2f %.1f %d" $name $kind $site_x $site_y $spread [dict get $cluster_decap $name]]
 }
 set spread_file [open $results/spares_clusters.txt w]
 puts $spread_file [join $spreads \n]

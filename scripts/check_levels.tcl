@@ -71,6 +71,8 @@ set hold_area 0.0
 set hold_cells [dict create]
 set physical_area 0.0
 set placed_cells 0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size [area [$inst getBBox]]
@@ -80,6 +82,12 @@ foreach inst [$block getInsts] {
     }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $size}]
+        continue
+    }
+    # spare clusters count toward utilization and stay out of the hold share
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $size}]
+        incr spare_cells
         continue
     }
     set cell_area [expr {$cell_area + $size}]
@@ -96,7 +104,8 @@ set counted [join [lmap pattern $hold_patterns {
     format "%d %s" [expr {[dict exists $hold_cells $pattern] ? [dict get $hold_cells $pattern] : 0}] \
         [string map {^ "" $ "" {[0-9]+} <N> {[0-9]*} <N>} $pattern]
 }] ", "]
-puts [format "%-14s %9d %7s  standard cells of this level, decap and fill aside" "placed cells" $placed_cells -]
+puts [format "%-14s %9d %7s  standard cells of this level, spares, decap and fill aside" "placed cells" $placed_cells -]
+puts [format "%-14s %9d %7s  %.0f um2 of spare clusters" "spare cells" $spare_cells - $spare_area]
 set hold_limit 8.0
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "%-14s %8.2f%% %6.1f%%  %s, %.0f of %.0f um2 of standard cells %s" "hold buffers" \
@@ -107,9 +116,9 @@ puts [format "%-14s %8.2f%% %6.1f%%  %s, %.0f of %.0f um2 of standard cells %s" 
 if {$level eq "trk_group"} {
     set utilization_limit 52.0
     set core_area [area [$block getCoreArea]]
-    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    puts [format "%-14s %8.2f%% %6.1f%%  %.0f um2 of cells and %.0f um2 of macros in %.0f um2, %.0f um2 of decap and fill aside %s" \
-        utilization $utilization $utilization_limit $cell_area $macro_area $core_area $physical_area \
+    set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+    puts [format "%-14s %8.2f%% %6.1f%%  %.0f um2 of cells, %.0f um2 of spares and %.0f um2 of macros in %.0f um2, %.0f um2 of decap and fill aside %s" \
+        utilization $utilization $utilization_limit $cell_area $spare_area $macro_area $core_area $physical_area \
         [verdict [expr {$utilization <= $utilization_limit}]]]
 }
 

@@ -5,7 +5,8 @@ The lattice holds a point every 2R along a row of points, with rows R apart and 
 shifted by R, so that every point of the plane lies within R (Manhattan) of a lattice point. A
 point that falls on a macro or outside the rows moves to the nearest row site clear of the
 macros, and is dropped where that is more than R away. Extra clusters stand at the centroid of
-named registers.
+named registers. A site whose rows hold too little fill for a cluster moves to the nearest place
+within a short shift that has enough, so that little decap has to give way.
 """
 import argparse
 import re
@@ -39,6 +40,7 @@ def read_def(path, macros):
     components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
     blocks = []
     cells = []
+    fills = []
     for match in re.finditer(r"^\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", components, re.M | re.S):
         name, master, x, y, orient = match.groups()
         if master not in macros:
@@ -49,9 +51,69 @@ def read_def(path, macros):
         x0, y0 = int(x) / units, int(y) / units
         if kind == "BLOCK":
             blocks.append((x0, y0, x0 + width, y0 + height))
-        elif not re.match(r"sg13g2_(fill|decap)_", master):
+        elif master.startswith("sg13g2_fill_"):
+            fills.append((x0, y0, width))
+        elif not master.startswith("sg13g2_decap_"):
             cells.append((name.replace("\\", ""), master, x0 + width / 2, y0 + height / 2))
-    return rows, blocks, blockages, cells
+    return rows, blocks, blockages, cells, fills
+
+
+class Room:
+    """Fill sites of the rows, summed over a window by an integral image."""
+
+    def __init__(self, rows, fills, site_width):
+        self.x0 = min(r[0] for r in rows)
+        self.y0 = min(r[1] for r in rows)
+        self.site_width = site_width
+        self.row_height = rows[0][3] - rows[0][1]
+        columns = int(round((max(r[2] for r in rows) - self.x0) / site_width)) + 1
+        count = int(round((max(r[3] for r in rows) - self.y0) / self.row_height)) + 1
+        free = numpy.zeros((count, columns), dtype=numpy.int32)
+        for x, y, width in fills:
+            column = int(round((x - self.x0) / site_width))
+            free[int(round((y - self.y0) / self.row_height)), column:column + int(round(width / site_width))] = 1
+        self.sums = numpy.zeros((count + 1, columns + 1), dtype=numpy.int64)
+        self.sums[1:, 1:] = free.cumsum(0).cumsum(1)
+
+    def area(self, x, y, half_width, half_rows):
+        column = int(round((x - self.x0) / self.site_width))
+        row = int((y - self.y0) // self.row_height)
+        c0, c1 = max(column - int(half_width / self.site_width), 0), min(column + int(half_width / self.site_width), self.sums.shape[1] - 1)
+        r0, r1 = max(row - half_rows, 0), min(row + half_rows + 1, self.sums.shape[0] - 1)
+        sites = self.sums[r1, c1] - self.sums[r0, c1] - self.sums[r1, c0] + self.sums[r0, c0]
+        return sites * self.site_width * self.row_height
+
+
+def roomy_sites(entries, cells, intervals, room, needed, shift, margin, bound):
+    """Moves each site short of fill to the nearest place with enough, while every cell stays within bound."""
+    centres = numpy.array([(x, y) for _, _, x, y in cells])
+    sites = numpy.array([site for _, _, site in entries], dtype=float)
+    distance = numpy.abs(centres[:, None, 0] - sites[None, :, 0]) + numpy.abs(centres[:, None, 1] - sites[None, :, 1])
+    moved = []
+    for index, (name, kind, site) in enumerate(entries):
+        if room.area(*site, 16.0, 2) >= needed:
+            continue
+        others = numpy.delete(distance, index, axis=1).min(axis=1)
+        candidates = []
+        for left, right, y in intervals:
+            if abs(y - site[1]) > shift:
+                continue
+            x = max(left + margin, site[0] - shift)
+            while x <= min(right - margin, site[0] + shift):
+                step = abs(x - site[0]) + abs(y - site[1])
+                if step <= shift:
+                    candidates.append((step, x, y))
+                x += 2.0
+        for step, x, y in sorted(candidates):
+            if room.area(x, y, 16.0, 2) < needed:
+                continue
+            column = numpy.abs(centres[:, 0] - x) + numpy.abs(centres[:, 1] - y)
+            if numpy.minimum(others, column).max() <= bound:
+                entries[index] = (name, kind, (x, y))
+                distance[:, index] = column
+                moved.append(step)
+                break
+    return moved
 
 
 def free_intervals(rows, obstacles, keepout, shortest):
@@ -128,12 +190,15 @@ def main():
     parser.add_argument("--keepout", type=float, default=5.0)
     parser.add_argument("--margin", type=float, default=15.0)
     parser.add_argument("--extra", action="append", default=[], help="NAME=PATTERN[,PATTERN...] of registers")
+    parser.add_argument("--room", type=float, default=0.0, help="fill area in um2 that a cluster's rows should hold")
+    parser.add_argument("--shift", type=float, default=40.0, help="farthest move of a site towards room, in um")
+    parser.add_argument("--bound", type=float, default=175.0, help="distance from a cell to a site that a move may not exceed")
     parser.add_argument("--search", action="store_true", help="report every origin on a quarter-radius step")
     parser.add_argument("--tcl")
     args = parser.parse_args()
 
     macros = lef_macros(args.lef)
-    rows, blocks, blockages, cells = read_def(args.def_file, macros)
+    rows, blocks, blockages, cells, fills = read_def(args.def_file, macros)
     if not rows or not cells:
         sys.exit("spare_grid: no rows or no placed cells")
     intervals = free_intervals(rows, blocks + blockages, args.keepout, 2 * args.margin)
@@ -160,6 +225,11 @@ def main():
         entries.append((f"c{len(entries):02d}", name, site))
         print(f"{entries[-1][0]} beside {name}: centroid of {len(members)} registers at {centre[0]:.1f} {centre[1]:.1f}")
 
+    if args.room:
+        room = Room(rows, fills, 0.48)
+        short = sum(room.area(*site, 16.0, 2) < args.room for _, _, site in entries)
+        moved = roomy_sites(entries, cells, intervals, room, args.room, args.shift, args.margin, args.bound)
+        print(f"{short} sites short of {args.room:g} um2 of fill, {len(moved)} moved by up to {max(moved, default=0):.1f} um")
     worst, cell = worst_distance(cells, [site for _, _, site in entries])
     print(f"{len(entries)} clusters, radius {args.radius:g} um, origin {args.origin[0]:g} {args.origin[1]:g}")
     print(f"worst distance from a placed cell to a cluster site {worst:.1f} um ({cell})")
