@@ -320,18 +320,23 @@ test:
 # which needs it, and the project's own checks; every step runs, and any failure fails the target
 SIGNOFF_THREADS := 8
 SIGNOFF_OUT := $(BUILD)/signoff
-# Release 1.1's top, the ECO on release 1.0's routed top, follows with its own run and checks.
+# Release 1.1's top, the ECO on release 1.0's routed top, follows with its own run and checks, and
+# then both levels of release 1.2 with theirs.
 signoff:
-	$(MAKE) final-group views-group final-top views-top final-eco views-eco
+	$(MAKE) final-group views-group final-top views-top final-eco views-eco \
+	    final-group-eco2 views-group-eco2 final-top-eco2 views-top-eco2
 	@status=0; \
 	signoff run $(SIGNOFF)/trk_group.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/trk_group || status=1; \
 	signoff run $(SIGNOFF)/madoc_trk.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/madoc_trk || status=1; \
 	signoff run $(SIGNOFF)/madoc_trk_eco1.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/madoc_trk_eco1 || status=1; \
+	signoff run $(SIGNOFF)/trk_group_eco2.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/trk_group_eco2 || status=1; \
+	signoff run $(SIGNOFF)/madoc_trk_eco2.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/madoc_trk_eco2 || status=1; \
 	$(MAKE) --no-print-directory targets GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group \
 	    TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory scan-description scan-sim-final || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(MAKE) --no-print-directory checks-eco2 || status=1; \
 	exit $$status
 
 # scan description of each routed level for the tester, traced from its netlist
@@ -528,6 +533,57 @@ $(ECO2_TOP_LEF): $(ECO2_TOP)/abstract/lef.sha256
 final-top-eco2: $(ECO2_TOP)/final/madoc_trk.gds
 views-top-eco2: $(ECO2_TOP_LEF) $(ECO2_TOP_TIMING)
 
+
+# scan descriptions of release 1.2's levels
+SCAN_DESCRIPTION_ECO2_GROUP := $(ECO2_GROUP)/final/trk_group_scan.csv
+SCAN_DESCRIPTION_ECO2_TOP := $(ECO2_TOP)/final/madoc_trk_scan.csv
+$(SCAN_DESCRIPTION_ECO2_GROUP): $(ECO2_GROUP)/7_final.odb $(scan_tracing)
+	python3 scripts/scan_description.py $(ECO2_GROUP)/final/trk_group.v \
+	    --csv $@ --rst $(@:.csv=.rst) --title "Scan chains of trk_group, release 1.2"
+$(SCAN_DESCRIPTION_ECO2_TOP): $(ECO2_TOP)/7_final.odb $(ECO2_GROUP)/7_final.odb $(scan_tracing)
+	python3 scripts/scan_description.py $(ECO2_TOP)/final/madoc_trk.v --partition $(ECO2_GROUP)/final/trk_group.v \
+	    --csv $@ --rst $(@:.csv=.rst) --title "Scan chains of madoc_trk, release 1.2"
+scan-description-eco2: $(SCAN_DESCRIPTION_ECO2_GROUP) $(SCAN_DESCRIPTION_ECO2_TOP)
+
+# spare clusters of each 1.2 level: count, area, utilization, distance from every placed cell to a
+# complete cluster, and tie cells; each level's spare list goes to the hand-off
+# SPARES_GROUP_DEF and SPARES_TOP_DEF may name a spoiled copy, for the check's bad cases
+SPARES_GROUP_DEF ?= $(ECO2_GROUP)/final/trk_group.def
+SPARES_TOP_DEF ?= $(ECO2_TOP)/final/madoc_trk.def
+SPARE_DISTANCE := 200
+check-spares:
+	@status=0; \
+	python3 scripts/check_spares.py --level trk_group --def $(SPARES_GROUP_DEF) --lef $(KIT_LEFS) \
+	    --max-distance $(SPARE_DISTANCE) --max-utilization 52 --list $(ECO2_GROUP)/final/trk_group_spares.csv || status=1; \
+	python3 scripts/check_spares.py --level madoc_trk --def $(SPARES_TOP_DEF) --lef $(KIT_LEFS) $(ECO2_GROUP_LEF) \
+	    --max-distance $(SPARE_DISTANCE) --list $(ECO2_TOP)/final/madoc_trk_spares.csv || status=1; \
+	exit $$status
+
+# the partition's 1.2 timing views against release 1.0's, table by table
+VIEW_CHANGE := 0.01
+check-group-views-eco2: $(ECO2_GROUP_TIMING) $(GROUP_TIMING)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    echo "== trk_group_$$corner.lib, release 1.0 against 1.2"; \
+	    python3 scripts/compare_views.py $(BUILD)/group/abstract/trk_group_$$corner.lib $(ECO2_GROUP)/abstract/trk_group_$$corner.lib \
+	        --limit $(VIEW_CHANGE) || status=1; \
+	done; \
+	exit $$status
+
+# the project's own checks on both 1.2 layouts, against their own sign-off runs
+eco2_checks = GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group_eco2 TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk_eco2 \
+    TOP_DATABASE=$(ECO2_TOP)/7_final.odb TOP_RESULTS=$(ECO2_TOP) GROUP_RESULTS=$(ECO2_GROUP) TARGETS_OUT=$(BUILD)/targets_eco2 \
+    VIEWS_OUT=$(BUILD)/views_eco2 GROUP_VIEWS=$(ECO2_GROUP)/abstract BLOCK_VIEWS=$(ECO2_TOP)/abstract
+targets-eco2: views-group-eco2 views-top-eco2
+	$(MAKE) --no-print-directory targets $(eco2_checks)
+checks-eco2: views-group-eco2 views-top-eco2 scan-description-eco2
+	@status=0; \
+	$(MAKE) --no-print-directory targets $(eco2_checks) || status=1; \
+	$(MAKE) --no-print-directory reset-sim RESET_CASE=$(ECO_TREE)/rtl || status=1; \
+	$(MAKE) --no-print-directory scan-sim-eco2 || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory check-group-views-eco2 || status=1; \
+	exit $$status
 
 # hand-off views of both routed levels of release 1.0, and of release 1.1's top in madoc_trk_eco1
 # beside them (its partition is release 1.0's)

@@ -174,5 +174,5 @@ foreach twin $twins {
     [$twin findITerm SCE] connect [lindex $best 1]
 }
 foreach chain $scan_chains {
-    puts "scan: chain $chain now holds [expr {[dict get $lengths $chain] + [dict get $taken $chain]}] flops"
+    puts "scan: chain $chain holds [expr {[dict get $lengths $chain] + [dict get $taken $chain]}] flops"
 }
