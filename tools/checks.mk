@@ -11,7 +11,7 @@ kit_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 check_sim = poppy sim --seed 1 --threads $(CHECKS_THREADS) $(kit_models)
 
-.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final scan-sim-eco group-bench-sim top-bench-sim
+.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final scan-sim-eco scan-sim-eco2 group-bench-sim top-bench-sim
 
 # reset from x on the RTL
 # RESET_CASE is a folder of RTL files that replace those of the same name
@@ -55,6 +55,18 @@ SCAN_DESCRIPTION_ECO ?= build/eco/top/final/madoc_trk_scan.csv
 scan-sim-eco:
 	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_ECO) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_eco_final \
 	    build/eco/top/final/madoc_trk.v build/top/4_place.log build/group/final/trk_group.v
+
+# the same on the routed netlists of release 1.2, whose chains 17 to 19 carry release 1.1's added
+# registers; the 1.2 stage's stitching report follows the placement's, so its chain lengths count
+SCAN_DESCRIPTION_ECO2 ?= build/eco2/top/final/madoc_trk_scan.csv
+SCAN_DESCRIPTION_ECO2_GROUP ?= build/eco2/group/final/trk_group_scan.csv
+scan-sim-eco2:
+	mkdir -p $(CHECKS_BUILD)
+	cat build/top/4_place.log build/eco2/top/spares.log > $(CHECKS_BUILD)/scan_eco2_stitching.log
+	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_ECO2_GROUP) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_group_eco2 \
+	    build/eco2/group/final/trk_group.v build/group/4_place.log
+	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_ECO2) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_eco2_final \
+	    build/eco2/top/final/madoc_trk.v $(CHECKS_BUILD)/scan_eco2_stitching.log build/eco2/group/final/trk_group.v
 
 # BENCH_EXTRA adds sources to both bench targets below, such as a monitor bound into trk_group
 BENCH_EXTRA ?=
