@@ -276,3 +276,150 @@ Each level gets decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) of five 
 The cells' capacitance comes from the kit's transistor models at the typical corner, 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4`` (``make decap-capacitance``). The cells are inserted after global routing and antenna repair, where the static drop is highest, so they gather where current is drawn: around the clock tree's buffers and among the flops of the engines and the loop engine. The SRAMs' timing views carry almost no power, so the drop map does not favour them. The decap beside them is what the neighbouring logic draws there: 1,627 decap cells of the group lie within 40 um of an SRAM's halo. The decap is placed before detailed routing, because decap cells added beside routed wires break Metal1 rule M1.b. Placed this way, the group's layout with 29,777 decap cells passed the kit's DRC deck with no marker (run G7). The fill that follows routing is plain fill cells.
 
 Decap and fill are physical-only cells. They do not count toward a partition's 52%, and the level check counts standard cells and macros alone.
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 both levels carry clusters of spare cells, so that a later functional fix can be made in the metal and via layers alone. The clusters are added to the routed layouts of release 1.0's partition and release 1.1's top, with every released cell kept in its place (``flow/spares.tcl``).
+
+The mix follows the logic that a small fix here takes. Functional ECO 1 added 24 registers and changed 4, and their fan-in cones held 329 cells: 72 two-input NOR, 70 inverters, 40 two-input NAND, 57 AND-OR-invert, 16 OR-AND-invert, 9 XOR or XNOR, and a few wider gates and buffers. These are enables, compares and state selection around one register a channel, about twelve gates a register. A cluster therefore holds two scan flip-flops with reset and about a dozen gates, which covers a register or two with their enables and a compare, or a gate-level fix of similar size.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+     - Inputs tied to
+   * - register
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - tielo
+   * - buffer for a long net
+     - ``sg13g2_buf_8``
+     - 1
+     - tielo
+   * - 2:1 mux
+     - ``sg13g2_mux2_1``
+     - 1
+     - tielo
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 1
+     - tielo
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_2``
+     - 1
+     - tielo
+   * - OR-AND-invert
+     - ``sg13g2_o21ai_1``
+     - 1
+     - tielo
+   * - NAND
+     - ``sg13g2_nand2_2``
+     - 2
+     - tiehi
+   * - NOR
+     - ``sg13g2_nor2_2``
+     - 2
+     - tielo
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - tielo
+   * - tie cells
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - 
+   
+A cluster is 18 cells and 297.6 um2. Every spare input is tied through a tie cell of its own cluster, at most seven inputs to a tie, so that a metal change can lift any input and each tie keeps a load in hand under the cells' fanout limit of 8. The NAND gates' inputs hold the cluster's tiehi, so that a constant 1 is at hand as well as a 0. Outputs are left open. Every spare cell and tie net is marked don't-touch in the layout database, and every spare is named ``spare_c<NN>_<role><k>``, so that ``spare_*`` finds them all.
+
+The flip-flops' clock pins are tied low, and so are their reset pins, so that they hold 0 and never switch. A spare flip-flop then puts no load on the clock tree, which keeps the released tree, its insertion delay and its skew unchanged, and the scan chains are untouched. A metal change that uses one joins its clock pin to a leaf net of the tree near it with fewer than eight loads, and its reset to the local reset net, and the sign-off then judges that leaf's skew with the rest of the change. Leaving the flip-flops on leaves would have added 76 sinks to the group's tree and 202 to the top's, placed only for a fix that may never come.
+
+Drive
+^^^^^
+
+A spare must reach its target across one pitch of the lattice below, 320 um, at the slow corner. ``scripts/spare_drive.tcl`` gives each candidate's delay and output transition into 320 um of wire at the platform's average signal-layer values (55.4 fF, 0.66 kOhm) and four loads of 3 fF, from a 0.3 ns input transition. The smallest cell of each kind whose transition stays under 0.5 ns is taken. Only one size of XOR and OR-AND-invert exists, and those two reach 0.89 and 1.04 ns at a full pitch, so they serve a target nearby or drive through the cluster's buffer or an inverter.
+
+.. list-table:: Slow corner into one pitch (``make spare-drive``)
+   :header-rows: 1
+
+   * - Cell
+     - Delay (ns)
+     - Transition (ns)
+   * - ``sg13g2_inv_1``, ``_2``
+     - 0.483, 0.324
+     - 0.447, 0.258
+   * - ``sg13g2_nand2_1``, ``_2``
+     - 0.651, 0.426
+     - 0.637, 0.364
+   * - ``sg13g2_nor2_1``, ``_2``
+     - 0.785, 0.482
+     - 0.871, 0.459
+   * - ``sg13g2_a21oi_1``, ``_2``
+     - 0.798, 0.490
+     - 0.886, 0.462
+   * - ``sg13g2_o21ai_1``
+     - 0.924
+     - 1.035
+   * - ``sg13g2_xor2_1``
+     - 0.838
+     - 0.890
+   * - ``sg13g2_mux2_1``, ``_2``
+     - 0.551, 0.483
+     - 0.437, 0.233
+   * - ``sg13g2_buf_4``, ``_8``
+     - 0.331, 0.251
+     - 0.134, 0.082
+   * - ``sg13g2_sdfrbpq_1``, ``_2`` (clock to Q)
+     - 0.704, 0.622
+     - 0.439, 0.244
+
+Count and pitch
+^^^^^^^^^^^^^^^
+
+Every placed standard cell must lie within 200 um (Manhattan) of a complete cluster, measured from the cell's centre to the farthest cell of the cluster. The clusters stand on a diamond lattice of radius 160 um: a point every 320 um along a row, rows 160 um apart, and every second row shifted by 160 um, so that every point lies within 160 um of a lattice point. This covers an area with half the points of a square grid of the same reach, and leaves 40 um for the cluster's own spread and the moves below. ``scripts/spare_grid.py`` lays the lattice over the level's rows. A point on a macro, a partition or outside the rows moves to the nearest row site clear of them, or is dropped where that is more than 160 um away. A point whose block of rows (32 um by five rows) holds less than 300 um2 of fill moves, by up to 40 um, to the nearest place that does, but only while every placed cell stays within 175 um of a site. Extra clusters stand at the centroid of the registers named below. Of the lattice origins on quarter-radius steps, each level takes the one with the fewest sites that keeps every placed cell of its released layout within 170 um of a site (``spare_grid.py --search``).
+
+.. list-table:: Spare clusters by level
+   :header-rows: 1
+
+   * - Level
+     - Lattice origin
+     - Lattice sites
+     - Extra clusters
+     - Clusters
+   * - ``trk_group``
+     - core corner
+     - 35
+     - the two engines' control registers (``control``, ``request``, ``step``, ``epoch``), the slot registers
+     - 38
+   * - ``madoc_trk``
+     - 40 um above the core corner
+     - 98
+     - the loop engine, its event queue, the host registers
+     - 101
+
+Free sites
+^^^^^^^^^^
+
+In the group, after routing, fill takes 278,625 um2 and decap 360,534 um2 of the rows, and the group's 38 clusters take 11,445 um2, 0.82% of the core. Spares count toward utilization, and the group stays under 52% (Sizing). The top's fill takes 1,146,042 um2, and its 101 clusters 30,420 um2. Each cluster cell goes into the nearest gap of a row within six rows of its site, largest cells first, with fill taken out. Where the nearest free gap lies more than 10 um farther than a gap that decap holds, the decap gives way. This keeps a cluster within about 45 um of its site where the rows are full, such as beside the loop engine, where E1's cells had taken the free sites and ECO 1's own cells were placed up to 149 um from their start.
+
+.. list-table:: Decap that gave way to the clusters (runs G8 and T8)
+   :header-rows: 1
+
+   * - Level
+     - Decap cells removed
+     - Capacitance removed
+     - Decap left
+     - Planned
+   * - ``trk_group``
+     - 292
+     - 9.8 pF
+     - 0.990 nF
+     - 1.000 nF
+   * - ``madoc_trk``
+     - 376
+     - 12.7 pF
+     - 0.912 nF
+     - 0.925 nF
+
+The decap left is 1.0% and 1.4% under the plan's figure, which is itself a planning margin of five times the charge switched in a cycle, so no decap is added back. The spare cells are placed beside routed wires, as decap once was (Decoupling). They are placed in the same rows as the released logic cells, and the kit's DRC deck finds no Metal1 fault in either 1.2 layout (runs G8 and T8).
