@@ -614,23 +614,33 @@ define handoff_level
 	$(call handoff_sdc_level,$(2),$(5))
 endef
 
-# configuration and module of each handed-off level
-HANDOFF_LEVELS := trk_group:trk_group madoc_trk:madoc_trk madoc_trk_eco1:madoc_trk
+# configuration, module and partition of each handed-off level
+HANDOFF_LEVELS := trk_group:trk_group madoc_trk:madoc_trk:trk_group madoc_trk_eco1:madoc_trk:trk_group \
+    trk_group_eco2:trk_group madoc_trk_eco2:madoc_trk:trk_group_eco2
+handoff_name = name=$${pair%%:*}; rest=$${pair#*:}; level=$${rest%%:*}; partition=; \
+    case $$rest in *:*) partition=$${rest#*:};; esac
 
 handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top $(TOP_LEF) $(TOP_TIMING) scan-description \
-         final-eco $(ECO_LEF) $(ECO_TIMING) scan-description-eco
+         final-eco $(ECO_LEF) $(ECO_TIMING) scan-description-eco \
+         final-group-eco2 $(ECO2_GROUP_LEF) $(ECO2_GROUP_TIMING) final-top-eco2 $(ECO2_TOP_LEF) $(ECO2_TOP_TIMING) scan-description-eco2
 	@missing=0; \
 	for view in $(call handoff_views,group,trk_group,$(GROUP_VIEWS_LIB)) $(call handoff_views,top,madoc_trk,$(TOP_TIMING)) \
-	        $(call handoff_views,eco/top,madoc_trk,$(ECO_TIMING)); do \
+	        $(call handoff_views,eco/top,madoc_trk,$(ECO_TIMING)) \
+	        $(call handoff_views,eco2/group,trk_group,$(ECO2_GROUP_TIMING)) $(call handoff_views,eco2/top,madoc_trk,$(ECO2_TOP_TIMING)); do \
 	    [ -s $$view ] || { echo "missing: $$view"; missing=1; }; \
 	done; \
 	exit $$missing
+	$(MAKE) --no-print-directory check-spares
 	rm -rf $(HANDOFF)
 	$(call handoff_level,group,trk_group,,$(GROUP_VIEWS_LIB),trk_group)
 	$(call handoff_level,top,madoc_trk,$(GROUP_LEF),$(TOP_TIMING),madoc_trk)
 	$(call handoff_level,eco/top,madoc_trk,$(GROUP_LEF),$(ECO_TIMING),madoc_trk_eco1)
+	$(call handoff_level,eco2/group,trk_group,,$(ECO2_GROUP_TIMING),trk_group_eco2)
+	$(call handoff_level,eco2/top,madoc_trk,$(ECO2_GROUP_LEF),$(ECO2_TOP_TIMING),madoc_trk_eco2)
+	cp $(ECO2_GROUP)/final/trk_group_spares.csv $(HANDOFF)/trk_group_eco2/
+	cp $(ECO2_TOP)/final/madoc_trk_spares.csv $(HANDOFF)/madoc_trk_eco2/
 	@for pair in $(HANDOFF_LEVELS); do \
-	    name=$${pair%%:*}; level=$${pair##*:}; \
+	    $(handoff_name); \
 	    for corner in $(HANDOFF_CORNERS); do \
 	        [ -s $(HANDOFF)/$$name/$${level}_$$corner.spef ] || { echo "missing: $$name/$${level}_$$corner.spef"; exit 1; }; \
 	    done; \
@@ -644,6 +654,8 @@ handoff-sdc:
 	$(call handoff_sdc_level,trk_group,trk_group)
 	$(call handoff_sdc_level,madoc_trk,madoc_trk)
 	$(call handoff_sdc_level,madoc_trk,madoc_trk_eco1)
+	$(call handoff_sdc_level,trk_group,trk_group_eco2)
+	$(call handoff_sdc_level,madoc_trk,madoc_trk_eco2)
 
 # every hand-off SDC read alone in a clean timing session with its level's hand-off netlist and
 # parasitics of the same corner, the top with the partition's view; an error, a warning or a query
@@ -655,10 +667,10 @@ check-handoff-sdc:
 	@rm -rf $(HANDOFF_SDC_LOGS) && mkdir -p $(HANDOFF_SDC_LOGS)
 	@status=0; \
 	for pair in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    folder=$${pair%%:*}; level=$${pair##*:}; \
+	    $(handoff_name); folder=$$name; \
 	    name=$$level.$$mode.$$corner; sdc=$(HANDOFF)/$$folder/$$name.sdc; log=$(HANDOFF_SDC_LOGS)/$$folder.$$mode.$$corner.log; \
 	    if [ -n "$(HANDOFF_SDC_CASE)" ] && [ -f $(HANDOFF_SDC_CASE)/$$name.sdc ]; then sdc=$(HANDOFF_SDC_CASE)/$$name.sdc; fi; \
-	    blocks=; [ $$level = madoc_trk ] && blocks=$(HANDOFF)/trk_group/trk_group_$$corner.lib; \
+	    blocks=; [ -n "$$partition" ] && blocks=$(HANDOFF)/$$partition/trk_group_$$corner.lib; \
 	    CHECK_CORNER=$$corner CHECK_TOP=$$level CHECK_NETLIST=$(HANDOFF)/$$folder/$$level.v \
 	        CHECK_SPEF=$(HANDOFF)/$$folder/$${level}_$$corner.spef CHECK_SDC=$$sdc CHECK_BLOCK_LIBS="$$blocks" \
 	        sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; \
@@ -672,7 +684,7 @@ check-handoff-sdc:
 	exit $$status
 
 # pins of the hand-off views: the same names, layers and shapes in the LEF, DEF and GDS of each level,
-# and release 1.1's top LEF the same as release 1.0's in every pin: $(call check_pins,FOLDER,LEVEL,OPTIONS)
+# and each later release's LEF the same as release 1.0's in every pin: $(call check_pins,FOLDER,LEVEL,OPTIONS)
 PYTHON_EXE ?= python3
 check_pins = $(PYTHON_EXE) scripts/check_pins.py --top $(2) --lef $(PINS_VIEWS)/$(1)/$(2).lef \
     --def $(PINS_VIEWS)/$(1)/$(2).def --gds $(PINS_VIEWS)/$(1)/$(2).gds \
@@ -684,6 +696,10 @@ check-pins:
 	$(call check_pins,trk_group,trk_group) || status=1; \
 	$(call check_pins,madoc_trk,madoc_trk) || status=1; \
 	$(call check_pins,madoc_trk_eco1,madoc_trk,--released $(PINS_RELEASED)) || status=1; \
+	$(call check_pins,trk_group_eco2,trk_group,--released $(PINS_VIEWS)/trk_group/trk_group.lef) || status=1; \
+	cmp $(PINS_VIEWS)/trk_group/trk_group.lef $(PINS_VIEWS)/trk_group_eco2/trk_group.lef \
+	    && echo "PASS trk_group_eco2's LEF equals trk_group's, obstructions included" || status=1; \
+	$(call check_pins,madoc_trk_eco2,madoc_trk,--released $(PINS_RELEASED)) || status=1; \
 	exit $$status
 
 # pictures of the routed levels for the documents, drawn in the GUI without a display
@@ -706,6 +722,17 @@ pictures-eco: export PICTURE_HIGHLIGHT = eco1_* *.running*
 pictures-eco: export PICTURE_AREA = 3000 300 3800 750
 pictures-eco: final-eco
 	$(call picture,placement,$(ECO_TOP)/final/madoc_trk.def,$(GROUP_LEF),doc/madoc_trk_eco1.png,1200)
+
+# release 1.2's spare clusters and stitched registers, highlighted over the placed top's density map
+pictures-eco2: export PICTURE_HIGHLIGHT = spare_* *.running*
+pictures-eco2: export PICTURE_AREA = 2700 0 4150 1338
+pictures-eco2: final-top-eco2
+	$(call picture,placement,$(ECO2_TOP)/final/madoc_trk.def,$(ECO2_GROUP_LEF),doc/madoc_trk_eco2.png,1200)
+
+# delay and transition of the spare candidates into one lattice pitch at the slow corner
+spare-drive:
+	mkdir -p $(BUILD)/spare_drive
+	SPARE_DRIVE_OUT=$(BUILD)/spare_drive sta -no_init -no_splash -exit scripts/spare_drive.tcl
 
 model:
 	python3 model/gen_cases.py

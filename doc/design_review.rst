@@ -82,3 +82,38 @@ The plan was reviewed against the requirements before design work began. Each fi
      - serious
      - The swap's write response is held until the loop engine has changed banks, and the slave takes no other write meanwhile.
      - Bench run ``host``: a swap followed at once by coefficient writes. Passes.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was reviewed before release 1.2 was planned. The findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The GDS merge followed file dates, so a date-driven step merged the partition's GDS again, and a sign-off judged bytes that no partition run had judged.
+     - serious
+     - Every GDS merge, extraction and view of both levels and all three releases is keyed on the content of its inputs, as the layout stages are.
+     - ``make signoff`` from a clean checkout, with the ``levels`` check of each top on the GDS that the partition's run judged (run R3).
+   * - E2
+     - ECO 1's goals were written after its first layout runs.
+     - moderate
+     - For release 1.2 the estimate and the goals of each stage were committed before that stage's first layout run.
+     - ``runs/22_release_1_2.rst`` and the commit history of ``signoff/trk_group_eco2.toml`` and ``signoff/madoc_trk_eco2.toml``.
+   * - E3
+     - Decap had taken the free sites beside the loop engine, so the placer put 240 of ECO 1's cells up to 149 um from their start.
+     - serious
+     - Spare clusters stand beside the loop engine, its event queue and the host registers, and decap gives way to a cluster where its rows are full (Plan, Spare cells).
+     - ``make check-spares``: every placed cell of both 1.2 levels lies within 200 um of a complete cluster.
+   * - E4
+     - The view-against-flat tables of the integration notes were release 1.0's.
+     - minor
+     - The integration notes give release 1.2's tables.
+     - ``make checks-eco2`` (``check-views`` on runs G8 and T8).

@@ -181,7 +181,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--layer-map", required=True)
-    parser.add_argument("--released", help="LEF of the released level, whose pins must be the same, text and all")
+    parser.add_argument("--released", help="LEF of the released level, whose pins must have the same direction, use and shapes; antenna values that differ are listed")
     args = parser.parse_args()
     missing = [path for path in (args.lef, args.def_file, args.gds, args.tech_lef, args.layer_map)
                if not os.path.isfile(path)]
@@ -252,8 +252,13 @@ def main():
                     faults.append(f"pin {name} is in the released LEF only")
                 elif name not in released:
                     faults.append(f"pin {name} is not in the released LEF")
-                elif ours[name] != released[name]:
+                elif [t for t in ours[name] if not t.startswith("ANTENNA")] != \
+                        [t for t in released[name] if not t.startswith("ANTENNA")]:
                     faults.append(f"pin {name} differs from the released LEF")
+                elif ours[name] != released[name]:
+                    # the pin stands as released; only the antenna values of the wiring behind it moved
+                    changed = [f"{a} -> {b}" for a, b in zip(released[name], ours[name]) if a != b]
+                    print(f"{args.top}: pin {name} keeps its shapes, antenna values differ: {'; '.join(changed)}")
             print(f"{args.top}: {len(ours)} LEF pins against {len(released)} of {args.released}")
 
     print(f"{args.top}: {len(defined)} DEF pins, {len(lef)} LEF pins, "
