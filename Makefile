@@ -53,6 +53,10 @@ $(BUILD)/synth/madoc_trk/inputs.sha256: $(GROUP_TIMING) FORCE
 $(TOP_NETLIST): $(BUILD)/synth/madoc_trk/inputs.sha256
 	$(call synthesize,madoc_trk,$(@D),$(TOP_RTL),$(TOP_SDC),trk_group,$(GROUP_TIMING))
 
+# GDS merges and views follow the same rule, so that a level's GDS is merged again only when its
+# DEF or the merge's inputs change, and the bytes that a level's sign-off judged are those merged
+# into the top.
+
 # the same, for a stage whose settings are given on its command line: $(call digest_settings,FILES,SETTINGS)
 define digest_settings
 @mkdir -p $(@D)
@@ -118,7 +122,9 @@ $(BUILD)/$(1)/7_final.sha256: $(BUILD)/$(1)/$(10).odb FORCE
 $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/7_final.sha256
 	$$($(BUILD)/$(1)/env) FLOW_INPUT=$(10) $$(call layout,flow/final.tcl,$$(@D)/7_final.log)
 
-$(BUILD)/$(1)/final/$(2).gds: $(BUILD)/$(1)/7_final.odb flow/gds.py $(7)
+$(BUILD)/$(1)/final/$(2).gds.sha256: $(BUILD)/$(1)/7_final.odb $(7) FORCE
+	$$(call digest,$(BUILD)/$(1)/final/$(2).def flow/gds.py $(KIT_LEFS) $(KIT_GDS) $(5) $(7))
+$(BUILD)/$(1)/final/$(2).gds: $(BUILD)/$(1)/final/$(2).gds.sha256
 	klayout -zz -r flow/gds.py -rd top=$(2) -rd in_def=$(BUILD)/$(1)/final/$(2).def -rd out=$$@ \
 	    -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	    -rd lefs="$(KIT_LEFS) $(5)" -rd cells="$(KIT_GDS) $(7)" > $(BUILD)/$(1)/final/gds.log 2>&1 \
@@ -163,11 +169,15 @@ EXTRACT_BLOCK_LEF="$(3)" EXTRACT_DEF=$(BUILD)/$(1)/final/$(2).def EXTRACT_SPEF=$
     || { tail -20 $(BUILD)/$(1)/extract.log; exit 1; }
 endef
 
-$(GROUP_PARASITICS): $(BUILD)/group/7_final.odb flow/extract.tcl
+$(GROUP_PARASITICS).sha256: $(BUILD)/group/7_final.odb FORCE
+	$(call digest,$(BUILD)/group/final/trk_group.def flow/extract.tcl)
+$(GROUP_PARASITICS): $(GROUP_PARASITICS).sha256
 	$(call extract,group,trk_group,,$@)
 
 # the routed partition as the top sees it; each corner's timing view comes from a session of its own
-$(GROUP_LEF) $(GROUP_TIMING): $(GROUP_PARASITICS) flow/abstract.tcl flow/parasitics.tcl flow/antenna.tcl
+$(BUILD)/group/abstract/views.sha256: $(GROUP_PARASITICS) FORCE
+	$(call digest,$(BUILD)/group/final/trk_group.def $(GROUP_PARASITICS) $(GROUP_SDC) $(FLOW_COMMON) flow/trk_group.tcl flow/abstract.tcl flow/parasitics.tcl flow/antenna.tcl)
+$(GROUP_LEF) $(GROUP_TIMING): $(BUILD)/group/abstract/views.sha256
 	$($(BUILD)/group/env) FLOW_INPUT=7_final FLOW_PARASITICS=$(GROUP_PARASITICS) FLOW_CORNER=slow \
 	    $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_slow.log)
 	$($(BUILD)/group/env) FLOW_INPUT=7_final FLOW_PARASITICS=$(GROUP_PARASITICS) FLOW_CORNER=typ \
@@ -175,7 +185,9 @@ $(GROUP_LEF) $(GROUP_TIMING): $(GROUP_PARASITICS) flow/abstract.tcl flow/parasit
 	$($(BUILD)/group/env) FLOW_INPUT=7_final FLOW_PARASITICS=$(GROUP_PARASITICS) FLOW_CORNER=fast \
 	    $(call layout,flow/abstract.tcl,$(BUILD)/group/abstract_fast.log)
 
-$(TOP_PARASITICS): $(BUILD)/top/7_final.odb $(GROUP_LEF) flow/extract.tcl
+$(TOP_PARASITICS).sha256: $(BUILD)/top/7_final.odb $(GROUP_LEF) FORCE
+	$(call digest,$(BUILD)/top/final/madoc_trk.def $(GROUP_LEF) flow/extract.tcl)
+$(TOP_PARASITICS): $(TOP_PARASITICS).sha256
 	$(call extract,top,madoc_trk,$(GROUP_LEF),$@)
 
 # the whole block as the chip sees it, both levels flat; a session for each mode and corner
@@ -188,11 +200,16 @@ for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
     FLOW_THREADS=$(LAYOUT_THREADS) $(call layout,flow/block_view.tcl,$(1)/abstract_$${mode}_$${corner}.log) || exit 1; \
 done; done
 endef
-$(TOP_TIMING) &: $(TOP_PARASITICS) $(GROUP_PARASITICS) flow/block_view.tcl flow/parasitics.tcl
+$(BUILD)/top/abstract/views.sha256: $(TOP_PARASITICS) $(GROUP_PARASITICS) FORCE
+	$(call digest,$(BUILD)/top/final/madoc_trk.v $(TOP_PARASITICS) $(BUILD)/group/final/trk_group.v $(GROUP_PARASITICS) \
+	    $(wildcard constraints/madoc_trk.*.sdc) flow/block_view.tcl flow/parasitics.tcl)
+$(TOP_TIMING) &: $(BUILD)/top/abstract/views.sha256
 	$(call top_views,$(BUILD)/top,$(TOP_PARASITICS))
 
 # the routed top as the chip sees it, with the antenna values of its pins
-$(TOP_LEF): $(BUILD)/top/7_final.odb flow/block_lef.tcl flow/antenna.tcl
+$(BUILD)/top/abstract/lef.sha256: $(BUILD)/top/7_final.odb $(GROUP_LEF) FORCE
+	$(call digest,$(BUILD)/top/final/madoc_trk.def $(GROUP_LEF) $(TOP_SDC) $(FLOW_COMMON) flow/madoc_trk.tcl flow/block_lef.tcl flow/antenna.tcl)
+$(TOP_LEF): $(BUILD)/top/abstract/lef.sha256
 	$($(BUILD)/top/env) FLOW_INPUT=7_final $(call layout,flow/block_lef.tcl,$(BUILD)/top/block_lef.log)
 
 # floorplan and scan rules on the placed design
@@ -394,7 +411,9 @@ $(ECO_TOP)/7_final.odb: $(ECO_TOP)/7_final.sha256
 	cp $(BUILD)/top/7_final.odb $(ECO_TOP)/0_release.odb
 	$($(BUILD)/top/env) FLOW_RESULTS=$(ECO_TOP) FLOW_INPUT=0_release ECO_CONES=$(ECO_TOP)/cones.tcl \
 	    $(call layout,flow/eco.tcl,$(ECO_TOP)/eco.log)
-$(ECO_TOP)/final/madoc_trk.gds: $(ECO_TOP)/7_final.odb flow/gds.py $(GROUP_GDS)
+$(ECO_TOP)/final/madoc_trk.gds.sha256: $(ECO_TOP)/7_final.odb $(GROUP_GDS) FORCE
+	$(call digest,$(ECO_TOP)/final/madoc_trk.def flow/gds.py $(KIT_LEFS) $(KIT_GDS) $(GROUP_LEF) $(GROUP_GDS))
+$(ECO_TOP)/final/madoc_trk.gds: $(ECO_TOP)/final/madoc_trk.gds.sha256
 	klayout -zz -r flow/gds.py -rd top=madoc_trk -rd in_def=$(ECO_TOP)/final/madoc_trk.def -rd out=$@ \
 	    -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	    -rd lefs="$(KIT_LEFS) $(GROUP_LEF)" -rd cells="$(KIT_GDS) $(GROUP_GDS)" > $(ECO_TOP)/final/gds.log 2>&1 \
@@ -406,11 +425,18 @@ final-eco: $(ECO_TOP)/final/madoc_trk.gds
 ECO_PARASITICS := $(ECO_TOP)/abstract/madoc_trk.nominal.spef
 ECO_LEF := $(ECO_TOP)/abstract/madoc_trk.lef
 ECO_TIMING := $(subst $(BUILD)/top/,$(ECO_TOP)/,$(TOP_TIMING))
-$(ECO_PARASITICS): $(ECO_TOP)/7_final.odb $(GROUP_LEF) flow/extract.tcl
+$(ECO_PARASITICS).sha256: $(ECO_TOP)/7_final.odb $(GROUP_LEF) FORCE
+	$(call digest,$(ECO_TOP)/final/madoc_trk.def $(GROUP_LEF) flow/extract.tcl)
+$(ECO_PARASITICS): $(ECO_PARASITICS).sha256
 	$(call extract,eco/top,madoc_trk,$(GROUP_LEF),$@)
-$(ECO_TIMING) &: $(ECO_PARASITICS) $(GROUP_PARASITICS) flow/block_view.tcl flow/parasitics.tcl
+$(ECO_TOP)/abstract/views.sha256: $(ECO_PARASITICS) $(GROUP_PARASITICS) FORCE
+	$(call digest,$(ECO_TOP)/final/madoc_trk.v $(ECO_PARASITICS) $(BUILD)/group/final/trk_group.v $(GROUP_PARASITICS) \
+	    $(wildcard constraints/madoc_trk.*.sdc) flow/block_view.tcl flow/parasitics.tcl)
+$(ECO_TIMING) &: $(ECO_TOP)/abstract/views.sha256
 	$(call top_views,$(ECO_TOP),$(ECO_PARASITICS))
-$(ECO_LEF): $(ECO_TOP)/7_final.odb flow/block_lef.tcl flow/antenna.tcl
+$(ECO_TOP)/abstract/lef.sha256: $(ECO_TOP)/7_final.odb $(GROUP_LEF) FORCE
+	$(call digest,$(ECO_TOP)/final/madoc_trk.def $(GROUP_LEF) $(TOP_SDC) $(FLOW_COMMON) flow/madoc_trk.tcl flow/block_lef.tcl flow/antenna.tcl)
+$(ECO_LEF): $(ECO_TOP)/abstract/lef.sha256
 	$($(BUILD)/top/env) FLOW_RESULTS=$(ECO_TOP) FLOW_INPUT=7_final $(call layout,flow/block_lef.tcl,$(ECO_TOP)/block_lef.log)
 views-eco: $(ECO_LEF) $(ECO_TIMING)
 
