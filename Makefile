@@ -564,11 +564,11 @@ views-top-eco2: $(ECO2_TOP_LEF) $(ECO2_TOP_TIMING)
 SCAN_DESCRIPTION_ECO2_GROUP := $(ECO2_GROUP)/final/trk_group_scan.csv
 SCAN_DESCRIPTION_ECO2_TOP := $(ECO2_TOP)/final/madoc_trk_scan.csv
 $(SCAN_DESCRIPTION_ECO2_GROUP): $(ECO2_GROUP)/7_final.odb $(scan_tracing)
-	python3 scripts/scan_description.py $(ECO2_GROUP)/final/trk_group.v \
+	python3 scripts/scan_description.py $(ECO2_GROUP)/final/trk_group.v --cells $(@:.csv=_cells.csv) \
 	    --csv $@ --rst $(@:.csv=.rst) --title "Scan chains of trk_group, release 1.2"
 $(SCAN_DESCRIPTION_ECO2_TOP): $(ECO2_TOP)/7_final.odb $(ECO2_GROUP)/7_final.odb $(scan_tracing)
 	python3 scripts/scan_description.py $(ECO2_TOP)/final/madoc_trk.v --partition $(ECO2_GROUP)/final/trk_group.v \
-	    --csv $@ --rst $(@:.csv=.rst) --title "Scan chains of madoc_trk, release 1.2"
+	    --cells $(@:.csv=_cells.csv) --csv $@ --rst $(@:.csv=.rst) --title "Scan chains of madoc_trk, release 1.2"
 scan-description-eco2: $(SCAN_DESCRIPTION_ECO2_GROUP) $(SCAN_DESCRIPTION_ECO2_TOP)
 
 # spare clusters of each 1.2 level: count, area, utilization, distance from every placed cell to a
@@ -663,8 +663,8 @@ handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top $(TOP_LEF) $(TOP_TIM
 	$(call handoff_level,eco/top,madoc_trk,$(GROUP_LEF),$(ECO_TIMING),madoc_trk_eco1)
 	$(call handoff_level,eco2/group,trk_group,,$(ECO2_GROUP_TIMING),trk_group_eco2)
 	$(call handoff_level,eco2/top,madoc_trk,$(ECO2_GROUP_LEF),$(ECO2_TOP_TIMING),madoc_trk_eco2)
-	cp $(ECO2_GROUP)/final/trk_group_spares.csv $(HANDOFF)/trk_group_eco2/
-	cp $(ECO2_TOP)/final/madoc_trk_spares.csv $(HANDOFF)/madoc_trk_eco2/
+	cp $(ECO2_GROUP)/final/trk_group_spares.csv $(ECO2_GROUP)/final/trk_group_scan_cells.csv $(HANDOFF)/trk_group_eco2/
+	cp $(ECO2_TOP)/final/madoc_trk_spares.csv $(ECO2_TOP)/final/madoc_trk_scan_cells.csv $(HANDOFF)/madoc_trk_eco2/
 	@for pair in $(HANDOFF_LEVELS); do \
 	    $(handoff_name); \
 	    for corner in $(HANDOFF_CORNERS); do \

@@ -119,6 +119,7 @@ def describe(top_path, partition_paths):
             "functional_clock": " ".join(functional),
             "inverting": "yes" if chain["inverted"] else "no",
             "lockup_latches": f"{len(latches)}: {'; '.join(latches)}" if latches else "0",
+            "members": members,
         })
         if chain["end"] != "scan_out" + port[7:]:
             errors.append(f"{port} ends at {chain['end']}")
@@ -147,6 +148,7 @@ def main():
     parser.add_argument("--csv", required=True)
     parser.add_argument("--rst", required=True)
     parser.add_argument("--title", default="Scan chains")
+    parser.add_argument("--cells", help="CSV of every chain's flops in shift order, from scan_in")
     args = parser.parse_args()
 
     rows, errors = describe(args.netlist, args.partition)
@@ -158,9 +160,16 @@ def main():
         sys.exit(1)
 
     with open(args.csv, "w", newline="") as file:
-        writer = csv.DictWriter(file, fieldnames=COLUMNS)
+        writer = csv.DictWriter(file, fieldnames=COLUMNS, extrasaction="ignore")
         writer.writeheader()
         writer.writerows(rows)
+    if args.cells:
+        with open(args.cells, "w", newline="") as file:
+            writer = csv.writer(file)
+            writer.writerow(["chain", "position", "flop"])
+            for row in rows:
+                for position, flop in enumerate(row["members"]):
+                    writer.writerow([row["chain"], position, flop])
     Path(args.rst).write_text(rst_table(rows, args.title))
     total = sum(row["length"] for row in rows)
     print(f"{len(rows)} chains, {total} flops: {args.csv}")

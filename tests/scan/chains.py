@@ -8,6 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import BUFFERS, INVERTERS, Netlist  # noqa: E402
 
+SPARE_PREFIX = "spare_"
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 LATCH = re.compile(r"sg13g2_dl[hl]\w*$")
 
@@ -160,6 +161,11 @@ def main():
             on_chains[flop] = port
     off_chains = [name for name, (master, _) in netlist.cells.items()
                   if SCAN_FLOP.match(master) and name not in on_chains]
+    # spare flops stay off the chains until a metal change takes them into use
+    spares = [name for name in off_chains if name.startswith(SPARE_PREFIX)]
+    off_chains = [name for name in off_chains if not name.startswith(SPARE_PREFIX)]
+    if spares:
+        print(f"{len(spares)} spare scan flops ({SPARE_PREFIX}*) on no chain")
     for name in off_chains[:10]:
         errors.append(f"scan flop {name} is on no chain")
 
