@@ -6,7 +6,7 @@ Madoc-TRK is delivered as one hard block, ``madoc_trk``, which holds four copies
 Hand-off views
 --------------
 
-``make handoff`` builds both levels and collects their views in ``build/handoff/``, one folder a level, and release 1.1's top in ``madoc_trk_eco1`` beside them with the same file names (see Release 1.1 below). The target fails if any view is missing.
+``make handoff`` builds both levels and collects their views in ``build/handoff/``, one folder a level, with release 1.1's top in ``madoc_trk_eco1`` and release 1.2's levels in ``trk_group_eco2`` and ``madoc_trk_eco2`` beside them, with the same file names (see Release 1.1 and Release 1.2 below). The target fails if any view is missing.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +50,17 @@ Release 1.1 changes the top alone, as a functional ECO on the routed top of rele
 * Timing and power change little: setup +1.002 ns and hold +0.069 ns against +1.036 and +0.069 ns, and 189.00 mW against 188.77 mW on the bench workload. The block's views, SDC and SPEF must be those of ``madoc_trk_eco1``, because the netlist differs.
 * The 24 added ``running`` registers are clocked by existing core_clk leaves and reset by existing reset nets, and lie on no scan chain. The chains, their lengths and the scan description are those of release 1.0, and those 24 registers are not covered by scan patterns.
 * The ECO added 386 cells and removed 34 in the loop engine's region, with every released cell in its place. The decap of release 1.0 is kept, and fill was placed again.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the layouts of both levels and not their function: each level gets spare-cell clusters, and release 1.1's 24 ``running`` registers go onto scan chains 17 to 19 (runs G8 and T8, ``runs/22_release_1_2.rst``). Its views are in ``build/handoff/trk_group_eco2`` and ``build/handoff/madoc_trk_eco2``, beside those of releases 1.0 and 1.1 and with the same file names, and each level adds a spare list (``trk_group_spares.csv``, ``madoc_trk_spares.csv``) and a scan cell list (``*_scan_cells.csv``). For chip integration the following holds:
+
+* The outline, the pins, their order and shapes, the supply pins and the obstructions are those of release 1.0. ``trk_group_eco2``'s LEF equals release 1.0's byte for byte. ``madoc_trk_eco2``'s LEF has every pin's direction, use, layers and shapes of release 1.0 (``make check-pins``), and the antenna values of one pin, ``acq_data[25]``, differ: ``ANTENNAMAXAREACAR`` on Metal5 is 116.80 against 115.74, because the router moved a few microns of that net's wire around a new cluster. A chip antenna check must read release 1.2's LEF.
+* The software interface and the function are release 1.1's. The block's netlists, views, SDC and SPEF must be those of release 1.2 at both levels, because the cells and wires differ.
+* Scan: chains 17, 18 and 19 each hold 2,119 flops, 8 more than in releases 1.0 and 1.1, and a full load takes 2,119 shifts. The other chains are unchanged. ``madoc_trk_scan_cells.csv`` gives every chain's flops in shift order from ``scan_in``, the 24 ``running`` registers among them, and pattern generation must use release 1.2's netlist.
+* Spare cells: every spare instance is named ``spare_c<NN>_<role><k>``, with its own tie cells and tie nets ``spare_c<NN>_lo<k>`` and ``spare_c<NN>_hi<k>``. A chip flow that touches the block must keep them (don't-touch on ``spare_*``), and must not remove them as unloaded logic. The spare lists give each cell's instance, cell, place, orientation and cluster for a metal-only change. The spare flip-flops' clock and reset pins are tied low, so they put no load on the clock tree.
+* Decap: 292 decap cells of the group and 376 of the top gave way to the clusters, which leaves 0.990 nF in each group and 0.912 nF in the top's own logic (Plan, Spare cells).
 
 Pins and supplies
 -----------------

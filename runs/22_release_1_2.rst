@@ -68,3 +68,17 @@ On E1's routed DEF the lattice of radius 160 um with its origin 40 um above the 
      - 505 tie nets, the 24 links and scan enables of the stitched registers, and the nets of the registers that move
 
 In the centre column fill takes 42% of the rows and in the band 66%, against 23% in the group, where the group stage removed 404 decap cells for 38 clusters. About half of the top's clusters stand in the centre column, and those beside the loop engine and the event queue stand where E1's cells took the free sites, so 300 decap cells are allowed for.
+
+Group stage
+-----------
+
+``flow/spares.tcl`` reads G7's routed database, takes out the fill, creates each cluster's cells and tie nets, places them, routes the tie nets, checks antennas, fills again and writes the level. Every released cell is locked while the new cells are legalized, and the stage fails if any released cell moves.
+
+The first run placed each cluster's cells in a block of rows around its site and let the detailed placer legalize them. Where the engines' state registers fill the rows, the placer carried 11 cells of cluster ``c22`` up to 137.5 um away, and seven clusters spread beyond 60 um. The stage now places each cell itself, largest first, in the nearest row gap within six rows, and decap gives way where the nearest free gap is more than a set distance farther than one that decap holds. At 6 um the group removed 404 decap cells, and the top 945. At 30 um the top's clusters spread up to 70 um, and its worst cell lay 200.5 um from a complete cluster. ``scripts/spare_grid.py`` now moves a site that has less than 300 um2 of fill in its block of rows by up to 40 um towards fill, while every placed cell stays within 175 um of a site, and decap gives way at 10 um. The group then removed 292 decap cells and the top 376.
+
+Top stage
+---------
+
+The top stage runs the same script on E1's routed top with release 1.2's partition views, and first swaps the 24 ``running`` registers for ``sg13g2_sdfrbpq_1`` under the same names (``flow/scan_added.tcl``). A twin goes into the nearest row gap to where its register stood. Three kept their places (``running[3]``, ``[5]`` and ``[14]``), 16 moved by 2 to 29 um, and five by 61 to 90 um (``running[1]``, ``[6]``, ``[7]``, ``[9]`` and ``[16]``), where the rows around the event queue had no gap of 16.8 um nearer. ``running[22]`` had no gap within six rows and went to the nearest within 24 rows. Each twin then takes the link of chains 17 to 19 that adds the least wire, eight to a chain. The nearest links all lie in chain 18, so chain 17 took eight registers at up to 518 um of added wire and chain 19 eight at 704 to 931 um. The scan enable of each twin comes from the nearest enable net of the chains' flops that has a load to spare.
+
+Two faults of the first top runs were mended. The chain trace stopped at ``scan_in[17]``, whose net reaches the first flop through an inverter pair that timing repair inserted, and then walked into a functional buffer tree from a flop's output. The trace now searches from each net through buffers, inverters and delay cells for the next scan input.
