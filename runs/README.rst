@@ -226,3 +226,23 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - 682,820 cells, 386 added and 34 removed
      - ``21_eco1.rst``
+   * - G8
+     - trk_group
+     - release 1.2: 38 spare clusters on G7's routed database, routed, filled and signed off as ``trk_group_eco2``
+     - +0.980
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 532,316 cells (11,445 in spares) and 189,447 macros, 684 added
+     - ``22_release_1_2.rst``
+   * - T8
+     - madoc_trk
+     - release 1.2: 101 spare clusters and the running registers on scan, on E1's routed database, signed off as ``madoc_trk_eco2``
+     - +0.958
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 713,589 cells (30,420 in spares), 1,818 added and 24 resized
+     - ``22_release_1_2.rst``

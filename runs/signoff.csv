@@ -37,6 +37,25 @@ madoc_trk_eco1,setup_slack_ns,1.00202
 madoc_trk_eco1,synth_cells,28277
 madoc_trk_eco1,timed_endpoints,29760
 madoc_trk_eco1,wire_length_um,3.15014e+06
+madoc_trk_eco2,bench_channels_tracking,24
+madoc_trk_eco2,bench_cycles,231726
+madoc_trk_eco2,bench_engine_msps,44.338
+madoc_trk_eco2,bench_records,136
+madoc_trk_eco2,bench_tracking_from_ns,1.49508e+06
+madoc_trk_eco2,bench_tracking_to_ns,1.70765e+06
+madoc_trk_eco2,cell_area_um2,713589
+madoc_trk_eco2,core_area_um2,8.79493e+06
+madoc_trk_eco2,die_area_um2,8.97354e+06
+madoc_trk_eco2,excepted_endpoints,72
+madoc_trk_eco2,exceptions,14
+madoc_trk_eco2,hold_slack_ns,0.067433
+madoc_trk_eco2,max_delays_ns,12.518
+madoc_trk_eco2,period_ns,7.518
+madoc_trk_eco2,power_mw,188.958
+madoc_trk_eco2,setup_slack_ns,0.958202
+madoc_trk_eco2,synth_cells,28277
+madoc_trk_eco2,timed_endpoints,29808
+madoc_trk_eco2,wire_length_um,3.18037e+06
 trk_group,bench_channels_tracking,24
 trk_group,bench_cycles,231726
 trk_group,bench_engine_msps,44.338
@@ -56,3 +75,22 @@ trk_group,setup_slack_ns,0.985038
 trk_group,synth_cells,15913
 trk_group,timed_endpoints,24615
 trk_group,wire_length_um,1.40332e+06
+trk_group_eco2,bench_channels_tracking,24
+trk_group_eco2,bench_cycles,231726
+trk_group_eco2,bench_engine_msps,44.338
+trk_group_eco2,bench_records,136
+trk_group_eco2,bench_tracking_from_ns,1.49508e+06
+trk_group_eco2,bench_tracking_to_ns,1.70765e+06
+trk_group_eco2,cell_area_um2,532316
+trk_group_eco2,core_area_um2,1.39333e+06
+trk_group_eco2,die_area_um2,1.44463e+06
+trk_group_eco2,excepted_endpoints,8
+trk_group_eco2,exceptions,8
+trk_group_eco2,hold_slack_ns,0.095211
+trk_group_eco2,max_delays_ns,5
+trk_group_eco2,period_ns,7.518
+trk_group_eco2,power_mw,38.3541
+trk_group_eco2,setup_slack_ns,0.980423
+trk_group_eco2,synth_cells,15913
+trk_group_eco2,timed_endpoints,24615
+trk_group_eco2,wire_length_um,1.41116e+06
