@@ -469,11 +469,11 @@ Of the top's hold cells, 698 come from the scan shift ECO on the routed design, 
 Timing across the levels
 ------------------------
 
-The top's sign-off times each group by its Liberty view. ``make check-flat-timing`` times both routed levels flat, with each level's parasitics from its sign-off run and the top's constraints as that run resolved them. On G7 and T7 it gives +0.985 ns of setup and +0.070 ns of hold in ``func``, and +2.746 ns of setup and +0.019 ns of hold in ``scan_shift`` (at ``s_axi_aclk``), each at its worst corner.
+The top's sign-off times each group by its Liberty view. ``make check-flat-timing`` times both routed levels flat, with each level's parasitics from its sign-off run and the top's constraints as that run resolved them. On G7 and T7 it gave +0.985 ns of setup and +0.070 ns of hold in ``func``, and +2.746 ns of setup and +0.019 ns of hold in ``scan_shift`` (at ``s_axi_aclk``), each at its worst corner. On release 1.2 (G8 and T8) it gives +0.973 ns of setup (the core reset's recovery into ``u_spine.host_read_data[11]``) and +0.068 ns of hold in ``func``, and +2.745 ns of setup and +0.016 ns of hold in ``scan_shift`` (at ``s_axi_aclk``).
 
-``make check-views`` compares each view with flat timing at every pin of every group and every port of the block, in both modes at both corners. Its slacks are taken without common path pessimism removal on either side, so they are lower than sign-off's and serve only the comparison. A difference is the view's slack less the flat slack, so a positive figure means the view reads better. The check fails where a view reads more than 0.02 ns better than flat timing at a pin whose flat slack is under 0.5 ns. The tables below are written by that command.
+``make check-views`` compares each view with flat timing at every pin of every group and every port of the block, in both modes at both corners. Its slacks are taken without common path pessimism removal on either side, so they are lower than sign-off's and serve only the comparison. A difference is the view's slack less the flat slack, so a positive figure means the view reads better. The check fails where a view reads more than 0.02 ns better than flat timing at a pin whose flat slack is under 0.5 ns. The tables below are written by that command on release 1.2's runs (``make checks-eco2``), and release 1.0's passed the same check on G7 and T7.
 
-.. list-table:: Partition pins, the top with the group's view against flat timing, runs G7 and T7
+.. list-table:: Partition pins, the top with the group's view against flat timing, release 1.2 (runs G8 and T8)
    :header-rows: 1
 
    * - Class
@@ -488,8 +488,8 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
    * - sample and code-write inputs
      - func
      - fast
-     - +5.209
-     - +5.211
+     - +5.208
+     - +5.210
      - -0.012 (u_group3/cw_data[41])
      - +0.341
      - +0.343
@@ -497,8 +497,8 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
    * - sample and code-write inputs
      - func
      - slow
-     - +1.101
-     - +1.104
+     - +1.097
+     - +1.100
      - -0.014 (u_group3/cw_data[41])
      - +1.094
      - +1.096
@@ -506,8 +506,8 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
    * - sample and code-write inputs
      - scan_shift
      - fast
-     - +37.672
-     - +37.674
+     - +37.671
+     - +37.673
      - -0.012 (u_group3/cw_data[41])
      - +0.322
      - +0.324
@@ -515,8 +515,8 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
    * - sample and code-write inputs
      - scan_shift
      - slow
-     - +33.528
-     - +33.530
+     - +33.523
+     - +33.526
      - -0.014 (u_group3/cw_data[41])
      - +1.038
      - +1.040
@@ -524,9 +524,9 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
    * - dump-read inputs
      - func
      - fast
-     - +5.446
      - +5.445
-     - -0.006 (u_group3/dr_addr[8])
+     - +5.445
+     - -0.007 (u_group3/dr_addr[8])
      - +0.224
      - +0.226
      - +0.005 (u_group3/dr_addr[8])
@@ -534,7 +534,7 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
      - func
      - slow
      - +1.857
-     - +1.857
+     - +1.856
      - -0.011 (u_group3/dr_addr[8])
      - +0.777
      - +0.779
@@ -542,7 +542,7 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
    * - dump-read inputs
      - scan_shift
      - fast
-     - +37.909
+     - +37.908
      - +37.908
      - -0.006 (u_group3/dr_addr[8])
      - +0.205
@@ -552,16 +552,16 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
      - scan_shift
      - slow
      - +34.283
-     - +34.283
+     - +34.282
      - -0.011 (u_group3/dr_addr[8])
-     - +0.721
+     - +0.722
      - +0.723
      - +0.010 (u_group3/dr_addr[8])
    * - dump-read outputs
      - func
      - fast
      - +5.396
-     - +5.396
+     - +5.397
      - +0.025 (u_group0/dr_data[1])
      - +0.224
      - +0.223
@@ -569,17 +569,17 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
    * - dump-read outputs
      - func
      - slow
-     - +1.909
-     - +1.911
+     - +1.910
+     - +1.912
      - -0.016 (u_group0/dr_data[14])
      - +0.594
-     - +0.595
+     - +0.594
      - +0.010 (u_group0/dr_data[8])
    * - dump-read outputs
      - scan_shift
      - fast
      - +37.859
-     - +37.859
+     - +37.860
      - +0.025 (u_group0/dr_data[1])
      - +0.205
      - +0.204
@@ -587,122 +587,122 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
    * - dump-read outputs
      - scan_shift
      - slow
-     - +34.335
+     - +34.336
      - +34.338
-     - -0.016 (u_group0/dr_data[14])
+     - -0.017 (u_group0/dr_data[14])
      - +0.538
-     - +0.539
+     - +0.538
      - +0.010 (u_group0/dr_data[8])
    * - event outputs
      - func
      - fast
-     - +5.590
-     - +5.591
-     - -0.002 (u_group1/ev_chan[2])
+     - +5.593
+     - +5.594
+     - -0.002 (u_group0/ev_stamp[1])
      - +0.247
-     - +0.246
+     - +0.245
      - +0.003 (u_group0/ev_stamp[1])
    * - event outputs
      - func
      - slow
-     - +2.495
-     - +2.493
+     - +2.503
+     - +2.500
      - -0.003 (u_group1/ev_chan[1])
      - +0.613
-     - +0.613
-     - +0.003 (u_group0/ev_stamp[1])
+     - +0.612
+     - +0.003 (u_group1/ev_stamp[7])
    * - event outputs
      - scan_shift
      - fast
-     - +38.053
-     - +38.054
-     - -0.002 (u_group0/ev_stamp[1])
+     - +38.056
+     - +38.057
+     - +0.002 (u_group0/ev_gen[1])
      - +0.228
      - +0.227
      - +0.003 (u_group0/ev_stamp[1])
    * - event outputs
      - scan_shift
      - slow
-     - +34.922
-     - +34.919
+     - +34.929
+     - +34.926
      - -0.003 (u_group1/ev_chan[1])
      - +0.557
-     - +0.557
+     - +0.556
      - +0.003 (u_group1/ev_stamp[7])
    * - scan inputs
      - func
      - fast
-     - +3.542
-     - +3.589
+     - +3.538
+     - +3.588
      - -0.010 (u_group0/scan_in[2])
-     - +0.106
-     - +0.072
+     - +0.112
+     - +0.075
      - +0.011 (u_group0/scan_in[2])
    * - scan inputs
      - func
      - slow
-     - +2.288
-     - +2.433
-     - -0.014 (u_group0/scan_in[2])
-     - +0.488
-     - +0.369
+     - +2.278
+     - +2.429
+     - -0.015 (u_group0/scan_in[2])
+     - +0.504
+     - +0.378
      - +0.014 (u_group0/scan_in[2])
    * - scan inputs
      - scan_shift
      - fast
-     - +23.009
-     - +23.052
+     - +23.005
+     - +23.050
      - -0.011 (u_group0/scan_in[2])
-     - +1.084
-     - +1.054
+     - +1.089
+     - +1.057
      - +0.011 (u_group0/scan_in[2])
    * - scan inputs
      - scan_shift
      - slow
-     - +21.715
-     - +21.855
-     - -0.015 (u_group0/scan_in[2])
-     - +1.432
-     - +1.317
+     - +21.705
+     - +21.852
+     - -0.014 (u_group0/scan_in[2])
+     - +1.447
+     - +1.325
      - +0.014 (u_group0/scan_in[2])
    * - scan outputs
      - func
      - fast
-     - +3.577
-     - +3.541
+     - +3.581
+     - +3.542
      - -0.002 (u_group1/scan_out[2])
-     - +0.205
-     - +0.242
+     - +0.201
+     - +0.241
      - -0.003 (u_group0/scan_out[1])
    * - scan outputs
      - func
      - slow
-     - +2.592
-     - +2.474
+     - +2.600
+     - +2.476
      - -0.003 (u_group1/scan_out[3])
-     - +0.542
-     - +0.676
+     - +0.534
+     - +0.674
      - -0.002 (u_group0/scan_out[1])
    * - scan outputs
      - scan_shift
      - fast
-     - +23.037
+     - +23.040
      - +23.005
-     - -0.002 (u_group1/scan_out[0])
-     - +0.189
-     - +0.223
+     - -0.002 (u_group1/scan_out[2])
+     - +0.186
+     - +0.222
      - -0.003 (u_group0/scan_out[1])
    * - scan outputs
      - scan_shift
      - slow
-     - +22.018
-     - +21.904
-     - -0.003 (u_group2/scan_out[3])
-     - +0.487
-     - +0.616
+     - +22.025
+     - +21.905
+     - -0.003 (u_group1/scan_out[3])
+     - +0.479
+     - +0.615
      - -0.002 (u_group0/scan_out[1])
 
-.. list-table:: Block ports, a wrapper of the block's view against flat timing, runs G7 and T7
+.. list-table:: Block ports, a wrapper of the block's view against flat timing, release 1.2 (runs G8 and T8)
    :header-rows: 1
 
    * - Class
@@ -719,36 +719,36 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
      - fast
      - +14.048
      - +14.045
-     - +0.003 (samp_q[0])
+     - +0.003 (samp_q[3])
      - +1.468
      - +1.471
-     - -0.004 (samp_q[0])
+     - -0.004 (samp_i[3])
    * - sample bus
      - func
      - slow
      - +14.332
      - +14.327
-     - +0.005 (samp_i[0])
+     - +0.005 (samp_q[3])
      - +0.850
      - +0.855
-     - -0.005 (samp_q[2])
+     - -0.005 (samp_q[0])
    * - sample bus
      - scan_shift
      - fast
      - +22.799
      - +22.799
-     - -0.000 (samp_i[1])
+     - -0.000 (samp_q[1])
      - +1.583
      - +1.583
-     - +0.000 (samp_q[0])
+     - +0.000 (samp_i[3])
    * - sample bus
      - scan_shift
      - slow
-     - +21.519
-     - +21.519
+     - +21.518
+     - +21.518
      - -0.000 (samp_q[1])
-     - +2.337
-     - +2.337
+     - +2.338
+     - +2.338
      - +0.000 (samp_q[1])
    * - forwarded clock s_axi_aclk
      - func
@@ -772,10 +772,10 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
      - scan_shift
      - fast
      - not modelled
-     - +3.469
+     - +3.470
      - 
      - not modelled
-     - +0.014
+     - +0.013
      - 
    * - forwarded clock s_axi_aclk
      - scan_shift
@@ -784,7 +784,7 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
      - +2.973
      - 
      - not modelled
-     - +0.193
+     - +0.192
      - 
    * - AXI4-Lite
      - func
@@ -793,7 +793,7 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
      - +6.887
      - 
      - not modelled
-     - -0.016
+     - -0.015
      - 
    * - AXI4-Lite
      - func
@@ -802,133 +802,133 @@ The top's sign-off times each group by its Liberty view. ``make check-flat-timin
      - +5.177
      - 
      - not modelled
-     - +0.054
+     - +0.060
      - 
    * - AXI4-Lite
      - scan_shift
      - fast
      - not modelled
-     - +22.842
+     - +22.841
      - 
      - not modelled
-     - +0.175
+     - +0.176
      - 
    * - AXI4-Lite
      - scan_shift
      - slow
      - not modelled
-     - +21.480
+     - +21.479
      - 
      - not modelled
-     - +0.593
+     - +0.598
      - 
    * - acquisition link
      - func
      - fast
-     - +3.592
-     - +3.594
-     - -0.002 (acq_ready)
-     - +0.033
-     - +0.035
-     - -0.002 (acq_data[3])
+     - +3.588
+     - +3.590
+     - -0.003 (acq_data[26])
+     - +0.029
+     - +0.031
+     - -0.002 (acq_data[46])
    * - acquisition link
      - func
      - slow
-     - +2.411
-     - +2.416
+     - +2.403
+     - +2.408
      - -0.005 (acq_ready)
-     - +0.214
-     - +0.218
-     - -0.004 (acq_data[0])
+     - +0.206
+     - +0.210
+     - -0.004 (acq_data[3])
    * - acquisition link
      - scan_shift
      - fast
-     - +23.057
-     - +23.057
+     - +23.053
+     - +23.053
      - -0.005 (acq_data[26])
-     - +0.308
-     - +0.309
+     - +0.312
+     - +0.312
      - +0.004 (acq_data[26])
    * - acquisition link
      - scan_shift
      - slow
-     - +21.846
-     - +21.846
+     - +21.837
+     - +21.837
      - -0.007 (acq_data[26])
-     - +1.001
-     - +1.001
+     - +1.009
+     - +1.009
      - +0.006 (acq_data[26])
    * - scan inputs
      - func
      - fast
-     - +3.591
      - +3.589
+     - +3.588
      - +0.002 (scan_in[16])
-     - +0.035
-     - +0.036
+     - +0.032
+     - +0.034
      - -0.003 (scan_in[16])
    * - scan inputs
      - func
      - slow
-     - +2.437
      - +2.433
+     - +2.429
      - +0.004 (scan_in[10])
-     - +0.166
-     - +0.169
+     - +0.159
+     - +0.163
      - -0.004 (scan_in[10])
    * - scan inputs
      - scan_shift
      - fast
-     - +22.535
-     - +22.535
+     - +22.531
+     - +22.532
      - -0.004 (scan_in[17])
-     - +1.018
-     - +1.018
+     - +1.016
+     - +1.015
      - +0.003 (scan_in[17])
    * - scan inputs
      - scan_shift
      - slow
-     - +20.445
-     - +20.447
+     - +20.435
+     - +20.437
      - -0.005 (scan_in[17])
-     - +1.118
-     - +1.117
+     - +1.110
+     - +1.109
      - +0.005 (scan_in[17])
    * - scan outputs
      - func
      - fast
-     - +3.393
-     - +3.396
+     - +3.389
+     - +3.392
      - -0.004 (scan_out[1])
-     - +0.243
      - +0.242
+     - +0.241
      - +0.003 (scan_out[16])
    * - scan outputs
      - func
      - slow
-     - +1.872
-     - +1.877
+     - +1.862
+     - +1.867
      - -0.008 (scan_out[1])
-     - +0.678
      - +0.676
-     - +0.002 (scan_out[19])
+     - +0.674
+     - -0.002 (scan_out[16])
    * - scan outputs
      - scan_shift
      - fast
      - +22.640
      - +22.640
      - -0.002 (scan_out[1])
+     - +0.221
      - +0.222
-     - +0.223
      - -0.002 (scan_out[16])
    * - scan outputs
      - scan_shift
      - slow
      - +20.404
      - +20.407
-     - -0.004 (scan_out[16])
-     - +0.614
-     - +0.616
+     - -0.004 (scan_out[1])
+     - +0.613
+     - +0.615
      - -0.006 (scan_out[16])
 
 When the block is timed by these views, keep 0.02 ns of hold margin at each group's pins and at the block's ports. In func the AXI4-Lite port is timed against s_axi_aclk, which axi_clk drives from the divider's clock gate inside the block. The view writer relates an arc only to a clock at a port of the block, and related these pins to core_clk, the source of axi_clk, at every core_clk edge. Those arcs are removed when each func view is written, so no ``s_axi_*`` data or handshake pin of a func view has a timing arc, and the port is left untimed by the view rather than timed wrongly. ``s_axi_aclk`` keeps its arc from core_clk, which is the forwarded clock's delay through the divider's clock gate. The scan_shift views keep their arcs against scan_clk, which is the clock that the scan_shift constraints give these ports. The AXI4-Lite port and the forwarded clock in func must therefore be timed from the netlists and the SPEF of the corner (``madoc_trk.v``, ``trk_group.v``, ``madoc_trk_slow.spef`` and ``trk_group_slow.spef`` with ``-path`` for each group, and the same at the fast corner), with the hand-off SDC of that corner.
