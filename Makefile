@@ -643,8 +643,8 @@ endef
 # configuration, module and partition of each handed-off level
 HANDOFF_LEVELS := trk_group:trk_group madoc_trk:madoc_trk:trk_group madoc_trk_eco1:madoc_trk:trk_group \
     trk_group_eco2:trk_group madoc_trk_eco2:madoc_trk:trk_group_eco2
-handoff_name = name=$${pair%%:*}; rest=$${pair#*:}; level=$${rest%%:*}; partition=; \
-    case $$rest in *:*) partition=$${rest#*:};; esac
+handoff_name = name=$${pair%%:*}; rest=$${pair\#*:}; level=$${rest%%:*}; partition=; \
+    case $$rest in *:*) partition=$${rest\#*:};; esac
 
 handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top $(TOP_LEF) $(TOP_TIMING) scan-description \
          final-eco $(ECO_LEF) $(ECO_TIMING) scan-description-eco \
