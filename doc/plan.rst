@@ -338,7 +338,7 @@ The flip-flops' clock pins are tied low, and so are their reset pins, so that th
 Drive
 ^^^^^
 
-A spare must reach its target across one pitch of the lattice below, 320 um, at the slow corner. ``scripts/spare_drive.tcl`` gives each candidate's delay and output transition into 320 um of wire at the platform's average signal-layer values (55.4 fF, 0.66 kOhm) and four loads of 3 fF, from a 0.3 ns input transition. The smallest cell of each kind whose transition stays under 0.5 ns is taken. Only one size of XOR and OR-AND-invert exists, and those two reach 0.89 and 1.04 ns at a full pitch, so they serve a target nearby or drive through the cluster's buffer or an inverter.
+A spare must reach its target across one pitch of the lattice below, 320 um, at the slow corner. ``scripts/spare_drive.tcl`` gives each candidate's delay and output transition into 320 um of wire at the platform's average signal-layer values (55.4 fF, 0.66 kOhm) and four loads of 3 fF, from a 0.3 ns input transition. The smallest cell of each kind whose transition stays under 0.5 ns is taken, except the inverter, which is taken one size up (0.258 ns), because an inverter in a fix often drives an enable or a select to several registers. Only one size of XOR and OR-AND-invert exists, and those two reach 0.89 and 1.04 ns at a full pitch, so they serve a target nearby or drive through the cluster's buffer or an inverter.
 
 .. list-table:: Slow corner into one pitch (``make spare-drive``)
    :header-rows: 1
