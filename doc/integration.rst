@@ -35,6 +35,12 @@ Hand-off views
    * - scan description
      - ``madoc_trk_scan.csv``
      - ``trk_group_scan.csv``
+   * - scan cells in shift order, release 1.2
+     - ``madoc_trk_scan_cells.csv``
+     - ``trk_group_scan_cells.csv``
+   * - spare cells (instance, cell, place, orientation, cluster), release 1.2
+     - ``madoc_trk_spares.csv``
+     - ``trk_group_spares.csv``
 
 Each level's abstract is written from its routed database. It holds the block's size, its pins, the supply pins and an obstruction over the whole die on every layer that the level uses. The obstructions of ``madoc_trk.lef`` stop at TopMetal1, because the chip's TopMetal2 straps land on the block's TopMetal2 supply pins. ``make handoff`` ends with ``make check-pins``, which fails unless every pin of each level has the same name, direction, layers and shapes in its LEF and DEF, every shape lies on the 0.005 um manufacturing grid, and the GDS holds the same pin shapes with each pin's label on one of its own shapes. A GDS pin shape without a label (the supply straps after the first) is checked for layer and shape only.
 
