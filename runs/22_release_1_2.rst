@@ -244,3 +244,9 @@ Results
 The top's worst setup path is the core reset's recovery into ``u_spine.host_read_data[11]`` through its buffer tree, +0.958 ns. The spare check passes on both levels (largest distance 188.2 um in the group and 194.6 um at the top) and fails on both bad cases: with cluster ``c73`` removed from the top, ``rebuffer2736`` lies 333.7 um from cluster ``c79``, and with one NAND input of ``c00`` moved onto VSS the group fails with ``spare_c00_nand1 B on rail VSS``. The scan shift simulation shifts through all 20 chains of the 1.2 top, chains 17 to 19 at 2,119 flops each, and fails when the description gives chain 17 its old length of 2,111 (``scan_in[17]: 2119 flops to scan_out[17] traced, 2111 to scan_out[17] described``). The group's 1.2 timing views differ from 1.0's by at most 4.6 ps at any table point (``minimum_period`` of core_clk, slow), and the comparison fails on a view with one arc 0.05 ns later (``tests/cases/compare_views/slower_arc.py``).
 
 Not checked: the spare cells are not simulated in a metal change, and no metal-only ECO has been tried on release 1.2.
+
+Clean rebuild
+-------------
+
+From a clean checkout of commit a272446 with an empty build folder, ``make signoff`` passed in 178.0 min with SIGNOFF PASS for all five configurations, each with ``record`` equal, and every project check of the three releases. Every level's DEF in that build equals the working build's. The checkout was updated to d4047db (hand-off recipe and documents only) and ``make handoff`` passed in 8.6 min, with the pin checks, the byte comparison of the group's LEF, and all 30 hand-off SDC files read alone.
+In the same checkout ``signoff run --release`` gave SIGNOFF PASS on ``trk_group_eco2`` (17.7 min) and on ``madoc_trk_eco2`` (29.7 min), each with ``record`` equal.
