@@ -56,3 +56,10 @@ EQCHECK_LIBS = $(call kit_view,sg13g2_stdcell_slow_1p08V_125C.lib) \
     $(call kit_view,RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib) \
     $(call kit_view,RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
 
+
+# a patch mapped onto the given cell kinds: $(call map_patch,TOP,RTL,CELLS,OUT)
+define map_patch
+mkdir -p $(dir $(4))
+PATCH_TOP=$(1) PATCH_RTL=$(2) PATCH_CELLS="$(3)" PATCH_OUT=$(4) gatesyn tools/patch_synth.tcl > $(4:.v=.log) 2>&1 \
+|| { tail -20 $(4:.v=.log); exit 1; }
+endef
