@@ -26,7 +26,7 @@ TOP_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BU
         groute-group groute-top route-group route-top final-group final-top views-group views-top \
         check-floorplan check-floorplan-top check-clocks check-flat-timing check-views \
         check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance ci-flow \
-        equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco \
+        equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco eco3-tree synth-eco3 eco3-connections \
         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
 
 all: place-group place-top
@@ -610,6 +610,53 @@ checks-eco2: views-group-eco2 views-top-eco2 scan-description-eco2
 	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory check-group-views-eco2 || status=1; \
 	exit $$status
+
+# functional ECO 2 (release 1.3): late-record flags in word 1 of the measurement record, made in
+# metal from release 1.2's spares on release 1.2's routed top
+# The patches of eco/release_1_3 apply after release 1.1's to a copy of its own, as those do.
+ECO3 := $(BUILD)/eco3
+ECO3_TREE := $(ECO3)/tree
+ECO3_PATCHES := $(ECO_PATCHES) $(wildcard eco/release_1_3/rtl.patch eco/release_1_3/model.patch eco/release_1_3/bench.patch)
+ECO3_RTL = $(addprefix $(ECO3_TREE)/,$(TOP_RTL))
+ECO3_NETLIST := $(ECO3)/synth/madoc_trk.v
+
+$(ECO3)/tree.sha256: FORCE
+	$(call digest,$(ECO3_PATCHES) $(ECO_SOURCES) $(wildcard tests/cases/*/*.hex))
+$(ECO3_TREE)/done: $(ECO3)/tree.sha256
+	rm -rf $(ECO3_TREE) && mkdir -p $(ECO3_TREE)/tests
+	cp -r rtl tb model design.json $(ECO3_TREE)/
+	cp -r tests/cases $(ECO3_TREE)/tests/
+	for patch in $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3_TREE) < $$patch || exit 1; done
+	python3 $(ECO3_TREE)/model/gen_cases.py > $(ECO3)/cases.log 2>&1 || { tail -20 $(ECO3)/cases.log; exit 1; }
+	touch $@
+eco3-tree: $(ECO3_TREE)/done
+
+ECO3_GROUP_TIMING := $(ECO2_GROUP)/abstract/trk_group_slow.lib
+$(ECO3)/synth/inputs.sha256: $(ECO3_TREE)/done $(ECO3_GROUP_TIMING) FORCE
+	$(call digest,$(ECO3_RTL) $(TOP_SDC) tools/synth.tcl $(ECO3_GROUP_TIMING))
+$(ECO3_NETLIST): $(ECO3)/synth/inputs.sha256
+	$(call synthesize,madoc_trk,$(@D),$(ECO3_RTL),$(TOP_SDC),trk_group,$(ECO3_GROUP_TIMING))
+synth-eco3: $(ECO3_NETLIST)
+
+# the change as a patch on release 1.2's netlist, mapped onto the spare clusters' kinds alone, and
+# each of its gates given the free spare nearest its fan-in and fan-out on release 1.2's top
+ECO3_TOP := $(ECO3)/top
+ECO3_PATCH := eco/release_1_3/patch.v
+ECO3_BINDING := eco/release_1_3/binding.json
+SPARE_KINDS := sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_buf_8
+
+$(ECO3_TOP)/patch.sha256: FORCE
+	$(call digest_settings,$(ECO3_PATCH) tools/patch_synth.tcl,$(SPARE_KINDS))
+$(ECO3_TOP)/patch.v: $(ECO3_TOP)/patch.sha256
+	$(call map_patch,late_flags_patch,$(ECO3_PATCH),$(SPARE_KINDS),$@)
+$(ECO3_TOP)/connections.sha256: $(ECO3_TOP)/patch.v $(ECO2_TOP)/7_final.odb FORCE
+	$(call digest,$(ECO3_TOP)/patch.v $(ECO3_BINDING) $(ECO2_TOP)/final/madoc_trk.def scripts/metal_patch.py)
+$(ECO3_TOP)/connections.tcl: $(ECO3_TOP)/connections.sha256
+	python3 scripts/metal_patch.py --patch $(ECO3_TOP)/patch.v --binding $(ECO3_BINDING) \
+	    --def $(ECO2_TOP)/final/madoc_trk.def --lef $(KIT_LEFS) $(ECO2_GROUP_LEF) \
+	    --tcl $@ --report $(@D)/spares_used.tsv > $(@D)/connections.log || { cat $(@D)/connections.log; exit 1; }
+	cat $(@D)/connections.log
+eco3-connections: $(ECO3_TOP)/connections.tcl
 
 # hand-off views of both routed levels of release 1.0, and of release 1.1's top in madoc_trk_eco1
 # beside them (its partition is release 1.0's)

@@ -1,7 +1,7 @@
 Interface and behaviour
 =======================
 
-Madoc-TRK tracks up to ``CHANNELS`` signals at once (24 with two engines a group, up to 48 with four). Each channel wipes its own carrier off a common complex baseband stream, correlates the result with a local copy of its spreading code at five code offsets, and hands the sums to a central loop engine once per code period. The loop engine closes the carrier and code loops, writes new NCO words back to the channel and leaves a measurement record for the host. This page gives every rule that is visible at the ports of ``madoc_trk`` and of the partition ``trk_group``, and the arithmetic that fixes each result to the bit. It describes release 1.1. Release 1.0 differs only in the rule for a strong channel that does not run, given under Revisions. The reference model in ``model/`` implements the rules of release 1.0, and the model of release 1.1 is made from it by the patches in ``eco/``.
+Madoc-TRK tracks up to ``CHANNELS`` signals at once (24 with two engines a group, up to 48 with four). Each channel wipes its own carrier off a common complex baseband stream, correlates the result with a local copy of its spreading code at five code offsets, and hands the sums to a central loop engine once per code period. The loop engine closes the carrier and code loops, writes new NCO words back to the channel and leaves a measurement record for the host. This page gives every rule that is visible at the ports of ``madoc_trk`` and of the partition ``trk_group``, and the arithmetic that fixes each result to the bit. It describes release 1.3. Releases 1.0 to 1.2 differ in the rules given under Revisions. The reference model in ``model/`` implements the rules of release 1.0, and the models of releases 1.1 and 1.3 are made from it by the patches in ``eco/``.
 
 Numbers are two's complement where signed. Sample indices are 32 bits wide and are compared by their difference modulo 2^32, read as signed. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity. Widths wrap unless a rule says otherwise.
 
@@ -498,13 +498,15 @@ Loop state word ``4n`` holds [31:0] ``integ`` and [63:32] ``base``, and word ``4
    * - 0
      - ``E``, the epoch index
    * - 1
-     - [31:16] epoch count before this epoch (0 for the first epoch after a start), [5] second strong channel applied, [4] first strong channel applied, [1:0] generation, other bits zero
+     - [31:16] epoch count before this epoch (0 for the first epoch after a start), [5] second strong channel applied, [4] first strong channel applied, [3] second strong channel late, [2] first strong channel late, [1:0] generation, other bits zero
    * - 2
      - ``freq``
    * - 3
      - ``rate``
    * - 4
      - [31:16] ``ep``, [15:0] ``ec``
+
+A strong channel is late when it contributed (bit 4 or 5 set) and none of its known epochs lay at or after ``E`` when the service started. Its record then comes from a wait that ended at one of the two limits of Cancellation, and is older than the served epoch. Bit 2 or 3 is 0 in every other case, including a strong channel that contributes nothing after the 24,000-sample limit and one whose chosen record lies before ``E`` while a later known epoch lies at or after it. Firmware can weight such a measurement by the age of the cancellation.
 
 Resets
 ------
@@ -565,6 +567,8 @@ Revisions
 
    * - Release
      - Difference from the one before
+   * - 1.3
+     - Word 1 of the measurement record carries the late flags of both strong channels in bits 3 and 2, which earlier releases hold at zero. Release 1.2 changes the layout alone and has the function of release 1.1.
    * - 1.1
      - A strong channel that does not run counts as disabled (see Cancellation). The record of a strong channel is chosen when the service starts.
    * - 1.0
