@@ -26,7 +26,7 @@ TOP_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BU
         groute-group groute-top route-group route-top final-group final-top views-group views-top \
         check-floorplan check-floorplan-top check-clocks check-flat-timing check-views \
         check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance ci-flow \
-        equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco eco3-tree synth-eco3 eco3-connections \
+        equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco eco3-tree synth-eco3 eco3-connections metal-top final-top-eco3 views-top-eco3 \
         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
 
 all: place-group place-top
@@ -657,6 +657,49 @@ $(ECO3_TOP)/connections.tcl: $(ECO3_TOP)/connections.sha256
 	    --tcl $@ --report $(@D)/spares_used.tsv > $(@D)/connections.log || { cat $(@D)/connections.log; exit 1; }
 	cat $(@D)/connections.log
 eco3-connections: $(ECO3_TOP)/connections.tcl
+
+# the metal stage on T8's routed top: connections, the changed nets routed in a scratch design with
+# every other net held, their routes spliced back, then checks and timing
+METAL_LAYERS := Metal2-Metal4
+eco3_env = $($(BUILD)/top/env) FLOW_BLOCK_LEF=$(ECO2_GROUP_LEF) FLOW_BLOCK_LIB=$(ECO2_GROUP)/abstract/trk_group_slow.lib \
+    FLOW_RESULTS=$(ECO3_TOP)
+$(ECO3_TOP)/7_final.sha256: $(ECO3_TOP)/connections.tcl $(ECO2_TOP)/7_final.odb $(ECO2_GROUP_LEF) FORCE
+	$(call digest_settings,$(ECO2_TOP)/7_final.odb $(ECO3_TOP)/connections.tcl $(TOP_SDC) $(FLOW_COMMON) flow/madoc_trk.tcl \
+	    flow/metal_eco.tcl flow/metal_views.tcl flow/metal_route.tcl flow/metal_def.tcl flow/metal_final.tcl \
+	    scripts/metal_routes.py tools/metal_checks.tcl $(ECO2_GROUP_LEF) $(ECO2_GROUP_TIMING),$(METAL_LAYERS))
+$(ECO3_TOP)/7_final.odb: $(ECO3_TOP)/7_final.sha256
+	cp $(ECO2_TOP)/7_final.odb $(ECO3_TOP)/0_release.odb
+	$(eco3_env) FLOW_INPUT=0_release METAL_CONNECTIONS=$(ECO3_TOP)/connections.tcl \
+	    $(call layout,flow/metal_eco.tcl,$(ECO3_TOP)/metal_eco.log)
+	$(eco3_env) METAL_LAYERS=$(METAL_LAYERS) $(call layout,flow/metal_route.tcl,$(ECO3_TOP)/metal_route.log)
+	python3 scripts/metal_routes.py $(ECO3_TOP)/metal_route.def $(ECO3_TOP)/metal_nets.txt $(ECO3_TOP)/8_patched.def \
+	    $(ECO3_TOP)/8_routed.def
+	$(eco3_env) $(call layout,flow/metal_def.tcl,$(ECO3_TOP)/metal_def.log)
+	$(eco3_env) FLOW_INPUT=8_routed METAL_CHECKS=tools/metal_checks.tcl METAL_SPARES=$(ECO3_TOP)/spares_used.tsv \
+	    $(call layout,flow/metal_final.tcl,$(ECO3_TOP)/metal_final.log)
+	cat $(ECO3_TOP)/metal_figures.txt
+metal-top: $(ECO3_TOP)/7_final.odb
+
+ECO3_TOP_PARASITICS := $(ECO3_TOP)/abstract/madoc_trk.nominal.spef
+ECO3_TOP_LEF := $(ECO3_TOP)/abstract/madoc_trk.lef
+ECO3_TOP_TIMING := $(subst $(BUILD)/top/,$(ECO3_TOP)/,$(TOP_TIMING))
+$(eval $(call merge_gds,$(ECO3_TOP),madoc_trk,$(ECO2_GROUP_LEF),$(ECO2_GROUP_GDS)))
+
+$(ECO3_TOP_PARASITICS).sha256: $(ECO3_TOP)/7_final.odb $(ECO2_GROUP_LEF) FORCE
+	$(call digest,$(ECO3_TOP)/final/madoc_trk.def $(ECO2_GROUP_LEF) flow/extract.tcl)
+$(ECO3_TOP_PARASITICS): $(ECO3_TOP_PARASITICS).sha256
+	$(call extract,eco3/top,madoc_trk,$(ECO2_GROUP_LEF),$@)
+$(ECO3_TOP)/abstract/views.sha256: $(ECO3_TOP_PARASITICS) $(ECO2_GROUP_PARASITICS) FORCE
+	$(call digest,$(ECO3_TOP)/final/madoc_trk.v $(ECO3_TOP_PARASITICS) $(ECO2_GROUP)/final/trk_group.v $(ECO2_GROUP_PARASITICS) \
+	    $(wildcard constraints/madoc_trk.*.sdc) flow/block_view.tcl flow/parasitics.tcl)
+$(ECO3_TOP_TIMING) &: $(ECO3_TOP)/abstract/views.sha256
+	$(call top_views,$(ECO3_TOP),$(ECO3_TOP_PARASITICS),$(ECO2_GROUP)/final/trk_group.v,$(ECO2_GROUP_PARASITICS))
+$(ECO3_TOP)/abstract/lef.sha256: $(ECO3_TOP)/7_final.odb $(ECO2_GROUP_LEF) FORCE
+	$(call digest,$(ECO3_TOP)/final/madoc_trk.def $(ECO2_GROUP_LEF) $(TOP_SDC) $(FLOW_COMMON) flow/madoc_trk.tcl flow/block_lef.tcl flow/antenna.tcl)
+$(ECO3_TOP_LEF): $(ECO3_TOP)/abstract/lef.sha256
+	$(eco3_env) FLOW_INPUT=7_final $(call layout,flow/block_lef.tcl,$(ECO3_TOP)/block_lef.log)
+final-top-eco3: $(ECO3_TOP)/final/madoc_trk.gds
+views-top-eco3: $(ECO3_TOP_LEF) $(ECO3_TOP_TIMING)
 
 # hand-off views of both routed levels of release 1.0, and of release 1.1's top in madoc_trk_eco1
 # beside them (its partition is release 1.0's)
