@@ -11,7 +11,7 @@ kit_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 check_sim = poppy sim --seed 1 --threads $(CHECKS_THREADS) $(kit_models)
 
-.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final scan-sim-eco scan-sim-eco2 group-bench-sim top-bench-sim
+.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final scan-sim-eco scan-sim-eco2 scan-sim-eco3 group-bench-sim top-bench-sim
 
 # reset from x on the RTL
 # RESET_CASE is a folder of RTL files that replace those of the same name
@@ -68,6 +68,15 @@ scan-sim-eco2:
 	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_ECO2) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_eco2_final \
 	    build/eco2/top/final/madoc_trk.v $(CHECKS_BUILD)/scan_eco2_stitching.log build/eco2/group/final/trk_group.v
 
+# the same on the routed netlist of release 1.3, whose metal change uses no spare flip-flop, so its
+# chains are release 1.2's
+SCAN_DESCRIPTION_ECO3 ?= build/eco3/top/final/madoc_trk_scan.csv
+scan-sim-eco3:
+	mkdir -p $(CHECKS_BUILD)
+	cat build/top/4_place.log build/eco2/top/spares.log > $(CHECKS_BUILD)/scan_eco3_stitching.log
+	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_ECO3) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_eco3_final \
+	    build/eco3/top/final/madoc_trk.v $(CHECKS_BUILD)/scan_eco3_stitching.log build/eco2/group/final/trk_group.v
+
 # BENCH_EXTRA adds sources to both bench targets below, such as a monitor bound into trk_group
 BENCH_EXTRA ?=
 
@@ -109,4 +118,73 @@ top-bench-sim:
 	    echo "$$run: $${verdict:-no verdict}"; \
 	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; \
+	exit $$status
+
+# the top's bench on release 1.3's tree, every run of its configuration unless ECO3_BENCH_RUNS names some
+# ECO3_BENCH_CASE is a folder whose edit.py spoils the tree's trk_loop_engine.sv
+ECO3_TREE ?= build/eco3/tree
+ECO3_CONFIG ?= eco/madoc_trk_eco3.json
+ECO3_BENCH_CASE ?=
+eco3_plusargs = python3 -c 'import json, sys; runs = json.load(open("$(ECO3_CONFIG)"))["bench"]["plusargs"]; print(runs[sys.argv[1]] if sys.argv[1:] else " ".join(runs))'
+ECO3_BENCH_RUNS ?= $(shell $(eco3_plusargs))
+eco3_bench_out = $(CHECKS_BUILD)/top_bench_eco3/$(if $(ECO3_BENCH_CASE),$(notdir $(ECO3_BENCH_CASE)),rtl)
+
+.PHONY: top-bench-sim-eco3 mutants-eco3
+
+top-bench-sim-eco3:
+	@test -f $(ECO3_TREE)/done || { echo "$(ECO3_TREE) is not built: make eco3-tree"; exit 1; }
+	rm -rf $(eco3_bench_out) && mkdir -p $(eco3_bench_out)
+	$(if $(ECO3_BENCH_CASE),python3 $(ECO3_BENCH_CASE)/edit.py,cp) $(ECO3_TREE)/rtl/trk_loop_engine.sv \
+	    $(eco3_bench_out)/trk_loop_engine.sv
+	grep -v PDK_ROOT $(ECO3_TREE)/tb/madoc_trk_tb.f | sed -e 's#^+incdir+#+incdir+$(ECO3_TREE)/#' \
+	    -e 's#^rtl/trk_loop_engine.sv$$#$(eco3_bench_out)/trk_loop_engine.sv#' -e 's#^\(rtl\|tb\)/#$(ECO3_TREE)/\1/#' \
+	    > $(eco3_bench_out)/files.f
+	@status=0; \
+	for run in $(ECO3_BENCH_RUNS); do \
+	    args=$$($(eco3_plusargs) $$run) || { echo "$$run: no such run in $(ECO3_CONFIG)"; status=1; continue; }; \
+	    start=$$(date +%s.%N); \
+	    $(check_sim) -f $(eco3_bench_out)/files.f $(BENCH_EXTRA) --top madoc_trk_tb $$args > $(eco3_bench_out)/$$run.log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    verdict=$$(grep '^BENCH' $(eco3_bench_out)/$$run.log | tail -1); \
+	    printf '%s: %s (%.1f s)\n' $$run "$${verdict:-no verdict}" $$seconds; \
+	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
+# release 1.3's late flags against spoiled loop engines
+# The late_flags and cancel runs must pass on the tree as built, and at least one of them must end
+# in BENCH FAIL with each folder of tests/cases/late_flags_mutants. A mutant whose edit or run gives
+# no verdict fails the target as well as one that survives.
+ECO3_MUTANTS = $(sort $(patsubst %/edit.py,%,$(wildcard tests/cases/late_flags_mutants/*/edit.py)))
+ECO3_MUTANT_RUNS ?= late_flags cancel
+eco3_mutants_out = $(CHECKS_BUILD)/mutants_eco3
+eco3_mutant_bench = $(MAKE) --no-print-directory -f tools/checks.mk top-bench-sim-eco3 ECO3_TREE=$(ECO3_TREE) \
+    ECO3_CONFIG=$(ECO3_CONFIG) ECO3_BENCH_RUNS="$(ECO3_MUTANT_RUNS)"
+
+mutants-eco3:
+	@test -f $(ECO3_TREE)/done || { echo "$(ECO3_TREE) is not built: make eco3-tree"; exit 1; }
+	@test -n "$(ECO3_MUTANTS)" || { echo "no mutants in tests/cases/late_flags_mutants"; exit 1; }
+	@rm -rf $(eco3_mutants_out) && mkdir -p $(eco3_mutants_out)
+	@runs=$(words $(ECO3_MUTANT_RUNS)); \
+	if $(eco3_mutant_bench) > $(eco3_mutants_out)/unchanged.log 2>&1; then \
+	    echo "unchanged: $$(grep -c ': BENCH PASS' $(eco3_mutants_out)/unchanged.log) of $$runs runs pass"; \
+	else \
+	    grep -E '^[a-z_]+: ' $(eco3_mutants_out)/unchanged.log; \
+	    echo "FAIL the unchanged tree fails its runs, so no mutant can be judged"; exit 1; \
+	fi; \
+	caught=0; status=0; \
+	for mutant in $(ECO3_MUTANTS); do \
+	    name=$$(basename $$mutant); log=$(eco3_mutants_out)/$$name.log; \
+	    $(eco3_mutant_bench) ECO3_BENCH_CASE=$$mutant > $$log 2>&1; \
+	    failed=$$(grep -E '^[a-z_]+: BENCH FAIL' $$log | cut -d: -f1 | tr '\n' ' '); \
+	    judged=$$(grep -cE '^[a-z_]+: BENCH (PASS|FAIL)' $$log); \
+	    if [ "$$judged" -ne $$runs ]; then \
+	        echo "$$name: FAIL, $$judged of $$runs runs gave a verdict (see $$log)"; status=1; \
+	    elif [ -n "$$failed" ]; then \
+	        echo "$$name: caught by $$failed"; caught=$$((caught + 1)); \
+	    else \
+	        echo "$$name: FAIL, survived every run"; status=1; \
+	    fi; \
+	done; \
+	echo "$$caught of $(words $(ECO3_MUTANTS)) mutants caught"; \
 	exit $$status
