@@ -66,7 +66,7 @@
     "data": [
       "build/eco3/tree/tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 50,
     "plusargs": {
       "workload": "+test=workload +case=build/eco3/tree/tests/cases/workload",
       "saturation": "+test=saturation +case=build/eco3/tree/tests/cases/saturation",
