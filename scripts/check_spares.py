@@ -128,7 +128,8 @@ def core_box(rows, sites, units):
 
 
 # one tie cell, the rest inputs of spares, all of one cluster
-def net_fault(net, design, macros, cluster):
+# With used spares allowed, a tie may also hold logic inputs, and only the spare pins are checked.
+def net_fault(net, design, macros, cluster, shared=False):
     if net in design["supply"]:
         return f"net {net} is a supply net"
     pairs = design["nets"][net]
@@ -136,8 +137,9 @@ def net_fault(net, design, macros, cluster):
     if len(ties) != 1:
         return f"net {net} has {len(ties)} tie cells"
     outside = [f"{inst} {pin}" for inst, pin in pairs if inst not in cluster]
-    if outside:
+    if outside and not shared:
         return f"net {net} reaches {outside[0]} outside the spares"
+    pairs = [(inst, pin) for inst, pin in pairs if inst in cluster]
     groups = {cluster[inst] for inst, _ in pairs}
     if len(groups) > 1:
         return f"net {net} joins clusters {' '.join(sorted(groups))}"
@@ -146,6 +148,34 @@ def net_fault(net, design, macros, cluster):
         if direction != ("OUTPUT" if (inst, pin) in ties else "INPUT"):
             return f"net {net} has {inst} {pin} ({direction or 'no such pin'})"
     return None
+
+
+# spares that a metal change has taken: name -> nets on the outputs
+# A logic cell is used once an input leaves its own cluster's tie nets or an output is on a net.
+# A tie cell is used once its net reaches any pin besides the spares of its own cluster.
+def usage(design, macros, cluster):
+    components, pin_net, nets = design["components"], design["pin_net"], design["nets"]
+    tied = defaultdict(set)
+    for name in cluster:
+        if components[name][0] in TIES:
+            for pin in macros[components[name][0]]["pins"]:
+                if (name, pin) in pin_net:
+                    tied[pin_net[name, pin]].add(cluster[name])
+    used = {}
+    for name in sorted(cluster):
+        master = components[name][0]
+        inputs, outputs = [], []
+        for pin, (direction, use) in macros[master]["pins"].items():
+            net = pin_net.get((name, pin))
+            if net and use not in ("POWER", "GROUND"):
+                (inputs if direction == "INPUT" else outputs).append(net)
+        if master in TIES:
+            taken = any(inst != name and cluster.get(inst) != cluster[name] for net in outputs for inst, _ in nets[net])
+        else:
+            taken = bool(outputs) or any(cluster[name] not in tied[net] for net in inputs)
+        if taken:
+            used[name] = outputs
+    return used
 
 
 def check(args, level):
@@ -176,16 +206,20 @@ def check(args, level):
         raise Failure(f"no spare cell ({args.prefix}*) in the DEF")
 
     # kinds and complete clusters
-    kinds, counts = defaultdict(lambda: [0, 0.0]), defaultdict(Counter)
+    kinds, counts, kind_of = defaultdict(lambda: [0, 0.0]), defaultdict(Counter), {}
     for name, group in cluster.items():
         master = components[name][0]
-        kind = next((k for k, pattern, _ in MINIMUM if re.fullmatch(pattern, master)), "other")
+        kind = kind_of[name] = next((k for k, pattern, _ in MINIMUM if re.fullmatch(pattern, master)), "other")
         kinds[kind][0] += 1
         kinds[kind][1] += macros[master]["size"][0] * macros[master]["size"][1]
         counts[group][kind] += 1
     lacking = {group: short for group, held in sorted(counts.items())
                if (short := [f"{need - held[kind]} {kind}" for kind, _, need in MINIMUM if held[kind] < need])}
-    complete = sorted(set(counts) - set(lacking))
+    used = usage(design, macros, cluster) if args.used_allowed else {}
+    taken = defaultdict(list)
+    for name in used:
+        taken[cluster[name]].append(name)
+    complete = sorted(set(counts) - set(lacking) - set(taken))
     if not complete:
         raise Failure(f"no complete cluster among {len(counts)}")
 
@@ -215,6 +249,10 @@ def check(args, level):
         for pin, (direction, use) in macros[master]["pins"].items():
             if use in ("POWER", "GROUND"):
                 continue
+            if name in used:
+                if master in TIES and (name, pin) in design["pin_net"]:
+                    loads[name] = len(design["nets"][design["pin_net"][name, pin]]) - 1
+                continue
             rail = design["rails"].get((name, pin)) or design["rails"].get(("*", pin))
             net = design["pin_net"].get((name, pin))
             if rail:
@@ -231,7 +269,7 @@ def check(args, level):
                 continue
             if net not in checked:
                 checked.add(net)
-                ties += filter(None, [net_fault(net, design, macros, cluster)])
+                ties += filter(None, [net_fault(net, design, macros, cluster, args.used_allowed)])
     busiest = max(loads, key=loads.get, default="-")
     fanout = loads.get(busiest, 0)
 
@@ -241,7 +279,7 @@ def check(args, level):
     faults = []
     if args.max_utilization is not None and utilization > args.max_utilization:
         faults.append(f"utilization {utilization:.2f} % above {args.max_utilization:g} %")
-    if farthest[2] > args.max_distance:
+    if not args.used_allowed and farthest[2] > args.max_distance:
         faults.append(f"{farthest[0]} is {farthest[2]:.1f} um from cluster {farthest[1]}, above {args.max_distance:g} um")
     if lacking:
         faults.append(f"{len(lacking)} clusters incomplete, such as {next(iter(lacking))}")
@@ -252,23 +290,35 @@ def check(args, level):
     rows = [("figure", "value", "limit", "detail"),
             ("spare cells", len(cluster), "-", f"{len(counts)} clusters"),
             ("spare area", f"{spare_area:.2f} um2", "-", f"{100 * spare_area / core:.3f} % of the core")]
-    rows += [(f"  {kind}", kinds[kind][0], "-", f"{kinds[kind][1]:.2f} um2")
-             for kind in [k for k, _, _ in MINIMUM] + ["other"] if kind in kinds]
-    rows += [("complete clusters", len(complete), len(counts),
-              "; ".join(f"{g} lacks {', '.join(s)}" for g, s in lacking.items()) or "no cluster incomplete"),
+    order = [k for k, _, _ in MINIMUM] + ["other"]
+    if args.used_allowed:
+        spent = Counter(kind_of[name] for name in used)
+        rows += [(f"  {kind}", count, "-", f"{area:.2f} um2, {spent[kind]} used, {count - spent[kind]} left")
+                 for kind in order if kind in kinds for count, area in [kinds[kind]]]
+        rows += [("used spares", len(used), "-", ", ".join(sorted(used)[:4]) + (" ..." if len(used) > 4 else "") or "none"),
+                 ("left spares", len(cluster) - len(used), "-", f"{len(taken)} clusters with a used spare")]
+    else:
+        rows += [(f"  {kind}", kinds[kind][0], "-", f"{kinds[kind][1]:.2f} um2") for kind in order if kind in kinds]
+    incomplete = [f"{g} lacks {', '.join(s)}" for g, s in lacking.items()]
+    incomplete += [f"{g} has {len(n)} used" for g, n in sorted(taken.items()) if g not in lacking]
+    rows += [("complete clusters", len(complete), "-" if args.used_allowed else len(counts),
+              "; ".join(incomplete) or "no cluster incomplete"),
              ("utilization", f"{utilization:.2f} %", "-" if args.max_utilization is None else f"{args.max_utilization:g} %",
               f"cells {area['standard']:.0f} um2, macros {area['macro']:.0f} um2, core {x1 - x0:.2f} x {y1 - y0:.2f} um"),
-             ("largest distance", f"{farthest[2]:.1f} um", f"{args.max_distance:g} um", f"{farthest[0]} to {farthest[1]}"),
+             ("largest distance", f"{farthest[2]:.1f} um", "-" if args.used_allowed else f"{args.max_distance:g} um",
+              f"{farthest[0]} to {farthest[1]}"),
              ("tie fanout", fanout, TIE_FANOUT, busiest),
              ("tie violations", len(ties), 0, "; ".join(ties[:3]) + (" ..." if len(ties) > 3 else ""))]
 
     if args.list:
         with open(args.list, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(["instance", "cell", "x_um", "y_um", "orientation", "cluster"])
+            writer.writerow(["instance", "cell", "x_um", "y_um", "orientation", "cluster"]
+                            + (["used", "output_nets"] if args.used_allowed else []))
             for name in sorted(cluster, key=lambda n: (cluster[n], n)):
                 master, x, y, orient = components[name]
-                writer.writerow([name, master, f"{x / units:g}", f"{y / units:g}", orient, cluster[name]])
+                extra = ["yes" if name in used else "no", " ".join(used.get(name, []))] if args.used_allowed else []
+                writer.writerow([name, master, f"{x / units:g}", f"{y / units:g}", orient, cluster[name]] + extra)
     if args.json:
         figures = {"level": level, "spare_cells": len(cluster), "spare_area_um2": spare_area,
                    "spare_share_pct": 100 * spare_area / core, "clusters": len(counts), "complete_clusters": len(complete),
@@ -278,6 +328,10 @@ def check(args, level):
                    "max_distance_um": farthest[2], "distance_limit_um": args.max_distance,
                    "farthest_cell": farthest[0], "farthest_cluster": farthest[1], "tie_fanout": fanout,
                    "tie_fanout_cell": busiest, "tie_violations": ties, "faults": faults, "pass": not faults}
+        if args.used_allowed:
+            figures["distance_limit_um"] = None
+            figures["used"] = used
+            figures["used_clusters"] = sorted(taken)
         with open(args.json, "w") as handle:
             json.dump(figures, handle, indent=1)
     return faults, rows
@@ -291,6 +345,8 @@ def main():
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--max-distance", type=float, default=200.0)
     parser.add_argument("--max-utilization", type=float)
+    parser.add_argument("--used-allowed", action="store_true",
+                        help="metal-only release: report used and left spares, and the distance without a limit")
     parser.add_argument("--list", help="CSV of the spare cells for the ECO")
     parser.add_argument("--json", help="figures as JSON")
     args = parser.parse_args()
