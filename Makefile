@@ -26,7 +26,7 @@ TOP_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BU
         groute-group groute-top route-group route-top final-group final-top views-group views-top \
         check-floorplan check-floorplan-top check-clocks check-flat-timing check-views \
         check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance ci-flow \
-        equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco eco3-tree synth-eco3 eco3-connections metal-top final-top-eco3 views-top-eco3 \
+        equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco eco3-tree synth-eco3 eco3-connections metal-top final-top-eco3 views-top-eco3 scan-description-eco3 masks-eco3 targets-eco3 checks-eco3 pictures-eco3 picture-eco3 check-spares-eco3 \
         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
 
 all: place-group place-top
@@ -335,25 +335,32 @@ test:
 
 # the whole sign-off from a clean checkout: both levels to GDS, the group's run before the top's,
 # which needs it, and the project's own checks; every step runs, and any failure fails the target
-SIGNOFF_THREADS := 8
+SIGNOFF_THREADS := 7
 SIGNOFF_OUT := $(BUILD)/signoff
-# Release 1.1's top, the ECO on release 1.0's routed top, follows with its own run and checks, and
-# then both levels of release 1.2 with theirs.
+# Release 1.1's top, the ECO on release 1.0's routed top, follows with its own run and checks, then
+# both levels of release 1.2 and release 1.3's top with theirs. The runs go in two lanes side by
+# side, each lane's runs one after the other, and each run's summary is kept beside its report.
+SIGNOFF_LANES := trk_group,madoc_trk,madoc_trk_eco1 trk_group_eco2,madoc_trk_eco2,madoc_trk_eco3
 signoff:
 	$(MAKE) final-group views-group final-top views-top final-eco views-eco \
-	    final-group-eco2 views-group-eco2 final-top-eco2 views-top-eco2
-	@status=0; \
-	signoff run $(SIGNOFF)/trk_group.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/trk_group || status=1; \
-	signoff run $(SIGNOFF)/madoc_trk.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/madoc_trk || status=1; \
-	signoff run $(SIGNOFF)/madoc_trk_eco1.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/madoc_trk_eco1 || status=1; \
-	signoff run $(SIGNOFF)/trk_group_eco2.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/trk_group_eco2 || status=1; \
-	signoff run $(SIGNOFF)/madoc_trk_eco2.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/madoc_trk_eco2 || status=1; \
+	    final-group-eco2 views-group-eco2 final-top-eco2 views-top-eco2 final-top-eco3 views-top-eco3
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; lanes=; \
+	for lane in $(SIGNOFF_LANES); do \
+	    ( failed=0; for name in $$(echo $$lane | tr , ' '); do \
+	        signoff run $(SIGNOFF)/$$name.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$name > $(SIGNOFF_OUT)/$$name.txt 2>&1 \
+	            || failed=1; \
+	        echo "$$name: $$(tail -1 $(SIGNOFF_OUT)/$$name.txt)"; \
+	    done; exit $$failed ) & lanes="$$lanes $$!"; \
+	done; \
+	for lane in $$lanes; do wait $$lane || status=1; done; \
 	$(MAKE) --no-print-directory targets GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group \
 	    TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory scan-description scan-sim-final || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	$(MAKE) --no-print-directory checks-eco2 || status=1; \
+	$(MAKE) --no-print-directory checks-eco3 || status=1; \
 	exit $$status
 
 # scan description of each routed level for the tester, traced from its netlist
@@ -701,6 +708,46 @@ $(ECO3_TOP_LEF): $(ECO3_TOP)/abstract/lef.sha256
 final-top-eco3: $(ECO3_TOP)/final/madoc_trk.gds
 views-top-eco3: $(ECO3_TOP_LEF) $(ECO3_TOP_TIMING)
 
+# scan description of the 1.3 top; the change uses no spare flip-flop, so the chains are 1.2's
+SCAN_DESCRIPTION_ECO3 := $(ECO3_TOP)/final/madoc_trk_scan.csv
+$(SCAN_DESCRIPTION_ECO3): $(ECO3_TOP)/7_final.odb $(ECO2_GROUP)/7_final.odb $(scan_tracing)
+	python3 scripts/scan_description.py $(ECO3_TOP)/final/madoc_trk.v --partition $(ECO2_GROUP)/final/trk_group.v \
+	    --cells $(@:.csv=_cells.csv) --csv $@ --rst $(@:.csv=.rst) --title "Scan chains of madoc_trk, release 1.3"
+scan-description-eco3: $(SCAN_DESCRIPTION_ECO3)
+
+# masks that change from release 1.2 to 1.3, by a layer-by-layer XOR of the two top GDS files
+ECO3_MASKS := $(ECO3_TOP)/final/madoc_trk_masks.csv
+# Only the layers that the stage may change may differ, those that the sign-off's frozen layers leave out.
+ECO3_MASK_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+$(ECO3_MASKS): $(ECO3_TOP)/final/madoc_trk.gds $(ECO2_TOP)/final/madoc_trk.gds scripts/gds_xor.py
+	$(PYTHON_EXE) scripts/gds_xor.py $(ECO2_TOP)/final/madoc_trk.gds $(ECO3_TOP)/final/madoc_trk.gds --top madoc_trk \
+	    --layer-properties $(PLATFORM)/sg13g2.lyp --threads 4 --csv $@ --rst $(@:.csv=.rst) \
+	    --expect-only $(ECO3_MASK_LAYERS) > $(@:.csv=.log) 2>&1 || { cat $(@:.csv=.log); exit 1; }
+	grep -E '^masks that change|^PASS|^FAIL' $(@:.csv=.log)
+masks-eco3: $(ECO3_MASKS)
+
+# spares of the 1.3 top: used and left, and the farthest placed cell from a complete cluster, with
+# no distance target, since spares are there to be used
+SPARES_ECO3_DEF ?= $(ECO3_TOP)/final/madoc_trk.def
+check-spares-eco3:
+	python3 scripts/check_spares.py --level madoc_trk --def $(SPARES_ECO3_DEF) --lef $(KIT_LEFS) $(ECO2_GROUP_LEF) \
+	    --used-allowed --list $(ECO3_TOP)/final/madoc_trk_spares.csv
+
+# the project's own checks on the 1.3 top, against its own sign-off run and the 1.2 partition's
+eco3_checks = GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group_eco2 TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk_eco3 \
+    TOP_DATABASE=$(ECO3_TOP)/7_final.odb TOP_RESULTS=$(ECO3_TOP) GROUP_RESULTS=$(ECO2_GROUP) TARGETS_OUT=$(BUILD)/targets_eco3 \
+    VIEWS_OUT=$(BUILD)/views_eco3 GROUP_VIEWS=$(ECO2_GROUP)/abstract BLOCK_VIEWS=$(ECO3_TOP)/abstract
+targets-eco3: views-top-eco3
+	$(MAKE) --no-print-directory targets $(eco3_checks)
+checks-eco3: views-top-eco3 scan-description-eco3 masks-eco3
+	@status=0; \
+	$(MAKE) --no-print-directory targets $(eco3_checks) || status=1; \
+	$(MAKE) --no-print-directory reset-sim RESET_CASE=$(ECO3_TREE)/rtl || status=1; \
+	$(MAKE) --no-print-directory scan-sim-eco3 || status=1; \
+	$(MAKE) --no-print-directory check-spares-eco3 || status=1; \
+	$(MAKE) --no-print-directory mutants-eco3 || status=1; \
+	exit $$status
+
 # hand-off views of both routed levels of release 1.0, and of release 1.1's top in madoc_trk_eco1
 # beside them (its partition is release 1.0's)
 # Every view is checked before anything is copied, and a missing one fails the target.
@@ -732,21 +779,24 @@ endef
 
 # configuration, module and partition of each handed-off level
 HANDOFF_LEVELS := trk_group:trk_group madoc_trk:madoc_trk:trk_group madoc_trk_eco1:madoc_trk:trk_group \
-    trk_group_eco2:trk_group madoc_trk_eco2:madoc_trk:trk_group_eco2
+    trk_group_eco2:trk_group madoc_trk_eco2:madoc_trk:trk_group_eco2 madoc_trk_eco3:madoc_trk:trk_group_eco2
 handoff_name = name=$${pair%%:*}; rest=$${pair\#*:}; level=$${rest%%:*}; partition=; \
     case $$rest in *:*) partition=$${rest\#*:};; esac
 
 handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top $(TOP_LEF) $(TOP_TIMING) scan-description \
          final-eco $(ECO_LEF) $(ECO_TIMING) scan-description-eco \
-         final-group-eco2 $(ECO2_GROUP_LEF) $(ECO2_GROUP_TIMING) final-top-eco2 $(ECO2_TOP_LEF) $(ECO2_TOP_TIMING) scan-description-eco2
+         final-group-eco2 $(ECO2_GROUP_LEF) $(ECO2_GROUP_TIMING) final-top-eco2 $(ECO2_TOP_LEF) $(ECO2_TOP_TIMING) scan-description-eco2 \
+         final-top-eco3 $(ECO3_TOP_LEF) $(ECO3_TOP_TIMING) scan-description-eco3 masks-eco3
 	@missing=0; \
 	for view in $(call handoff_views,group,trk_group,$(GROUP_VIEWS_LIB)) $(call handoff_views,top,madoc_trk,$(TOP_TIMING)) \
 	        $(call handoff_views,eco/top,madoc_trk,$(ECO_TIMING)) \
-	        $(call handoff_views,eco2/group,trk_group,$(ECO2_GROUP_TIMING)) $(call handoff_views,eco2/top,madoc_trk,$(ECO2_TOP_TIMING)); do \
+	        $(call handoff_views,eco2/group,trk_group,$(ECO2_GROUP_TIMING)) $(call handoff_views,eco2/top,madoc_trk,$(ECO2_TOP_TIMING)) \
+	        $(call handoff_views,eco3/top,madoc_trk,$(ECO3_TOP_TIMING)); do \
 	    [ -s $$view ] || { echo "missing: $$view"; missing=1; }; \
 	done; \
 	exit $$missing
 	$(MAKE) --no-print-directory check-spares
+	$(MAKE) --no-print-directory check-spares-eco3
 	rm -rf $(HANDOFF)
 	$(call handoff_level,group,trk_group,,$(GROUP_VIEWS_LIB),trk_group)
 	$(call handoff_level,top,madoc_trk,$(GROUP_LEF),$(TOP_TIMING),madoc_trk)
@@ -755,6 +805,9 @@ handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top $(TOP_LEF) $(TOP_TIM
 	$(call handoff_level,eco2/top,madoc_trk,$(ECO2_GROUP_LEF),$(ECO2_TOP_TIMING),madoc_trk_eco2)
 	cp $(ECO2_GROUP)/final/trk_group_spares.csv $(ECO2_GROUP)/final/trk_group_scan_cells.csv $(HANDOFF)/trk_group_eco2/
 	cp $(ECO2_TOP)/final/madoc_trk_spares.csv $(ECO2_TOP)/final/madoc_trk_scan_cells.csv $(HANDOFF)/madoc_trk_eco2/
+	$(call handoff_level,eco3/top,madoc_trk,$(ECO2_GROUP_LEF),$(ECO3_TOP_TIMING),madoc_trk_eco3)
+	cp $(ECO3_TOP)/final/madoc_trk_spares.csv $(ECO3_TOP)/final/madoc_trk_scan_cells.csv $(HANDOFF)/madoc_trk_eco3/
+	cp $(ECO3_MASKS) $(ECO3_MASKS:.csv=.rst) $(HANDOFF)/madoc_trk_eco3/
 	@for pair in $(HANDOFF_LEVELS); do \
 	    $(handoff_name); \
 	    for corner in $(HANDOFF_CORNERS); do \
@@ -772,6 +825,7 @@ handoff-sdc:
 	$(call handoff_sdc_level,madoc_trk,madoc_trk_eco1)
 	$(call handoff_sdc_level,trk_group,trk_group_eco2)
 	$(call handoff_sdc_level,madoc_trk,madoc_trk_eco2)
+	$(call handoff_sdc_level,madoc_trk,madoc_trk_eco3)
 
 # every hand-off SDC read alone in a clean timing session with its level's hand-off netlist and
 # parasitics of the same corner, the top with the partition's view; an error, a warning or a query
@@ -816,6 +870,7 @@ check-pins:
 	cmp $(PINS_VIEWS)/trk_group/trk_group.lef $(PINS_VIEWS)/trk_group_eco2/trk_group.lef \
 	    && echo "PASS trk_group_eco2's LEF equals trk_group's, obstructions included" || status=1; \
 	$(call check_pins,madoc_trk_eco2,madoc_trk,--released $(PINS_RELEASED)) || status=1; \
+	$(call check_pins,madoc_trk_eco3,madoc_trk,--released $(PINS_VIEWS)/madoc_trk_eco2/madoc_trk.lef) || status=1; \
 	exit $$status
 
 # pictures of the routed levels for the documents, drawn in the GUI without a display
@@ -844,6 +899,15 @@ pictures-eco2: export PICTURE_HIGHLIGHT = spare_* *.running*
 pictures-eco2: export PICTURE_AREA = 2700 0 4150 1338
 pictures-eco2: final-top-eco2
 	$(call picture,placement,$(ECO2_TOP)/final/madoc_trk.def,$(ECO2_GROUP_LEF),doc/madoc_trk_eco2.png,1200)
+
+# release 1.3's used spares and changed nets over the routed loop engine region
+pictures-eco3: final-top-eco3
+	PICTURE_HIGHLIGHT="$$(awk -F'\t' 'NR > 1 && !/^#/ {print $$3}' $(ECO3_TOP)/spares_used.tsv)" \
+	    PICTURE_NETS=$(ECO3_TOP)/metal_nets.txt \
+	    $(MAKE) --no-print-directory picture-eco3
+picture-eco3: export PICTURE_AREA = 3100 150 3800 750
+picture-eco3:
+	$(call picture,placement,$(ECO3_TOP)/final/madoc_trk.def,$(ECO2_GROUP_LEF),doc/madoc_trk_eco3.png,1200)
 
 # delay and transition of the spare candidates into one lattice pitch at the slow corner
 spare-drive:

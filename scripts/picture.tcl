@@ -1,6 +1,6 @@
 # picture of a routed level: PICTURE_DEF, PICTURE_LEF (list), PICTURE_OUT, PICTURE_WIDTH, and
-# PICTURE_VIEW, either placement or routed; PICTURE_AREA may give a window in um, and
-# PICTURE_HIGHLIGHT a list of instance name patterns to highlight
+# PICTURE_VIEW, either placement or routed; PICTURE_AREA may give a window in um,
+# PICTURE_HIGHLIGHT a list of instance name patterns to highlight, and PICTURE_NETS a file of net names
 # Runs in the GUI, where an error would leave the window open, so every error ends the session.
 proc draw {} {
     set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -96,6 +96,19 @@ proc draw {} {
         }
         if {!$highlighted} {
             error "no instance matches $::env(PICTURE_HIGHLIGHT)"
+        }
+    }
+
+    # nets named one a line in PICTURE_NETS
+    if {[info exists ::env(PICTURE_NETS)]} {
+        gui::set_display_controls "Heat Maps/Placement Density" visible false
+        foreach name [split [string trim [read [open $::env(PICTURE_NETS)]]] \n] {
+            # names from a DEF keep their escaped brackets
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            if {$net eq "NULL"} {
+                error "no net $name"
+            }
+            gui::highlight_net [$net getName] 2
         }
     }
 

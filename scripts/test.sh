@@ -42,6 +42,8 @@ step eco_tree make eco-tree
 step bench_eco signoff_step "$out/bench_eco.txt" signoff/madoc_trk_eco1.toml --only lock,design,bench -j 12 --out build/signoff/ci_madoc_trk_eco1
 step lock_eco2 signoff_step "$out/lock_eco2.txt" signoff/trk_group_eco2.toml --only lock --out build/signoff/ci_trk_group_eco2
 step lock_top_eco2 signoff_step "$out/lock_top_eco2.txt" signoff/madoc_trk_eco2.toml --only lock --out build/signoff/ci_madoc_trk_eco2
+step eco3_tree make eco3-tree
+step bench_eco3 signoff_step "$out/bench_eco3.txt" signoff/madoc_trk_eco3.toml --only lock,design,bench -j 12 --out build/signoff/ci_madoc_trk_eco3
 step reset_sim make reset-sim
 step flow_group make ci-flow
 step equivalence_group make equivalence-group
