@@ -56,6 +56,25 @@ madoc_trk_eco2,setup_slack_ns,0.958202
 madoc_trk_eco2,synth_cells,28277
 madoc_trk_eco2,timed_endpoints,29808
 madoc_trk_eco2,wire_length_um,3.18037e+06
+madoc_trk_eco3,bench_channels_tracking,24
+madoc_trk_eco3,bench_cycles,231726
+madoc_trk_eco3,bench_engine_msps,44.338
+madoc_trk_eco3,bench_records,136
+madoc_trk_eco3,bench_tracking_from_ns,1.49508e+06
+madoc_trk_eco3,bench_tracking_to_ns,1.70765e+06
+madoc_trk_eco3,cell_area_um2,713589
+madoc_trk_eco3,core_area_um2,8.79493e+06
+madoc_trk_eco3,die_area_um2,8.97354e+06
+madoc_trk_eco3,excepted_endpoints,72
+madoc_trk_eco3,exceptions,14
+madoc_trk_eco3,hold_slack_ns,0.067459
+madoc_trk_eco3,max_delays_ns,12.518
+madoc_trk_eco3,period_ns,7.518
+madoc_trk_eco3,power_mw,188.961
+madoc_trk_eco3,setup_slack_ns,0.942938
+madoc_trk_eco3,synth_cells,28049
+madoc_trk_eco3,timed_endpoints,29808
+madoc_trk_eco3,wire_length_um,3.18414e+06
 trk_group,bench_channels_tracking,24
 trk_group,bench_cycles,231726
 trk_group,bench_engine_msps,44.338
