@@ -117,3 +117,38 @@ Release 1.1 was reviewed before release 1.2 was planned. The findings and their 
      - minor
      - The integration notes give release 1.2's tables.
      - ``make checks-eco2`` (``check-views`` on runs G8 and T8).
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was reviewed before release 1.3 was planned. The findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The estimates of release 1.2 landed in the stages' own commits, three minutes apart, and the top's estimate cited a figure of the group stage's second layout run, so the history did not show that the goals came first.
+     - moderate
+     - For release 1.3 the estimate and the goals are a commit of their own (02ce132), made from the connection list before the stage's make target existed. Trial runs of the stage's scripts came before that commit, and the run record says so.
+     - ``runs/23_release_1_3.rst`` and the commit history of ``signoff/madoc_trk_eco3.toml``.
+   * - F2
+     - The goals on cells removed (850 and 400) were set for decap, which the sign-off does not count as cells, so they judged nothing.
+     - minor
+     - Every goal of release 1.3 names a figure that the sign-off measures: cells added, removed, moved and resized at 0, and nets rerouted at the estimate of 25.
+     - The ``goals`` and ``frozen`` checks of ``madoc_trk_eco3``.
+   * - F3
+     - Release 1.2's top LEF has new antenna values on ``acq_data[25]``.
+     - minor
+     - The pin check compares release 1.3's LEF with release 1.2's pin by pin and lists every change of antenna values.
+     - ``make check-pins`` in ``make handoff``.
+   * - F4
+     - Chains 17 and 19 carry links of up to 931 um to the registers that they took in release 1.2.
+     - minor
+     - The links stay as they are until the next change that opens every layer, since release 1.3 may change metal only. The integration notes say so.
+     - ``doc/integration.rst``, Release 1.3.

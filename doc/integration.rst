@@ -6,7 +6,7 @@ Madoc-TRK is delivered as one hard block, ``madoc_trk``, which holds four copies
 Hand-off views
 --------------
 
-``make handoff`` builds both levels and collects their views in ``build/handoff/``, one folder a level, with release 1.1's top in ``madoc_trk_eco1`` and release 1.2's levels in ``trk_group_eco2`` and ``madoc_trk_eco2`` beside them, with the same file names (see Release 1.1 and Release 1.2 below). The target fails if any view is missing.
+``make handoff`` builds both levels and collects their views in ``build/handoff/``, one folder a level, with release 1.1's top in ``madoc_trk_eco1``, release 1.2's levels in ``trk_group_eco2`` and ``madoc_trk_eco2`` and release 1.3's top in ``madoc_trk_eco3`` beside them, with the same file names (see Release 1.1, Release 1.2 and Release 1.3 below). The target fails if any view is missing.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +38,12 @@ Hand-off views
    * - scan cells in shift order, release 1.2
      - ``madoc_trk_scan_cells.csv``
      - ``trk_group_scan_cells.csv``
-   * - spare cells (instance, cell, place, orientation, cluster), release 1.2
+   * - spare cells (instance, cell, place, orientation, cluster), release 1.2, and in release 1.3 whether each is used
      - ``madoc_trk_spares.csv``
      - ``trk_group_spares.csv``
+   * - masks that change from release 1.2, release 1.3
+     - ``madoc_trk_masks.csv``, ``madoc_trk_masks.rst``
+     - 
 
 Each level's abstract is written from its routed database. It holds the block's size, its pins, the supply pins and an obstruction over the whole die on every layer that the level uses. The obstructions of ``madoc_trk.lef`` stop at TopMetal1, because the chip's TopMetal2 straps land on the block's TopMetal2 supply pins. ``make handoff`` ends with ``make check-pins``, which fails unless every pin of each level has the same name, direction, layers and shapes in its LEF and DEF, every shape lies on the 0.005 um manufacturing grid, and the GDS holds the same pin shapes with each pin's label on one of its own shapes. A GDS pin shape without a label (the supply straps after the first) is checked for layer and shape only.
 
@@ -67,6 +70,18 @@ Release 1.2 changes the layouts of both levels and not their function: each leve
 * Scan: chains 17, 18 and 19 each hold 2,119 flops, 8 more than in releases 1.0 and 1.1, and a full load takes 2,119 shifts. The other chains are unchanged. ``madoc_trk_scan_cells.csv`` gives every chain's flops in shift order from ``scan_in``, the 24 ``running`` registers among them, and pattern generation must use release 1.2's netlist.
 * Spare cells: every spare instance is named ``spare_c<NN>_<role><k>``, with its own tie cells and tie nets ``spare_c<NN>_lo<k>`` and ``spare_c<NN>_hi<k>``. A chip flow that touches the block must keep them (don't-touch on ``spare_*``), and must not remove them as unloaded logic. The spare lists give each cell's instance, cell, place, orientation and cluster for a metal-only change. The spare flip-flops' clock and reset pins are tied low, so they put no load on the clock tree.
 * Decap: 292 decap cells of the group and 376 of the top gave way to the clusters, which leaves 0.990 nF in each group and 0.912 nF in the top's own logic (Plan, Spare cells).
+
+Release 1.3
+-----------
+
+Release 1.3 changes the top alone, in metal and vias, from release 1.2's spare cells on run T8's routed top (run T9, ``runs/23_release_1_3.rst``). Its partition is release 1.2's ``trk_group``, so ``build/handoff/trk_group_eco2`` serves both releases, and the top's views are in ``build/handoff/madoc_trk_eco3``, beside those of the earlier releases and with the same file names. The folder adds the spare list with the used spares marked (``madoc_trk_spares.csv``, columns ``used`` and ``output_nets``), the scan cell list and the masks that change (``madoc_trk_masks.csv`` and ``.rst``). For chip integration the following holds:
+
+* Masks: a layer-by-layer XOR of release 1.2's and 1.3's top GDS (``scripts/gds_xor.py``) changes Via1, Metal2, Via2, Metal3, Via3 and Metal4 only. Every base layer, Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of release 1.2, so a chip built with release 1.2 needs six new masks. The partition's GDS is release 1.2's.
+* Cells: no cell is added, removed, moved or resized, and the fill is unchanged. Eight spare gates of clusters 70, 75 and 98 are used, and their inputs no longer sit on their tie cells.
+* Pins: the LEF's pins equal release 1.2's in direction, use, layers and shapes (``make check-pins``), and any change of antenna values is listed there. The change touches no net that reaches a pin.
+* Firmware: word 1 of each measurement record carries bit 2 (first strong channel late) and bit 3 (second strong channel late), which earlier releases hold at zero (Interface and behaviour, Loop state and measurement record). Software that masks word 1 to its documented fields sees no other change.
+* Test: the chains are release 1.2's (20 chains, chains 17 to 19 of 2,119 flops), since no spare flip-flop is used. Pattern generation must use release 1.3's netlist, because eight gates of the loop engine's record path changed. Chains 17 and 19 keep the long links of up to 931 um to the registers that they took in release 1.2, until the next change that opens every layer.
+* Timing: the netlists, views, SDC and SPEF of the top must be those of release 1.3. The block's ports keep their budgets.
 
 Pins and supplies
 -----------------
