@@ -82,3 +82,91 @@ The distance is from the spare to the mean place of the pins that the gate conne
      - ``contribute[0]`` and both ``lead_latest`` sign nets have Metal4 wires, which are routed again; the new routes keep to Metal2 to Metal4, with vias to the pins on Metal1
 
 The goals in ``signoff/madoc_trk_eco3.toml`` are these figures, and ``layers`` freezes Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The estimate comes from the connection list alone. Trial runs of the stage's scripts, made while they were written, came before the commit that holds this estimate; their figures are those below.
+
+The stage
+---------
+
+``make metal-top`` runs four sessions of the layout tool on a copy of T8's ``7_final.odb``, about one minute in all on 8 threads:
+
+1. ``flow/metal_eco.tcl`` joins the gates to their spares (``connections.tcl`` from the step above), takes the spares' don't-touch off while it connects them and puts it back, cuts the two B pins over to the new terms, and takes the wires off the 25 changed nets. It checks that no cell was added, removed, moved or resized.
+2. ``flow/metal_route.tcl`` reads that design from DEF into a scratch session and makes every other routed net special, its 37,000 wires turned into special wires, so that the router cannot move or rip up any of them. Global and detailed routing then see only the 25 changed nets, on Metal2 to Metal4. The global router put two jumpers on two nets for antenna ratio, and detailed routing ended with no violation in 6 s.
+3. ``scripts/metal_routes.py`` splices the changed nets' routes into the patched DEF, and ``flow/metal_def.tcl`` reads it into a database.
+4. ``flow/metal_final.tcl`` checks the wiring (no open, dead end, ring or joint), design rules (0 violations) and antenna rules (0 nets), times the layout on extracted wires and writes the final views. It reported a worst setup slack of +1.060 ns and worst hold slack of +0.074 ns at its own corners, and the slowest path through the spares has +1.69 ns of setup slack.
+
+Fill, decap and every cell stay where T8 put them, and the used spares keep their places and orientations. No spare flip-flop is used, so no clock leaf, reset net or scan chain changed.
+
+Result
+------
+
+``signoff/madoc_trk_eco3.toml`` takes release 1.3's netlist from the patched copy's synthesis as ``files.synth`` and the copy's description as ``design``, with ``[frozen]`` from T8's routed DEF. Its first full run (``--record``) gave SIGNOFF PASS, with every frozen item met: ports, pins, pin order, outline, placement, base layers, clock tree, and no change on Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The equivalence check proves the routed netlist equal to the 1.3 RTL's synthesis at every register, so the patch is the RTL's change, and the RTL check compares it with the RTL (44 of 21,586 points, the multiplier's partial products, rest on random runs there, as in the earlier releases).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+     - Sign-off
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 25
+     - 25
+     - 25
+   * - masks that change (``make masks-eco3``)
+     - Metal1 to Metal4, Via1 to Via3
+     - 
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4
+
+.. list-table:: T8 against T9, from the sign-off runs of ``madoc_trk_eco2`` and ``madoc_trk_eco3``
+   :header-rows: 1
+
+   * - Figure
+     - T8
+     - T9
+   * - setup slack, slow corner
+     - +0.958 ns
+     - +0.943 ns
+   * - hold slack, fast corner
+     - +0.067 ns
+     - +0.067 ns
+   * - wire length
+     - 3,180,368 um
+     - 3,184,144 um
+   * - vias
+     - 317,222
+     - 317,296
+   * - DRC, LVS, antenna
+     - clean
+     - clean
+   * - static IR drop
+     - 0.097%
+     - 0.097%
+   * - power on the bench workload
+     - 188.958 mW
+     - 188.961 mW
+
+The worst setup path is T8's, the core reset's recovery into ``u_spine.host_read_data[11]``. It lost 0.015 ns because the load of one reset buffer's net (``net5164``) rose from 71.14 to 73.71 fF at the slow corner, with its own wire unchanged: the rerouted ``record_word[0]`` and ``[1]`` nets run 0.48 um from it, one track away, on Metal4 and Metal2.
+
+The sign-off's ``layers`` check counts a Via1 on a cell's Metal1 pin as a Metal1 change, so a trial with Metal1 frozen as well failed on 20 such vias. The GDS XOR finds no Metal1 change, because the vias' Metal1 enclosures lie inside the pins.
+
+Checks
+------
+
+* ``make check-spares-eco3``: 8 spares used (two ``inv_2``, two ``nand2_2``, one ``nor2_2``, three ``o21ai_1``) and 1,810 left, 98 of 101 clusters complete, every unused input still on a tie of its cluster. The farthest placed cell from a complete cluster is 329.8 um (``spare_c75_nor1``, whose own cluster is no longer complete), against 194.6 um in T8; 1.3 sets no target for it.
+* ``make masks-eco3``: the six layers above, with XOR areas of 1.0 (Via1), 122.8 (Metal2), 4.4 (Via2), 640.2 (Metal3), 2.2 (Via3) and 214.6 um2 (Metal4), and the check fails on any other mask (``--expect-only``).
+* ``make scan-sim-eco3``: all 20 chains of the 1.3 netlist shift, with the chain lengths of T8.
+* ``make mutants-eco3``: the ``late_flags`` and ``cancel`` runs pass on the 1.3 copy, and each of five mutants of the flag logic (stuck at 0, set whenever the channel contributes, comparison inverted, flags swapped, the contribute condition left out) fails both. A mutant that also counts a known epoch exactly at ``E`` as late would survive, since no case has a strong epoch exactly at ``E``.
+* The sign-off's own mutation check on the 1.3 copy caught 30 of 30 and 18 of 20 in control logic (survivors 94 and 107, those of release 1.1). Its draw held no mutant of the new flag logic.
+
+The 1.3 bench's eleven runs take 50 s together in the sign-off's simulator, against the 40 s that its help asks for (the ten runs of release 1.1 take 45 s there), so ``eco/madoc_trk_eco3.json`` states 50 s. The ``late_flags`` run adds 5 s. Two cases of the 1.3 copy were moved so that the generator's several timings give the same flags: in ``handoff`` the strong channel's epochs lie 900 rather than 800 samples before the served epoch, so the limit comes 188 samples before its next epoch, and in ``strong_stopped`` the second strong channel's epoch and the queued channel moved by 450 and 200 samples.
+
+What failed on the way
+----------------------
+
+* The spares are don't-touch, so the first connection attempt stopped with ODB-0370.
+* ``read_def -incremental`` of the routed nets into the patched database read without an error and left the nets without wires, so the stage reads the spliced DEF instead.
+* ``write_def`` of the scratch design stopped with ODB-0465 on special wires of odd width; the held wires are taken off before it.
+* The first form of the patch put a 2:1 mux ahead of each register's data pin. For bit 3 that would have rerouted the register's data net, whose wire runs on Metal5 and TopMetal1, so the patch gates one NAND input instead.

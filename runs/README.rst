@@ -246,3 +246,13 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - 713,589 cells (30,420 in spares), 1,818 added and 24 resized
      - ``22_release_1_2.rst``
+   * - T9
+     - madoc_trk
+     - release 1.3: the late flags in metal and vias from 8 spare gates on T8's routed top, signed off as ``madoc_trk_eco3``
+     - +0.943
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 713,589 cells (30,420 in spares, 8 of them used), none added, removed, moved or resized
+     - ``23_release_1_3.rst``
