@@ -343,7 +343,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LANES := trk_group,madoc_trk,madoc_trk_eco1 trk_group_eco2,madoc_trk_eco2,madoc_trk_eco3
 signoff:
 	$(MAKE) final-group views-group final-top views-top final-eco views-eco \
-	    final-group-eco2 views-group-eco2 final-top-eco2 views-top-eco2 final-top-eco3 views-top-eco3
+	    final-group-eco2 views-group-eco2 final-top-eco2 views-top-eco2 synth-eco3 final-top-eco3 views-top-eco3
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; lanes=; \
 	for lane in $(SIGNOFF_LANES); do \
@@ -739,7 +739,7 @@ eco3_checks = GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group_eco2 TOP_SIGNOFF_RUN=$(
     VIEWS_OUT=$(BUILD)/views_eco3 GROUP_VIEWS=$(ECO2_GROUP)/abstract BLOCK_VIEWS=$(ECO3_TOP)/abstract
 targets-eco3: views-top-eco3
 	$(MAKE) --no-print-directory targets $(eco3_checks)
-checks-eco3: views-top-eco3 scan-description-eco3 masks-eco3
+checks-eco3: eco3-tree views-top-eco3 scan-description-eco3 masks-eco3
 	@status=0; \
 	$(MAKE) --no-print-directory targets $(eco3_checks) || status=1; \
 	$(MAKE) --no-print-directory reset-sim RESET_CASE=$(ECO3_TREE)/rtl || status=1; \

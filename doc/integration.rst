@@ -78,7 +78,7 @@ Release 1.3 changes the top alone, in metal and vias, from release 1.2's spare c
 
 * Masks: a layer-by-layer XOR of release 1.2's and 1.3's top GDS (``scripts/gds_xor.py``) changes Via1, Metal2, Via2, Metal3, Via3 and Metal4 only. Every base layer, Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of release 1.2, so a chip built with release 1.2 needs six new masks. The partition's GDS is release 1.2's.
 * Cells: no cell is added, removed, moved or resized, and the fill is unchanged. Eight spare gates of clusters 70, 75 and 98 are used, and their inputs no longer sit on their tie cells.
-* Pins: the LEF's pins equal release 1.2's in direction, use, layers and shapes (``make check-pins``), and any change of antenna values is listed there. The change touches no net that reaches a pin.
+* Pins: every pin of the LEF equals release 1.2's, direction, use, layers, shapes and antenna values included, and so do the obstructions (``make check-pins`` lists no difference). Only the order of the ``PIN`` statements differs, the supply pins now first, because the stage reads its database back from DEF. The change touches no net that reaches a pin.
 * Firmware: word 1 of each measurement record carries bit 2 (first strong channel late) and bit 3 (second strong channel late), which earlier releases hold at zero (Interface and behaviour, Loop state and measurement record). Software that masks word 1 to its documented fields sees no other change.
 * Test: the chains are release 1.2's (20 chains, chains 17 to 19 of 2,119 flops), since no spare flip-flop is used. Pattern generation must use release 1.3's netlist, because eight gates of the loop engine's record path changed. Chains 17 and 19 keep the long links of up to 931 um to the registers that they took in release 1.2, until the next change that opens every layer.
 * Timing: the netlists, views, SDC and SPEF of the top must be those of release 1.3. The block's ports keep their budgets.
