@@ -20,6 +20,7 @@ reset_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 reset_rtl = $(foreach file,$(reset_files),$(or $(if $(RESET_CASE),$(wildcard $(RESET_CASE)/$(notdir $(file)))),$(file)))
 
 reset-sim:
+	@test -z "$(RESET_CASE)" || test -d "$(RESET_CASE)" || { echo "missing: $(RESET_CASE)"; exit 1; }
 	SIMULATE="$(check_sim) --top reset_tb" \
 	    tests/reset/run.sh $(CHECKS_BUILD)/$(if $(RESET_CASE),$(notdir $(RESET_CASE)),reset) $(reset_rtl)
 
