@@ -163,8 +163,37 @@ Checks
 
 The 1.3 bench's eleven runs take 50 s together in the sign-off's simulator, against the 40 s that its help asks for (the ten runs of release 1.1 take 45 s there), so ``eco/madoc_trk_eco3.json`` states 50 s. The ``late_flags`` run adds 5 s. Two cases of the 1.3 copy were moved so that the generator's several timings give the same flags: in ``handoff`` the strong channel's epochs lie 900 rather than 800 samples before the served epoch, so the limit comes 188 samples before its next epoch, and in ``strong_stopped`` the second strong channel's epoch and the queued channel moved by 450 and 200 samples.
 
+Runs from a clean checkout
+--------------------------
+
+From a clean checkout of ec5da76 with an empty build folder, ``make signoff`` built releases 1.0 to 1.3 and ran the six configurations in two lanes in 110.6 min. ``trk_group``, ``madoc_trk``, ``madoc_trk_eco1``, ``trk_group_eco2`` and ``madoc_trk_eco2`` gave SIGNOFF PASS with ``record`` equal, and the project's checks of releases 1.0 to 1.2 passed. ``madoc_trk_eco3`` failed: the target built the 1.3 layout but not the patched copy and its synthesis, which the configuration names as ``design`` and ``files.synth``, so design, bench, equivalence and the checks that follow them had no files. ``make checks-eco3`` then failed on the level check, which reads that run's IR figure, and on the late-flag mutants, which found no copy. Its reset simulation passed, but on the released RTL, because the simulation took the released file where the case folder was missing; it now fails instead (a69e6ff). Commit 3ed42a4 puts ``synth-eco3`` into ``make signoff`` and the copy ahead of ``make checks-eco3``.
+
+The same checkout, updated to a69e6ff (the two fixes and documents, so no layout stage ran again), then ran ``make synth-eco3``, ``signoff run signoff/madoc_trk_eco3.toml -j 8`` (26 min) and ``make checks-eco3`` (4.9 min), and all of them passed. The run's summary, shortened:
+
+.. code-block:: text
+
+   PASS design 14 of 14 items passed
+   PASS bench 16 of 16 items passed
+   PASS equiv 6 of 6 items passed
+   PASS slack 45 of 45 items passed
+   PASS frozen 13 of 13 items passed
+   PASS gatesim 22 of 22 items passed
+   PASS rtl 7 of 7 items passed
+   PASS lvs 12 of 12 items passed
+   PASS drc 3 of 3 items passed
+   PASS mutants 2 of 2 items passed
+   PASS goals 7 of 7 items passed
+   PASS record 21 of 21 items passed
+   SIGNOFF PASS madoc_trk_eco3: 32 passed; not applicable: rebuilt, faults
+
+``make checks-eco3`` printed PASS for clock targets, flat timing, view timing, both levels' targets (hold cells 1.35% at the top), RESET PASS on the 1.3 copy's RTL, SCAN PASS on 20 chains, PASS on the spare use and the masks, and 5 of 5 mutants caught. ``make signoff`` with all six configurations has therefore not yet passed in one piece from a clean checkout.
+
+In the working build, at the state of ec5da76, ``signoff run --release`` gave SIGNOFF PASS on ``madoc_trk_eco3`` in 37.5 min with ``record`` equal, and ``make handoff`` passed in 11.7 min: 36 hand-off SDC files, every pin check, and the 1.3 LEF equal to 1.2's pin by pin with antenna values (only the order of the ``PIN`` statements differs). Release 1.1's sign-off folder was missing in that build, so its SDC files took the clock arrivals from a run of the ``slack`` check alone.
+
 What failed on the way
 ----------------------
+
+* A dry run of ``make signoff`` (``make -n``) started the sign-off lanes for real, because make runs a recipe line that calls ``$(MAKE)`` even under ``-n``. It ran in the working build for 88 minutes, right after the 1.3 record run, whose output folder it emptied (the recorded figures were already in ``runs/signoff.csv``), and was stopped after four configurations had passed. It showed that the lanes run and report as intended.
 
 * The spares are don't-touch, so the first connection attempt stopped with ODB-0370.
 * ``read_def -incremental`` of the routed nets into the patched database read without an error and left the nets without wires, so the stage reads the spliced DEF instead.
