@@ -96,7 +96,7 @@ diff -ruN a/tb/record_checker.svh b/tb/record_checker.svh
 diff -ruN a/tb/record_choices.svh b/tb/record_choices.svh
 --- a/tb/record_choices.svh
 +++ b/tb/record_choices.svh
-@@ -0,0 +1,88 @@
+@@ -0,0 +1,90 @@
 +// how each named strong record was chosen
 +// A line of choices.hex names one strong slot of an expected record: [95:88] channel, [87:80]
 +// generation, [79:64] epoch count, [63:56] kind, [55:48] slot and [31:0] the least sample count
@@ -105,12 +105,13 @@ diff -ruN a/tb/record_choices.svh b/tb/record_choices.svh
 +localparam int CHOICE_RELEASED_AT_WAIT_LIMIT = 2;
 +localparam int CHOICE_NOTHING_WITHIN = 3;
 +localparam int CHOICE_EARLIER_NEARER = 4;
++localparam int CHOICE_AT_EPOCH = 5;
 +
 +logic [95:0] choice_line [0:CHOICE_LINES-1];
 +int choice_total = 0;
 +bit choice_counted [0:CHOICE_LINES-1] = '{default: 1'b0};
-+int choice_slot0 [1:4] = '{default: 0};
-+int choice_slot1 [1:4] = '{default: 0};
++int choice_slot0 [1:5] = '{default: 0};
++int choice_slot1 [1:5] = '{default: 0};
 +
 +function automatic string choice_name(int kind);
 +  case (kind)
@@ -118,6 +119,7 @@ diff -ruN a/tb/record_choices.svh b/tb/record_choices.svh
 +    CHOICE_RELEASED_AT_WAIT_LIMIT: return "released at the 24,000-sample limit with a record within it";
 +    CHOICE_NOTHING_WITHIN: return "nothing within 24,000 samples at that limit";
 +    CHOICE_EARLIER_NEARER: return "earlier record nearer, a later one known";
++    CHOICE_AT_EPOCH: return "a known record exactly at E";
 +    default: return "unknown kind";
 +  endcase
 +endfunction
@@ -126,7 +128,7 @@ diff -ruN a/tb/record_choices.svh b/tb/record_choices.svh
 +function automatic logic [1:0] choice_bits(int kind);
 +  case (kind)
 +    CHOICE_RELEASED_AT_LIMIT, CHOICE_RELEASED_AT_WAIT_LIMIT: return 2'b11;
-+    CHOICE_EARLIER_NEARER: return 2'b10;
++    CHOICE_EARLIER_NEARER, CHOICE_AT_EPOCH: return 2'b10;
 +    default: return 2'b00;
 +  endcase
 +endfunction
@@ -147,7 +149,7 @@ diff -ruN a/tb/record_choices.svh b/tb/record_choices.svh
 +    kind = choice_line[index][63:56];
 +    slot = choice_line[index][48];
 +    bits = {status[4 + slot], status[2 + slot]};
-+    if (kind < 1 || kind > 4 || choice_line[index][55:49] != 7'd0) begin
++    if (kind < 1 || kind > 5 || choice_line[index][55:49] != 7'd0) begin
 +      fail($sformatf("choices.hex line %0d: %h is not a kind and slot", index, choice_line[index][63:48]));
 +      continue;
 +    end
@@ -172,7 +174,7 @@ diff -ruN a/tb/record_choices.svh b/tb/record_choices.svh
 +endfunction
 +
 +function automatic void choice_report();
-+  for (int kind = 1; kind <= 4; kind++) begin
++  for (int kind = 1; kind <= 5; kind++) begin
 +    note($sformatf("%s: slot 0 %0d, slot 1 %0d", choice_name(kind), choice_slot0[kind], choice_slot1[kind]));
 +    if (choice_slot0[kind] + choice_slot1[kind] == 0)
 +      fail($sformatf("no strong slot record %s occurred", choice_name(kind)));

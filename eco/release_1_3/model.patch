@@ -13,7 +13,7 @@ diff -ruN a/model/README.rst b/model/README.rst
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -51,15 +51,23 @@
+@@ -51,15 +51,24 @@
  # stops that the strong_stopped run sweeps around a service start
  SWEEP_ROUNDS = 40
  
@@ -22,6 +22,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +RELEASED_AT_WAIT_LIMIT = 2
 +NOTHING_WITHIN = 3
 +EARLIER_NEARER = 4
++AT_EPOCH = 5
 +
  
  class Case:
@@ -38,7 +39,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  class Script:
-@@ -251,8 +259,12 @@
+@@ -251,8 +260,12 @@
      old_anchor = strong_anchor + 4 * PACE + SERVICE + PACE
      old_start = old_anchor + tm.START_DELAY_SAMPLES
      old_epoch = old_start + 500
@@ -53,7 +54,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      old = ts.Signal(code, phase_for_epoch(old_epoch, rate + 1), rate + 1, hz(1500), 0.6,
                      0x7000_0000)
      script.add(start(starts, strong_channel, strong, strong_anchor, 0.05, 20, False),
-@@ -264,12 +276,12 @@
+@@ -264,12 +277,12 @@
      script.add(start(starts, channel, old, old_anchor, -0.1, -40), old_anchor + TAG_LEAD)
  
      # the second event of the old generation waits for the strong channel's
@@ -68,7 +69,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      while strong_epoch < new_start + 100:
          strong_epoch += length
      new_epoch = strong_epoch + 300
-@@ -519,28 +531,33 @@
+@@ -519,28 +532,33 @@
      raise tm.TimingHazard("channel %d has no dump record of epoch %d" % (channel, epoch))
  
  
@@ -108,7 +109,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def strong_stopped_case():
-@@ -555,7 +572,7 @@
+@@ -555,7 +573,7 @@
  
      # epochs of every channel within a frame of one code period that begins with an epoch
      # of the strong channel
@@ -117,7 +118,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      for index, channel in enumerate(weak):
          phases[channel] = 100 + 50 * index
      channels = [strong, second] + list(weak) + [served, twin, queued]
-@@ -586,9 +603,10 @@
+@@ -586,9 +604,10 @@
      # that epoch waits, and the testbench sweeps the stop's timing around the meeting. The twin
      # channel's epoch is released at the same sample and served after the served channel's, so
      # a stop that arrives during that service falls due with the twin's service. The
@@ -130,7 +131,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      meeting_lead = 2 * phases[served] + tm.EVENT_REACH_SAMPLES
      first = 0
      while (base + first * length + meeting_lead - 450 < script.ready + PACE
-@@ -627,14 +645,16 @@
+@@ -627,14 +646,16 @@
              frame = frames[k]
              bits = r["record"][1] & 0x30
              if r["channel"] in (served, twin) and k < SWEEP_ROUNDS:
@@ -151,7 +152,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          for alternative in alternatives(bank):
              main = [r for r in records_of(bank, alternative["channel"])
                      if r["epoch"] == alternative["epoch"]][0]
-@@ -646,12 +666,138 @@
+@@ -646,12 +667,146 @@
          for r in sorted(bank.records, key=lambda r: (r["epoch"], r["channel"])):
              k = round_of(r["epoch"])
              if r["channel"] in (served, twin) and 0 <= k < SWEEP_ROUNDS:
@@ -171,10 +172,11 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    reach = tm.EVENT_REACH_SAMPLES
 +    first_slow, second_slow = G + 1, 2 * G + 1
 +    holder, fast = 3 * G + 1, 1
++    coincident = 3 * G + 2
 +    nearer, nearer_swapped = 2, G + 2
 +    at_wait, past_first, past_both = 3, G + 3, 2 * G + 3
 +    channels = [first_slow, second_slow, at_wait, past_first, past_both, holder, nearer,
-+                nearer_swapped, fast]
++                nearer_swapped, coincident, fast]
 +
 +    # every channel but the fast one has a single epoch in the case, and the slow strong
 +    # channels start first, because their epochs and the 24,000-sample limit set its length
@@ -184,7 +186,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    for index, channel in enumerate(channels):
 +        anchors[channel] = script.ready - TAG_LEAD + index * (PACE + SERVICE)
 +    second_start = anchors[second_slow] + tm.START_DELAY_SAMPLES
-+    epochs = {first_slow: second_start + 200, second_slow: second_start + 500}
++    epochs = {first_slow: second_start + 1100, second_slow: second_start + 1400}
 +    e_first, e_second = epochs[first_slow], epochs[second_slow]
 +
 +    # STRONG first names the holder and the fast channel, then the same two in the other slots.
@@ -192,11 +194,14 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    # fast channel's earlier epochs are served before STRONG is written. nearer (h + 3792) and
 +    # nearer_swapped (h + 4300) wait for the holder until T = 2E - h + 256, when the fast epoch
 +    # h + 6884 is known and h + 2792 is the nearer one.
-+    setup = coefficient_writes([holder, fast, nearer, nearer_swapped], 4000, seed=31)
++    # coincident's epoch lies exactly at the holder's, h, so that the holder's latest known epoch
++    # equals the served epoch (a lead of 0) and its record is taken on time.
++    setup = coefficient_writes([holder, fast, nearer, nearer_swapped, coincident], 4000, seed=31)
 +    strong_at = script.ready + (len(channels) + 1) * (PACE + SERVICE) + len(setup) * PACE
 +    fast_epoch = strong_at + PACE + 200
 +    h = fast_epoch + 1300
 +    epochs[holder] = h
++    epochs[coincident] = h
 +    epochs[nearer] = fast_epoch + fast_length + 1000
 +    epochs[nearer_swapped] = fast_epoch + fast_length + 1508
 +    limit = {channel: 2 * epochs[channel] - h + reach for channel in (nearer, nearer_swapped)}
@@ -213,7 +218,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +    dopplers = {first_slow: 280e3, second_slow: -350e3, holder: 410e3, fast: -230e3,
 +                nearer: 1700, nearer_swapped: -2300, at_wait: 2900, past_first: -1100,
-+                past_both: 600}
++                past_both: 600, coincident: -3100}
 +    amplitudes = {first_slow: 1.8, second_slow: 1.6, holder: 1.7, fast: 1.9}
 +    signals = {}
 +    for index, channel in enumerate(channels):
@@ -253,6 +258,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +                      for channel in (at_wait, past_first, past_both)}
 +        return [
 +            (found[holder], 1, RELEASED_AT_LIMIT, 2 * h - fast_epoch + reach),
++            (found[coincident], 0, AT_EPOCH, h + 1),
++            (found[coincident], 1, RELEASED_AT_LIMIT, 2 * h - fast_epoch + reach),
 +            (fast_record, 0, RELEASED_AT_LIMIT, 2 * fast_record["epoch"] - h + reach),
 +            (found[nearer], 0, RELEASED_AT_LIMIT, limit[nearer]),
 +            (found[nearer], 1, EARLIER_NEARER, later_fast + 1),
@@ -278,12 +285,14 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +                assert chosen is None and bits == 0, (r, slot)
 +            elif kind == EARLIER_NEARER:
 +                assert chosen == fast_epoch + fast_length < r["epoch"] and bits == 0x10, (r, slot)
++            elif kind == AT_EPOCH:
++                assert chosen == r["epoch"] and bits == 0x10, (r, slot)
 +            else:
 +                assert chosen is not None and chosen < r["epoch"] and bits == 0x14, (r, slot)
 +                if kind == RELEASED_AT_WAIT_LIMIT:
 +                    assert r["epoch"] - chosen == wait, (r, slot)
 +            covered.add((kind, slot))
-+        assert len(covered) == 8, covered
++        assert len(covered) == 9, covered
 +
 +    return Case("late_flags", samples, 12500, script.finish(), check, choices=choices)
 +
@@ -291,7 +300,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  CASE_BUILDERS = {
      "workload": workload,
      "saturation": saturation,
-@@ -660,6 +806,7 @@
+@@ -660,6 +815,7 @@
      "host": host_case,
      "strong_stop": strong_stop_case,
      "strong_stopped": strong_stopped_case,
@@ -299,7 +308,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  }
  
  
-@@ -681,7 +828,8 @@
+@@ -681,7 +837,8 @@
      records = sorted((r["channel"], r["generation"], r["count"], tuple(r["record"]))
                       for r in bank.records)
      reads = [(index, value & case.commands[index].c) for index, value, _ in bank.reads]
@@ -309,7 +318,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def dump_lines(bank):
-@@ -747,10 +895,11 @@
+@@ -747,10 +904,11 @@
      expected_lines = [record_line(record) for record in
                        sorted(bank.records, key=lambda r: (r["end"], r["channel"]))]
      alternative_lines = [record_line(record) for record in alternatives(case, bank)]
@@ -322,7 +331,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      files = {
          "samples.hex": "\n".join(sample_lines) + "\n",
          "commands.hex": "\n".join(command_lines) + "\n",
-@@ -760,6 +909,8 @@
+@@ -760,6 +918,8 @@
      }
      if alternative_lines:
          files["alternatives.hex"] = "".join(line + "\n" for line in alternative_lines)
@@ -331,7 +340,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return files
  
  
-@@ -774,6 +925,14 @@
+@@ -774,6 +934,14 @@
      return case.alternatives(bank) if case.alternatives else []
  
  
@@ -346,7 +355,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def build(name):
      started = time.time()
      case = CASE_BUILDERS[name]()
-@@ -840,6 +999,7 @@
+@@ -840,6 +1008,7 @@
      expected = lines("expected.hex")
      dumps = lines("dumps.hex")
      others = lines("alternatives.hex") if os.path.exists(os.path.join(folder, "alternatives.hex")) else []
@@ -354,7 +363,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      if len(params) != 8:
          problems.append("params.hex has %d words" % len(params))
          return problems
-@@ -851,9 +1011,20 @@
+@@ -851,9 +1020,20 @@
          problems.append("dumps.hex does not hold %d dump records" % params[4])
      if params[5] != len(others) or any(len(line) != 48 for line in others):
          problems.append("alternatives.hex does not hold %d records" % params[5])
@@ -366,11 +375,11 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    records = {line[:8]: int(line[8:], 16) for line in expected}
 +    for line in choices:
 +        kind, slot = int(line[8:10], 16), int(line[10:12], 16)
-+        if line[:8] not in records or not 1 <= kind <= 4 or slot > 1 or line[12:16] != "0000":
++        if line[:8] not in records or not 1 <= kind <= 5 or slot > 1 or line[12:16] != "0000":
 +            problems.append("choices.hex line %s has a bad key, kind or slot" % line)
 +            continue
 +        bits = (records[line[:8]] >> (96 + slot)) & 0x14
-+        if bits != {1: 0x14, 2: 0x14, 3: 0, 4: 0x10}[kind]:
++        if bits != {1: 0x14, 2: 0x14, 3: 0, 4: 0x10, 5: 0x10}[kind]:
 +            problems.append("choices.hex line %s does not agree with its expected record" % line)
      for line in dumps:
          value = int(line, 16)
@@ -435,7 +444,7 @@ diff -ruN a/model/trk_model.py b/model/trk_model.py
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -1,12 +1,33 @@
+@@ -1,12 +1,36 @@
  Bench cases
  ===========
  
@@ -466,11 +475,14 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +   * - 4
 +     - The earlier known epoch, nearer to ``E`` than one known at or after ``E``
 +     - 1, 0
++   * - 5
++     - A known epoch exactly at ``E``, taken on arrival
++     - 1, 0
 +
  Cases
  -----
  
-@@ -38,11 +59,11 @@
+@@ -38,11 +62,11 @@
       - 17,961
     * - ``handoff``
       - Hand-off to channel ``G - 1`` while its epoch event is queued, waiting for strong channel ``2G + 1`` (design review R1). The old event gives no record, and the new generation's three records show the hand-off values. The channel's coefficient low half is written to the address of its word 4 and is still taken by word 0. Channel ``2G + 4`` is started with the strong channel's values, so the two channels of one slot in both engines of group 2 reach every epoch on the same sample.
@@ -484,7 +496,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
     * - ``cancel``
       - Strong channels ``G + 1`` and ``2G + 1`` with epochs 100 samples before and after the epochs of weak channels 2 and ``2G + 2`` (design review R5). Channel ``2G + 1`` is then stopped while still enabled and counts as disabled from then on, so the epoch of channel ``3G + 2``, 1,500 samples after the stop, waits only for the first strong channel, until ``T = 2E - e1 + 256``, and gets only that channel's prompt. Its coefficients are written and swapped in while it waits. Channel ``CHANNELS - 1`` is started after the stop and is never served, because the first strong channel's epochs lie 32,736 samples apart, longer than its own period, and its events count in ``OVERRUN``. Once channel ``3G + 2`` is served, channel ``CHANNELS - 1`` is stopped and ``STRONG`` keeps only the first strong channel, whose next prompt then corrects the second epoch of each weak channel, with coefficients that the second swap brings into use. The strong channels' carriers lie about 300 kHz and 520 kHz from the weak ones, so each of the nine corrections turns the prompt by a different angle (design review D4).
       - 75,254
-@@ -66,13 +87,20 @@
+@@ -66,13 +90,20 @@
       - 130,431
     * - ``strong_stopped``
       - Thirteen channels at one code rate, with strong channels ``G`` and ``2G + 1``, through 40 frames that each begin at an epoch ``f`` of channel ``G``. Channels 2 and ``2G + 2`` have their epochs at ``E = f + 1,000`` and wait for channel ``G`` until ``T = 2E - f + 256``. In each frame channel ``G`` is stopped with its enable left set, by a ``SWEEP`` write that the testbench presents at core_clk offsets 8 to 47 after the sample before that meeting sample, so each service starts before or after the stop. ``alternatives.hex`` holds the record of a service that started first, and word 5 of ``params.hex`` gives their number. Channel ``G`` is then started again by hand-off while the epoch of channel ``3G + 4`` waits for channel ``2G + 1``, with a tag that puts its start sample 1,092 samples before its next epoch. ``OVERRUN`` is read five times and stays zero.
@@ -496,7 +508,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 -     - 773,322
 +     - 774,652
 +   * - ``late_flags``
-+     - Records of each kind that ``choices.hex`` names, in both strong slots. ``STRONG`` first names the slow channel ``3G + 1`` (epoch ``h``) and the fast channel 1 (epochs ``h - 1300``, ``h + 2792`` and ``h + 6884``), and then the same two in the other slots. Channels 2 and ``G + 2`` (epochs ``h + 3792`` and ``h + 4300``) wait for channel ``3G + 1`` until ``T = 2E - h + 256``, when the fast epoch ``h + 6884`` is known and ``h + 2792`` is the nearer one. Channel 1 is then stopped, which discards its queued event, and ``STRONG`` names the slow channels ``G + 1`` and ``2G + 1``, whose only epochs lie 300 samples apart. The epochs of channels 3 and ``G + 3`` lie exactly 24,000 samples after the first and the second of them, so the 24,000-sample limit and ``T = 2E - e1 + 256`` release each of them together, with that record. The first slow epoch lies 24,300 samples before that of channel ``G + 3``, which gets nothing from it, and channel ``2G + 3`` gets nothing from either.
++     - Records of each kind that ``choices.hex`` names, in both strong slots. ``STRONG`` first names the slow channel ``3G + 1`` (epoch ``h``) and the fast channel 1 (epochs ``h - 1300``, ``h + 2792`` and ``h + 6884``), and then the same two in the other slots. The only epoch of channel ``3G + 2`` lies exactly at ``h``, so that its service finds channel ``3G + 1``'s latest known epoch at ``E`` itself and takes that record on time (kind 5), while channel 1's slot is released at ``T = 2E - e1 + 256`` as for channel ``3G + 1``. Channels 2 and ``G + 2`` (epochs ``h + 3792`` and ``h + 4300``) wait for channel ``3G + 1`` until ``T = 2E - h + 256``, when the fast epoch ``h + 6884`` is known and ``h + 2792`` is the nearer one. Channel 1 is then stopped, which discards its queued event, and ``STRONG`` names the slow channels ``G + 1`` and ``2G + 1``, whose only epochs lie 300 samples apart. The epochs of channels 3 and ``G + 3`` lie exactly 24,000 samples after the first and the second of them, so the 24,000-sample limit and ``T = 2E - e1 + 256`` release each of them together, with that record. The first slow epoch lies 24,300 samples before that of channel ``G + 3``, which gets nothing from it, and channel ``2G + 3`` gets nothing from either.
 +     - 73,588
 +     - 40 MHz
 +     - 99
