@@ -152,7 +152,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          for alternative in alternatives(bank):
              main = [r for r in records_of(bank, alternative["channel"])
                      if r["epoch"] == alternative["epoch"]][0]
-@@ -646,12 +667,146 @@
+@@ -646,12 +667,150 @@
          for r in sorted(bank.records, key=lambda r: (r["epoch"], r["channel"])):
              k = round_of(r["epoch"])
              if r["channel"] in (served, twin) and 0 <= k < SWEEP_ROUNDS:
@@ -175,11 +175,13 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    coincident = 3 * G + 2
 +    nearer, nearer_swapped = 2, G + 2
 +    at_wait, past_first, past_both = 3, G + 3, 2 * G + 3
-+    channels = [first_slow, second_slow, at_wait, past_first, past_both, holder, nearer,
-+                nearer_swapped, coincident, fast]
++    channels = [fast, first_slow, second_slow, at_wait, past_first, past_both, holder, nearer,
++                nearer_swapped, coincident]
 +
-+    # every channel but the fast one has a single epoch in the case, and the slow strong
-+    # channels start first, because their epochs and the 24,000-sample limit set its length
++    # every channel but the fast one has a single epoch in the case. The fast channel starts
++    # first, which puts its record that two channels take as the earlier, nearer one in dump
++    # bank 0, so that a bank select of that record held at 1 gives a wrong record. The slow
++    # strong channels start next, because their epochs and the 24,000-sample limit set its length.
 +    script = Script()
 +    script.add(code_writes([code]))
 +    anchors = {}
@@ -276,6 +278,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    def check(bank):
 +        assert bank.overrun == 0, bank.overrun
 +        assert bank.discarded == [(fast, later_fast)], bank.discarded
++        earlier = [r for r in records_of(bank, fast) if r["epoch"] == fast_epoch + fast_length]
++        assert [r["bank"] for r in earlier] == [0], earlier
 +        covered = set()
 +        for r, slot, kind, least in choices(bank):
 +            _, chosen = r["choice"][slot]
@@ -300,7 +304,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  CASE_BUILDERS = {
      "workload": workload,
      "saturation": saturation,
-@@ -660,6 +815,7 @@
+@@ -660,6 +819,7 @@
      "host": host_case,
      "strong_stop": strong_stop_case,
      "strong_stopped": strong_stopped_case,
@@ -308,7 +312,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  }
  
  
-@@ -681,7 +837,8 @@
+@@ -681,7 +841,8 @@
      records = sorted((r["channel"], r["generation"], r["count"], tuple(r["record"]))
                       for r in bank.records)
      reads = [(index, value & case.commands[index].c) for index, value, _ in bank.reads]
@@ -318,7 +322,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def dump_lines(bank):
-@@ -747,10 +904,11 @@
+@@ -747,10 +908,11 @@
      expected_lines = [record_line(record) for record in
                        sorted(bank.records, key=lambda r: (r["end"], r["channel"]))]
      alternative_lines = [record_line(record) for record in alternatives(case, bank)]
@@ -331,7 +335,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      files = {
          "samples.hex": "\n".join(sample_lines) + "\n",
          "commands.hex": "\n".join(command_lines) + "\n",
-@@ -760,6 +918,8 @@
+@@ -760,6 +922,8 @@
      }
      if alternative_lines:
          files["alternatives.hex"] = "".join(line + "\n" for line in alternative_lines)
@@ -340,7 +344,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return files
  
  
-@@ -774,6 +934,14 @@
+@@ -774,6 +938,14 @@
      return case.alternatives(bank) if case.alternatives else []
  
  
@@ -355,7 +359,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def build(name):
      started = time.time()
      case = CASE_BUILDERS[name]()
-@@ -840,6 +1008,7 @@
+@@ -840,6 +1012,7 @@
      expected = lines("expected.hex")
      dumps = lines("dumps.hex")
      others = lines("alternatives.hex") if os.path.exists(os.path.join(folder, "alternatives.hex")) else []
@@ -363,7 +367,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      if len(params) != 8:
          problems.append("params.hex has %d words" % len(params))
          return problems
-@@ -851,9 +1020,20 @@
+@@ -851,9 +1024,20 @@
          problems.append("dumps.hex does not hold %d dump records" % params[4])
      if params[5] != len(others) or any(len(line) != 48 for line in others):
          problems.append("alternatives.hex does not hold %d records" % params[5])
@@ -433,14 +437,17 @@ diff -ruN a/model/trk_model.py b/model/trk_model.py
                    freq, rate,
                    ((ep & 0xFFFF) << 16) | (ec & 0xFFFF)]
          result = {
-@@ -692,6 +700,7 @@
+@@ -692,8 +700,10 @@
              "record": record, "epoch": entry.epoch, "arrival": entry.arrival,
              "choice": {slot: (strong, chosen[0] if chosen else None)
                         for slot, (strong, chosen) in choice.items()},
 +            "late": late,
              "sums": sums, "ep": ep, "ec": ec, "start": self.now,
              "window": entry.epoch + 1,
++            "bank": entry.bank,
          }
+         self.loop_state[channel] = [integ, base, (count + 1) & 0xFFFF]
+         self.busy = True
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
@@ -508,7 +515,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 -     - 773,322
 +     - 774,652
 +   * - ``late_flags``
-+     - Records of each kind that ``choices.hex`` names, in both strong slots. ``STRONG`` first names the slow channel ``3G + 1`` (epoch ``h``) and the fast channel 1 (epochs ``h - 1300``, ``h + 2792`` and ``h + 6884``), and then the same two in the other slots. The only epoch of channel ``3G + 2`` lies exactly at ``h``, so that its service finds channel ``3G + 1``'s latest known epoch at ``E`` itself and takes that record on time (kind 5), while channel 1's slot is released at ``T = 2E - e1 + 256`` as for channel ``3G + 1``. Channels 2 and ``G + 2`` (epochs ``h + 3792`` and ``h + 4300``) wait for channel ``3G + 1`` until ``T = 2E - h + 256``, when the fast epoch ``h + 6884`` is known and ``h + 2792`` is the nearer one. Channel 1 is then stopped, which discards its queued event, and ``STRONG`` names the slow channels ``G + 1`` and ``2G + 1``, whose only epochs lie 300 samples apart. The epochs of channels 3 and ``G + 3`` lie exactly 24,000 samples after the first and the second of them, so the 24,000-sample limit and ``T = 2E - e1 + 256`` release each of them together, with that record. The first slow epoch lies 24,300 samples before that of channel ``G + 3``, which gets nothing from it, and channel ``2G + 3`` gets nothing from either.
++     - Records of each kind that ``choices.hex`` names, in both strong slots. ``STRONG`` first names the slow channel ``3G + 1`` (epoch ``h``) and the fast channel 1 (epochs ``h - 1300``, ``h + 2792`` and ``h + 6884``), and then the same two in the other slots. The only epoch of channel ``3G + 2`` lies exactly at ``h``, so that its service finds channel ``3G + 1``'s latest known epoch at ``E`` itself and takes that record on time (kind 5), while channel 1's slot is released at ``T = 2E - e1 + 256`` as for channel ``3G + 1``. Channels 2 and ``G + 2`` (epochs ``h + 3792`` and ``h + 4300``) wait for channel ``3G + 1`` until ``T = 2E - h + 256``, when the fast epoch ``h + 6884`` is known and ``h + 2792`` is the nearer one. Channel 1 starts first, so that its record of ``h + 2792``, which both take, lies in dump bank 0; the generator fails where it does not. Channel 1 is then stopped, which discards its queued event, and ``STRONG`` names the slow channels ``G + 1`` and ``2G + 1``, whose only epochs lie 300 samples apart. The epochs of channels 3 and ``G + 3`` lie exactly 24,000 samples after the first and the second of them, so the 24,000-sample limit and ``T = 2E - e1 + 256`` release each of them together, with that record. The first slow epoch lies 24,300 samples before that of channel ``G + 3``, which gets nothing from it, and channel ``2G + 3`` gets nothing from either.
 +     - 73,588
 +     - 40 MHz
 +     - 99
