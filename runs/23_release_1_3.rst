@@ -161,38 +161,37 @@ Checks
 * ``make mutants-eco3``: the ``late_flags`` and ``cancel`` runs pass on the 1.3 copy, and each of six mutants of the flag logic (stuck at 0, set whenever the channel contributes, comparison inverted, flags swapped, the contribute condition left out, a known epoch exactly at ``E`` counted as late) fails the ``late_flags`` run, and all but the last fail ``cancel`` too. The sixth, ``late_at_epoch``, survived both runs of the first 1.3 bench, whose cases held no strong epoch exactly at the served one; the ``late_flags`` case now has channel ``3G + 2`` with its only epoch exactly at that of the strong channel ``3G + 1`` (kind 5 of ``choices.hex``: applied, not late), which catches it. To make room for that channel's start and coefficients, the case's two slow strong epochs moved 900 samples later. That first change also moved the fast channel's record that two channels take as the earlier, nearer one from dump bank 0 to bank 1, and a partial sign-off run on it (design, bench, coverage, gate-level simulation and mutants, all passing) showed the sign-off's control mutant 102, ``state == SERVICE_LEAD`` stuck at 0 in the logic of ``u_loop_engine.lead_bank_previous``, surviving where the earlier case had caught it: the mutant's register keeps its initial value of all ones, which selects bank 1. The fast channel now starts first, which puts that record back in bank 0, and the generator fails where it is not there. With the mutant alone, ``make mutants-eco3`` printed ``late_at_epoch: FAIL, survived every run`` on the copy built before that change and ``late_at_epoch: caught by late_flags`` on the new one, where all six were caught (``late_flags`` 12.4 s and ``cancel`` 12.0 s in the simulator on the unchanged copy). The sign-off's design, bench and coverage checks passed on the new copy in a partial run of ``madoc_trk_eco3``.
 * The sign-off's own mutation check on the 1.3 copy caught 30 of 30 and 18 of 20 in control logic (survivors 94 and 107, those of release 1.1). Its draw held no mutant of the new flag logic.
 
-The 1.3 bench's eleven runs take 50 s together in the sign-off's simulator, against the 40 s that its help asks for (the ten runs of release 1.1 take 45 s there), so ``eco/madoc_trk_eco3.json`` states 50 s. The ``late_flags`` run adds 5 s. Two cases of the 1.3 copy were moved so that the generator's several timings give the same flags: in ``handoff`` the strong channel's epochs lie 900 rather than 800 samples before the served epoch, so the limit comes 188 samples before its next epoch, and in ``strong_stopped`` the second strong channel's epoch and the queued channel moved by 450 and 200 samples.
+The 1.3 bench's eleven runs take 50 s together in the sign-off's simulator, against the 40 s that its help asks for (the ten runs of release 1.1 take 45 s there), so ``eco/madoc_trk_eco3.json`` states 50 s. The ``late_flags`` run adds 5 s. Two cases of the 1.3 copy were moved so that the generator's several timings give the same flags: in ``handoff`` the strong channel's epochs lie 900 rather than 800 samples before the served epoch, so the limit comes 188 samples before its next epoch, and in ``strong_stopped`` the second strong channel's epoch and the queued channel moved by 450 and 200 samples. In the ``--release`` run of R3 the command measured 40 s for all eleven.
 
 Runs from a clean checkout
 --------------------------
 
-From a clean checkout of ec5da76 with an empty build folder, ``make signoff`` built releases 1.0 to 1.3 and ran the six configurations in two lanes in 110.6 min. ``trk_group``, ``madoc_trk``, ``madoc_trk_eco1``, ``trk_group_eco2`` and ``madoc_trk_eco2`` gave SIGNOFF PASS with ``record`` equal, and the project's checks of releases 1.0 to 1.2 passed. ``madoc_trk_eco3`` failed: the target built the 1.3 layout but not the patched copy and its synthesis, which the configuration names as ``design`` and ``files.synth``, so design, bench, equivalence and the checks that follow them had no files. ``make checks-eco3`` then failed on the level check, which reads that run's IR figure, and on the late-flag mutants, which found no copy. Its reset simulation passed, but on the released RTL, because the simulation took the released file where the case folder was missing; it now fails instead (a69e6ff). Commit 3ed42a4 puts ``synth-eco3`` into ``make signoff`` and the copy ahead of ``make checks-eco3``.
-
-The same checkout, updated to a69e6ff (the two fixes and documents, so no layout stage ran again), then ran ``make synth-eco3``, ``signoff run signoff/madoc_trk_eco3.toml -j 8`` (26 min) and ``make checks-eco3`` (4.9 min), and all of them passed. The run's summary, shortened:
+Run R3: from a clean checkout of 327ebeb with an empty build folder, ``make signoff`` built releases 1.0 to 1.3, ran the six configurations in two lanes (``SIGNOFF_THREADS`` 7) and the project's checks, and passed every step in 121.1 min. Each lane's summary, as the target printed it:
 
 .. code-block:: text
 
-   PASS design 14 of 14 items passed
-   PASS bench 16 of 16 items passed
-   PASS equiv 6 of 6 items passed
-   PASS slack 45 of 45 items passed
-   PASS frozen 13 of 13 items passed
-   PASS gatesim 22 of 22 items passed
-   PASS rtl 7 of 7 items passed
-   PASS lvs 12 of 12 items passed
-   PASS drc 3 of 3 items passed
-   PASS mutants 2 of 2 items passed
-   PASS goals 7 of 7 items passed
-   PASS record 21 of 21 items passed
-   SIGNOFF PASS madoc_trk_eco3: 32 passed; not applicable: rebuilt, faults
+   trk_group: SIGNOFF PASS trk_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   trk_group_eco2: SIGNOFF PASS trk_group_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   madoc_trk: SIGNOFF PASS madoc_trk: 31 passed; not applicable: frozen, rebuilt, faults
+   madoc_trk_eco2: SIGNOFF PASS madoc_trk_eco2: 32 passed; not applicable: rebuilt, faults
+   madoc_trk_eco1: SIGNOFF PASS madoc_trk_eco1: 32 passed; not applicable: rebuilt, faults
+   madoc_trk_eco3: SIGNOFF PASS madoc_trk_eco3: 32 passed; not applicable: rebuilt, faults
 
-``make checks-eco3`` printed PASS for clock targets, flat timing, view timing, both levels' targets (hold cells 1.35% at the top), RESET PASS on the 1.3 copy's RTL, SCAN PASS on 20 chains, PASS on the spare use and the masks, and 5 of 5 mutants caught. ``make signoff`` with all six configurations has therefore not yet passed in one piece from a clean checkout.
+Every run's ``record`` check passed (21 of 21 figures each). ``madoc_trk_eco3`` met all 13 frozen items and all 7 goals, with setup +0.943 ns, hold +0.067 ns and 188.96 mW as in T9, and its mutation check caught 30 of 30 and 18 of 20 in control logic (survivors 94 and 107). The project's checks that followed printed, among others, PASS for clock targets, flat timing, view timing and both levels' targets on every release, RESET PASS (three runs) on each RTL, SCAN PASS on every routed netlist (20 chains and 6,486 shifts on the 1.3 top), PASS on the spare cells of both 1.2 levels and on the 1.3 spare use (8 used, 1,810 left, farthest cell 329.8 um), PASS on the masks (only Metal1 to Metal4 and Via1 to Via3 may change), and 6 of 6 late-flag mutants caught.
+
+In the same checkout, ``signoff run signoff/madoc_trk_eco3.toml --release -j 8`` then gave SIGNOFF PASS in 25.8 min with ``record`` equal; it noted that the bench's runs took 40 s in all. ``make handoff`` passed in 8.8 min, with 36 hand-off SDC files and every pin check (0 differences). The DEF of every level and release in R3's build equals the working build's byte for byte.
+
+Earlier runs from a clean checkout:
+
+* At ec5da76 (110.6 min), ``trk_group``, ``madoc_trk``, ``madoc_trk_eco1``, ``trk_group_eco2`` and ``madoc_trk_eco2`` gave SIGNOFF PASS with ``record`` equal, and ``madoc_trk_eco3`` failed: the target built the 1.3 layout but not the patched copy and its synthesis, which the configuration names as ``design`` and ``files.synth``, so design, bench, equivalence and the checks that follow them had no files. ``make checks-eco3`` then failed on the level check, which reads that run's IR figure, and on the late-flag mutants, which found no copy. Its reset simulation passed, but on the released RTL, because the simulation took the released file where the case folder was missing; it now fails instead (a69e6ff). Commit 3ed42a4 puts ``synth-eco3`` into ``make signoff`` and the copy ahead of ``make checks-eco3``. The same checkout, updated to a69e6ff, then passed the ``madoc_trk_eco3`` run (26 min) and ``make checks-eco3`` (5 of 5 mutants of the time), and at ec3ac18 ``make handoff`` (9.9 min), whose DEF of the 1.3 top equals the working build's byte for byte.
+* At e0a0fbe and at 19c6154, runs were started and stopped by hand before they ended, each when a change to the 1.3 bench (the sixth mutant's case, then the bank of the earlier record) made its commit stale. Neither had failed a step when stopped; the 19c6154 run had passed ``trk_group`` and ``trk_group_eco2``.
 
 In the working build, at the state of ec5da76, ``signoff run --release`` gave SIGNOFF PASS on ``madoc_trk_eco3`` in 37.5 min with ``record`` equal, and ``make handoff`` passed in 11.7 min: 36 hand-off SDC files, every pin check, and the 1.3 LEF equal to 1.2's pin by pin with antenna values (only the order of the ``PIN`` statements differs). Release 1.1's sign-off folder was missing in that build, so its SDC files took the clock arrivals from a run of the ``slack`` check alone.
 
 What failed on the way
 ----------------------
 
+* The first ``late_flags`` case with a strong epoch exactly at ``E`` moved the earlier, nearer fast record into dump bank 1, and the sign-off's control mutant 102 then survived (17 of 20); starting the fast channel first restored the kill (18 of 20), and the generator now fails where that record leaves bank 0 (Checks, above).
 * A dry run of ``make signoff`` (``make -n``) started the sign-off lanes for real, because make runs a recipe line that calls ``$(MAKE)`` even under ``-n``. It ran in the working build for 88 minutes, right after the 1.3 record run, whose output folder it emptied (the recorded figures were already in ``runs/signoff.csv``), and was stopped after four configurations had passed. It showed that the lanes run and report as intended.
 
 * The spares are don't-touch, so the first connection attempt stopped with ODB-0370.
