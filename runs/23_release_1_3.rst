@@ -158,7 +158,7 @@ Checks
 * ``make check-spares-eco3``: 8 spares used (two ``inv_2``, two ``nand2_2``, one ``nor2_2``, three ``o21ai_1``) and 1,810 left, 98 of 101 clusters complete, every unused input still on a tie of its cluster. The farthest placed cell from a complete cluster is 329.8 um (``spare_c75_nor1``, whose own cluster is no longer complete), against 194.6 um in T8; 1.3 sets no target for it.
 * ``make masks-eco3``: the six layers above, with XOR areas of 1.0 (Via1), 122.8 (Metal2), 4.4 (Via2), 640.2 (Metal3), 2.2 (Via3) and 214.6 um2 (Metal4), and the check fails on any other mask (``--expect-only``).
 * ``make scan-sim-eco3``: all 20 chains of the 1.3 netlist shift, with the chain lengths of T8.
-* ``make mutants-eco3``: the ``late_flags`` and ``cancel`` runs pass on the 1.3 copy, and each of six mutants of the flag logic (stuck at 0, set whenever the channel contributes, comparison inverted, flags swapped, the contribute condition left out, a known epoch exactly at ``E`` counted as late) fails the ``late_flags`` run, and all but the last fail ``cancel`` too. The sixth, ``late_at_epoch``, survived both runs of the first 1.3 bench, whose cases held no strong epoch exactly at the served one; the ``late_flags`` case now has channel ``3G + 2`` with its only epoch exactly at that of the strong channel ``3G + 1`` (kind 5 of ``choices.hex``: applied, not late), which catches it. To make room for that channel's start and coefficients, the case's two slow strong epochs moved 900 samples later. That first change also moved the fast channel's record that two channels take as the earlier, nearer one from dump bank 0 to bank 1, and a partial sign-off run on it (design, bench, coverage, gate-level simulation and mutants, all passing) showed the sign-off's control mutant 102, ``state == SERVICE_LEAD`` stuck at 0 in the logic of ``u_loop_engine.lead_bank_previous``, surviving where the earlier case had caught it: the mutant's register keeps its initial value of all ones, which selects bank 1. The fast channel now starts first, which puts that record back in bank 0, and the generator fails where it is not there. With the mutant alone, ``make mutants-eco3`` printed ``late_at_epoch: FAIL, survived every run`` on the copy built before that change and ``late_at_epoch: caught by late_flags`` on the new one, where all six were caught (``late_flags`` 12.4 s and ``cancel`` 12.0 s in the simulator on the unchanged copy). The sign-off's design, bench and coverage checks passed on the new copy in a partial run of ``madoc_trk_eco3``.
+* ``make mutants-eco3``: the ``late_flags`` and ``cancel`` runs pass on the 1.3 copy, and each of six mutants of the flag logic (stuck at 0, set whenever the channel contributes, comparison inverted, flags swapped, the contribute condition left out, a known epoch exactly at ``E`` counted as late) fails the ``late_flags`` run, and all but the last fail ``cancel`` too. The sixth, ``late_at_epoch``, survived both runs of the first 1.3 bench, whose cases held no strong epoch exactly at the served one; the ``late_flags`` case now has channel ``3G + 2`` with its only epoch exactly at that of the strong channel ``3G + 1`` (kind 5 of ``choices.hex``: applied, not late), which catches it. To make room for that channel's start and coefficients, the case's two slow strong epochs moved 900 samples later. That first change also moved the fast channel's record that two channels take as the earlier, nearer one from dump bank 0 to bank 1, and a partial sign-off run on it (design, bench, coverage, gate-level simulation and mutants, all passing) showed the sign-off's control mutant 102, ``state == SERVICE_LEAD`` stuck at 0 in the logic of ``u_loop_engine.lead_bank_previous``, surviving where the earlier case had caught it: the mutant's register keeps its initial value of all ones, which selects bank 1. The fast channel now starts first, which puts that record back in bank 0, and the generator fails where it is not there. No case takes an earlier, nearer record from bank 1, so a bank select of that record held at 0 would go unseen; the case cannot add one without the fast channel's next event arriving while its own waits. With the mutant alone, ``make mutants-eco3`` printed ``late_at_epoch: FAIL, survived every run`` on the copy built before that change and ``late_at_epoch: caught by late_flags`` on the new one, where all six were caught (``late_flags`` 12.4 s and ``cancel`` 12.0 s in the simulator on the unchanged copy). The sign-off's design, bench and coverage checks passed on the new copy in a partial run of ``madoc_trk_eco3``.
 * The sign-off's own mutation check on the 1.3 copy caught 30 of 30 and 18 of 20 in control logic (survivors 94 and 107, those of release 1.1). Its draw held no mutant of the new flag logic.
 
 The 1.3 bench's eleven runs take 50 s together in the sign-off's simulator, against the 40 s that its help asks for (the ten runs of release 1.1 take 45 s there), so ``eco/madoc_trk_eco3.json`` states 50 s. The ``late_flags`` run adds 5 s. Two cases of the 1.3 copy were moved so that the generator's several timings give the same flags: in ``handoff`` the strong channel's epochs lie 900 rather than 800 samples before the served epoch, so the limit comes 188 samples before its next epoch, and in ``strong_stopped`` the second strong channel's epoch and the queued channel moved by 450 and 200 samples. In the ``--release`` run of R3 the command measured 40 s for all eleven.
