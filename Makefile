@@ -340,6 +340,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # Release 1.1's top, the ECO on release 1.0's routed top, follows with its own run and checks, then
 # both levels of release 1.2 and release 1.3's top with theirs. The runs go in two lanes side by
 # side, each lane's runs one after the other, and each run's summary is kept beside its report.
+# Make runs a recipe line that names $(MAKE) even under -n, and the lanes' line would then start
+# real sign-off runs; it names its sub-makes through SUBMAKE, so that a dry run only prints it.
+SUBMAKE = $(MAKE)
 SIGNOFF_LANES := trk_group,madoc_trk,madoc_trk_eco1 trk_group_eco2,madoc_trk_eco2,madoc_trk_eco3
 signoff:
 	$(MAKE) final-group views-group final-top views-top final-eco views-eco \
@@ -354,13 +357,13 @@ signoff:
 	    done; exit $$failed ) & lanes="$$lanes $$!"; \
 	done; \
 	for lane in $$lanes; do wait $$lane || status=1; done; \
-	$(MAKE) --no-print-directory targets GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group \
+	$(SUBMAKE) --no-print-directory targets GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group \
 	    TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk || status=1; \
-	$(MAKE) --no-print-directory reset-sim || status=1; \
-	$(MAKE) --no-print-directory scan-description scan-sim-final || status=1; \
-	$(MAKE) --no-print-directory checks-eco || status=1; \
-	$(MAKE) --no-print-directory checks-eco2 || status=1; \
-	$(MAKE) --no-print-directory checks-eco3 || status=1; \
+	$(SUBMAKE) --no-print-directory reset-sim || status=1; \
+	$(SUBMAKE) --no-print-directory scan-description scan-sim-final || status=1; \
+	$(SUBMAKE) --no-print-directory checks-eco || status=1; \
+	$(SUBMAKE) --no-print-directory checks-eco2 || status=1; \
+	$(SUBMAKE) --no-print-directory checks-eco3 || status=1; \
 	exit $$status
 
 # scan description of each routed level for the tester, traced from its netlist
