@@ -27,7 +27,7 @@ TOP_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BU
         check-floorplan check-floorplan-top check-clocks check-flat-timing check-views \
         check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance ci-flow \
         equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco eco3-tree synth-eco3 eco3-connections metal-top final-top-eco3 views-top-eco3 scan-description-eco3 masks-eco3 targets-eco3 checks-eco3 pictures-eco3 picture-eco3 check-spares-eco3 \
-        scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
+        lp-tree synth-lp-group synth-lp-top final-lp-group views-lp-group final-lp-top views-lp-top         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
 
 all: place-group place-top
 
@@ -640,6 +640,171 @@ $(ECO3_TREE)/done: $(ECO3)/tree.sha256
 	python3 $(ECO3_TREE)/model/gen_cases.py > $(ECO3)/cases.log 2>&1 || { tail -20 $(ECO3)/cases.log; exit 1; }
 	touch $@
 eco3-tree: $(ECO3_TREE)/done
+
+# release 1.4: power and area recovery of both levels
+# The patches of eco/release_1_4 apply after release 1.3's to a copy of its own. The bench, the
+# model and their cases stay release 1.3's.
+LP := $(BUILD)/lp
+LP_TREE := $(LP)/tree
+LP_PATCHES := $(ECO3_PATCHES) $(wildcard eco/release_1_4/*.patch)
+
+$(LP)/tree.sha256: FORCE
+	$(call digest,$(LP_PATCHES) $(ECO_SOURCES) $(wildcard tests/cases/*/*.hex))
+$(LP_TREE)/done: $(LP)/tree.sha256
+	rm -rf $(LP_TREE) && mkdir -p $(LP_TREE)/tests
+	cp -r rtl tb model design.json $(LP_TREE)/
+	cp -r tests/cases $(LP_TREE)/tests/
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_TREE) < $$patch || exit 1; done
+	python3 $(LP_TREE)/model/gen_cases.py > $(LP)/cases.log 2>&1 || { tail -20 $(LP)/cases.log; exit 1; }
+	touch $@
+lp-tree: $(LP_TREE)/done
+
+# Both levels are laid out anew from synthesis of the 1.4 copy, with the settings of
+# flow/trk_group_lp.tcl and flow/madoc_trk_lp.tcl and the stage scripts of flow/lp, so that the
+# earlier releases' stages and results stay as they were. Spare clusters follow the route as in
+# release 1.2.
+# $(call layout_level_lp,FOLDER,LEVEL,NETLIST,SDC,BLOCK_LEF,BLOCK_LIB,BLOCK_GDS,SHIFT_SDC,ROUTE_INPUT,FINAL_INPUT,SETTINGS)
+define layout_level_lp
+$(BUILD)/$(1)/env = FLOW_LEVEL=$(11) FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$(3) FLOW_SDC="$(4)" \
+    FLOW_BLOCK_LEF="$(5)" FLOW_BLOCK_LIB="$(6)" FLOW_THREADS=$(LAYOUT_THREADS)
+
+$(BUILD)/$(1)/1_floorplan.sha256: $(3) $(5) $(6) FORCE
+	$$(call digest,$(3) $(4) $(5) $(6) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/floorplan.tcl)
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=netlist $$(call layout,flow/floorplan.tcl,$$(@D)/1_floorplan.log)
+
+$(BUILD)/$(1)/2_scan.sha256: $(BUILD)/$(1)/1_floorplan.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/1_floorplan.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/scan.tcl)
+$(BUILD)/$(1)/2_scan.odb: $(BUILD)/$(1)/2_scan.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=1_floorplan $$(call layout,flow/scan.tcl,$$(@D)/2_scan.log)
+
+$(BUILD)/$(1)/3_grid.sha256: $(BUILD)/$(1)/2_scan.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/2_scan.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/grid.tcl)
+$(BUILD)/$(1)/3_grid.odb: $(BUILD)/$(1)/3_grid.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=2_scan $$(call layout,flow/grid.tcl,$$(@D)/3_grid.log)
+
+$(BUILD)/$(1)/4_place.sha256: $(BUILD)/$(1)/3_grid.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/3_grid.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/lp/place.tcl)
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=3_grid $$(call layout,flow/lp/place.tcl,$$(@D)/4_place.log)
+
+$(BUILD)/$(1)/5_cts.sha256: $(BUILD)/$(1)/4_place.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/4_place.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/lp/cts.tcl)
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=4_place $$(call layout,flow/lp/cts.tcl,$$(@D)/5_cts.log)
+
+$(BUILD)/$(1)/5_shift.sha256: $(BUILD)/$(1)/5_cts.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/5_cts.odb $(8) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/shift_hold.tcl)
+$(BUILD)/$(1)/5_shift.odb: $(BUILD)/$(1)/5_shift.sha256
+	$$($(BUILD)/$(1)/env) FLOW_SDC="$(8)" FLOW_INPUT=5_cts $$(call layout,flow/shift_hold.tcl,$$(@D)/5_shift.log)
+
+$(BUILD)/$(1)/6_groute.sha256: $(BUILD)/$(1)/$(9).odb FORCE
+	$$(call digest,$(BUILD)/$(1)/$(9).odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/groute.tcl)
+$(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/6_groute.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=$(9) $$(call layout,flow/groute.tcl,$$(@D)/6_groute.log)
+
+$(BUILD)/$(1)/6_route.sha256: $(BUILD)/$(1)/6_groute.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/6_groute.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/route.tcl)
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=6_groute $$(call layout,flow/route.tcl,$$(@D)/6_route.log)
+
+$(BUILD)/$(1)/6_eco.sha256: $(BUILD)/$(1)/6_route.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/6_route.odb $(8) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/shift_eco.tcl)
+$(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.sha256
+	$$($(BUILD)/$(1)/env) FLOW_SDC="$(8)" FLOW_INPUT=6_route $$(call layout,flow/shift_eco.tcl,$$(@D)/6_eco.log)
+
+$(BUILD)/$(1)/7_final.sha256: $(BUILD)/$(1)/$(10).odb FORCE
+	$$(call digest,$(BUILD)/$(1)/$(10).odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/final.tcl)
+$(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/7_final.sha256
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=$(10) $$(call layout,flow/final.tcl,$$(@D)/7_final.log)
+endef
+
+LP_GROUP_RTL = $(addprefix $(LP_TREE)/,$(GROUP_RTL))
+LP_TOP_RTL = $(addprefix $(LP_TREE)/,$(TOP_RTL))
+LP_GROUP_NETLIST := $(LP)/synth/trk_group/trk_group.v
+LP_TOP_NETLIST := $(LP)/synth/madoc_trk/madoc_trk.v
+LP_GROUP := $(LP)/group
+LP_TOP := $(LP)/top
+LP_GROUP_LEF := $(LP_GROUP)/abstract/trk_group.lef
+LP_GROUP_TIMING := $(foreach corner,$(VIEW_CORNERS),$(LP_GROUP)/abstract/trk_group_$(corner).lib)
+LP_GROUP_GDS := $(LP_GROUP)/final/trk_group.gds
+LP_GROUP_PARASITICS := $(LP_GROUP)/abstract/trk_group.nominal.spef
+LP_TOP_LEF := $(LP_TOP)/abstract/madoc_trk.lef
+LP_TOP_TIMING := $(subst $(BUILD)/top/,$(LP_TOP)/,$(TOP_TIMING))
+LP_TOP_PARASITICS := $(LP_TOP)/abstract/madoc_trk.nominal.spef
+
+# synthesis
+$(LP)/synth/trk_group/inputs.sha256: $(LP_TREE)/done FORCE
+	$(call digest,$(LP_GROUP_RTL) $(GROUP_SDC) tools/synth.tcl)
+$(LP_GROUP_NETLIST): $(LP)/synth/trk_group/inputs.sha256
+	$(call synthesize,trk_group,$(@D),$(LP_GROUP_RTL),$(GROUP_SDC),,)
+$(LP)/synth/madoc_trk/inputs.sha256: $(LP_TREE)/done $(LP_GROUP)/abstract/trk_group_slow.lib FORCE
+	$(call digest,$(LP_TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LP_GROUP)/abstract/trk_group_slow.lib)
+$(LP_TOP_NETLIST): $(LP)/synth/madoc_trk/inputs.sha256
+	$(call synthesize,madoc_trk,$(@D),$(LP_TOP_RTL),$(TOP_SDC),trk_group,$(LP_GROUP)/abstract/trk_group_slow.lib)
+synth-lp-group: $(LP_GROUP_NETLIST)
+synth-lp-top: $(LP_TOP_NETLIST)
+
+# the partition
+$(eval $(call layout_level_lp,lp/group_route,trk_group,$(LP_GROUP_NETLIST),$(GROUP_SDC),,,,,5_cts,6_route,trk_group_lp))
+lp_group_env = $($(BUILD)/lp/group_route/env) FLOW_RESULTS=$(LP_GROUP)
+
+$(LP_GROUP)/clusters.sha256: $(LP)/group_route/7_final.odb FORCE
+	$(call digest_settings,$(LP)/group_route/final/trk_group.def scripts/spare_grid.py,$(SPARE_RADIUS) $(SPARE_ROOM) $(SPARE_GROUP_SITES))
+$(LP_GROUP)/clusters.tcl: $(LP_GROUP)/clusters.sha256
+	$(call spare_grid,$(LP)/group_route/final/trk_group.def,$@,,$(SPARE_GROUP_SITES))
+$(LP_GROUP)/7_final.sha256: $(LP_GROUP)/clusters.tcl FORCE
+	$(call digest,$(LP)/group_route/7_final.odb $(LP_GROUP)/clusters.tcl $(GROUP_SDC) $(FLOW_COMMON) flow/trk_group.tcl flow/trk_group_lp.tcl flow/spares.tcl)
+$(LP_GROUP)/7_final.odb: $(LP_GROUP)/7_final.sha256
+	cp $(LP)/group_route/7_final.odb $(LP_GROUP)/0_release.odb
+	$(lp_group_env) FLOW_INPUT=0_release SPARE_CLUSTERS=$(LP_GROUP)/clusters.tcl $(call layout,flow/spares.tcl,$(LP_GROUP)/spares.log)
+$(eval $(call merge_gds,$(LP_GROUP),trk_group,,))
+
+$(LP_GROUP_PARASITICS).sha256: $(LP_GROUP)/7_final.odb FORCE
+	$(call digest,$(LP_GROUP)/final/trk_group.def flow/extract.tcl)
+$(LP_GROUP_PARASITICS): $(LP_GROUP_PARASITICS).sha256
+	$(call extract,lp/group,trk_group,,$@)
+$(LP_GROUP)/abstract/views.sha256: $(LP_GROUP_PARASITICS) FORCE
+	$(call digest,$(LP_GROUP)/final/trk_group.def $(LP_GROUP_PARASITICS) $(GROUP_SDC) $(FLOW_COMMON) flow/trk_group.tcl flow/trk_group_lp.tcl flow/abstract.tcl flow/parasitics.tcl flow/antenna.tcl)
+$(LP_GROUP_LEF) $(LP_GROUP_TIMING) &: $(LP_GROUP)/abstract/views.sha256
+	for corner in slow typ fast; do \
+	    $(lp_group_env) FLOW_INPUT=7_final FLOW_PARASITICS=$(LP_GROUP_PARASITICS) FLOW_CORNER=$$corner \
+	        $(call layout,flow/abstract.tcl,$(LP_GROUP)/abstract_$$corner.log) || exit 1; \
+	done
+final-lp-group: $(LP_GROUP_GDS)
+views-lp-group: $(LP_GROUP_LEF) $(LP_GROUP_TIMING)
+
+# the top
+$(eval $(call layout_level_lp,lp/top_route,madoc_trk,$(LP_TOP_NETLIST),$(TOP_SDC),$(LP_GROUP_LEF),$(LP_GROUP)/abstract/trk_group_slow.lib,$(LP_GROUP_GDS),constraints/madoc_trk.scan_shift.sdc,5_shift,6_eco,madoc_trk_lp))
+lp_top_env = $($(BUILD)/lp/top_route/env) FLOW_RESULTS=$(LP_TOP)
+
+$(LP_TOP)/clusters.sha256: $(LP)/top_route/7_final.odb FORCE
+	$(call digest_settings,$(LP)/top_route/final/madoc_trk.def $(LP_GROUP_LEF) scripts/spare_grid.py,$(SPARE_RADIUS) $(SPARE_ROOM) $(SPARE_TOP_SITES))
+$(LP_TOP)/clusters.tcl: $(LP_TOP)/clusters.sha256
+	$(call spare_grid,$(LP)/top_route/final/madoc_trk.def,$@,$(LP_GROUP_LEF),$(SPARE_TOP_SITES))
+$(LP_TOP)/7_final.sha256: $(LP_TOP)/clusters.tcl FORCE
+	$(call digest,$(LP)/top_route/7_final.odb $(LP_TOP)/clusters.tcl $(TOP_SDC) $(FLOW_COMMON) flow/madoc_trk.tcl flow/madoc_trk_lp.tcl \
+	    flow/spares.tcl $(LP_GROUP_LEF) $(LP_GROUP_TIMING))
+$(LP_TOP)/7_final.odb: $(LP_TOP)/7_final.sha256
+	cp $(LP)/top_route/7_final.odb $(LP_TOP)/0_release.odb
+	$(lp_top_env) FLOW_INPUT=0_release SPARE_CLUSTERS=$(LP_TOP)/clusters.tcl $(call layout,flow/spares.tcl,$(LP_TOP)/spares.log)
+$(eval $(call merge_gds,$(LP_TOP),madoc_trk,$(LP_GROUP_LEF),$(LP_GROUP_GDS)))
+
+$(LP_TOP_PARASITICS).sha256: $(LP_TOP)/7_final.odb $(LP_GROUP_LEF) FORCE
+	$(call digest,$(LP_TOP)/final/madoc_trk.def $(LP_GROUP_LEF) flow/extract.tcl)
+$(LP_TOP_PARASITICS): $(LP_TOP_PARASITICS).sha256
+	$(call extract,lp/top,madoc_trk,$(LP_GROUP_LEF),$@)
+$(LP_TOP)/abstract/views.sha256: $(LP_TOP_PARASITICS) $(LP_GROUP_PARASITICS) FORCE
+	$(call digest,$(LP_TOP)/final/madoc_trk.v $(LP_TOP_PARASITICS) $(LP_GROUP)/final/trk_group.v $(LP_GROUP_PARASITICS) \
+	    $(wildcard constraints/madoc_trk.*.sdc) flow/block_view.tcl flow/parasitics.tcl)
+$(LP_TOP_TIMING) &: $(LP_TOP)/abstract/views.sha256
+	$(call top_views,$(LP_TOP),$(LP_TOP_PARASITICS),$(LP_GROUP)/final/trk_group.v,$(LP_GROUP_PARASITICS))
+$(LP_TOP)/abstract/lef.sha256: $(LP_TOP)/7_final.odb $(LP_GROUP_LEF) FORCE
+	$(call digest,$(LP_TOP)/final/madoc_trk.def $(LP_GROUP_LEF) $(TOP_SDC) $(FLOW_COMMON) flow/madoc_trk.tcl flow/madoc_trk_lp.tcl flow/block_lef.tcl flow/antenna.tcl)
+$(LP_TOP_LEF): $(LP_TOP)/abstract/lef.sha256
+	$(lp_top_env) FLOW_INPUT=7_final $(call layout,flow/block_lef.tcl,$(LP_TOP)/block_lef.log)
+final-lp-top: $(LP_TOP)/final/madoc_trk.gds
+views-lp-top: $(LP_TOP_LEF) $(LP_TOP_TIMING)
 
 ECO3_GROUP_TIMING := $(ECO2_GROUP)/abstract/trk_group_slow.lib
 $(ECO3)/synth/inputs.sha256: $(ECO3_TREE)/done $(ECO3_GROUP_TIMING) FORCE

@@ -423,3 +423,17 @@ In the group, after routing, fill takes 278,625 um2 and decap 360,534 um2 of the
      - 0.925 nF
 
 The decap left is 1.0% and 1.4% under the plan's figure, which is itself a planning margin of five times the charge switched in a cycle, so no decap is added back. The spare cells are placed beside routed wires, as decap once was (Decoupling). They are placed in the same rows as the released logic cells, and the kit's DRC deck finds no Metal1 fault in either 1.2 layout (runs G8 and T8).
+
+Power
+-----
+
+Release 1.3 draws 188.96 mW on the bench workload at the typical corner (run T9), of which each group takes 38.35 mW (run G8). Registers take most of it. A scan flip-flop whose clock runs every cycle costs about 5 uW even when its data never change, and one behind a closed clock gate costs almost nothing. The tables below give the figures by class, by unit and by register bank, and the cells that layout adds to synthesis.
+
+Clock gating of holding registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 clocks every register bank of eight bits or more that holds its value under an enable through its own ``trk_clock_gate``, with that enable as the gate's input and ``test_mode`` as its test enable, as the existing gates have it. Each register then holds exactly the value that release 1.3's RTL gives it in every cycle, so the function at the ports and at every register is unchanged and the 1.4 netlists can be proved against release 1.3's RTL register by register. Registers that load every cycle keep a free clock: the correlator rings, the spine's stations and the input captures. Gating those would change the values that they hold in idle cycles, and the locked testbench would have to follow the change.
+
+The enable must reach the gate's latch before the rising edge at the gate, which lies ahead of the registers' clock by the insertion delay of the gated branch. An enable is therefore taken from a register or from a few levels of logic, never from an SRAM's read data or a long arithmetic path. A bank whose enable fails that rule keeps its feedback multiplexer. The gate costs 30.8 um2 against 48.99 um2 for a scan flip-flop, and the multiplexer that it replaces is about 9 um2 a bit.
+
+In both test modes ``test_mode`` holds every gate open, so scan shift reaches every register and the chains keep their lengths.

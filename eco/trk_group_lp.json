@@ -1,0 +1,77 @@
+{
+  "top": "trk_group",
+  "files": [
+    "build/lp/tree/rtl/trk_pkg.sv",
+    "build/lp/tree/rtl/trk_sram_sp_256x64.sv",
+    "build/lp/tree/rtl/trk_sram_tp_256x32.sv",
+    "build/lp/tree/rtl/trk_clock_gate.sv",
+    "build/lp/tree/rtl/trk_sync.sv",
+    "build/lp/tree/rtl/trk_reset_sync.sv",
+    "build/lp/tree/rtl/trk_engine.sv",
+    "build/lp/tree/rtl/trk_code_store.sv",
+    "build/lp/tree/rtl/trk_dump_store.sv",
+    "build/lp/tree/rtl/trk_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "madoc_trk_tb",
+    "files": [
+      "build/lp/tree/tb/madoc_trk_tb.sv"
+    ],
+    "inc": [
+      "build/lp/tree/tb"
+    ],
+    "data": [
+      "build/lp/tree/tests/cases"
+    ],
+    "seconds": 50,
+    "plusargs": {
+      "workload": "+test=workload +case=build/lp/tree/tests/cases/workload",
+      "saturation": "+test=saturation +case=build/lp/tree/tests/cases/saturation",
+      "resets": "+test=resets +case=build/lp/tree/tests/cases/host",
+      "host": "+test=host +case=build/lp/tree/tests/cases/host",
+      "handoff": "+test=handoff +case=build/lp/tree/tests/cases/handoff",
+      "cancel": "+test=cancel +case=build/lp/tree/tests/cases/cancel",
+      "strong_stop": "+test=strong_stop +case=build/lp/tree/tests/cases/strong_stop",
+      "writes": "+test=writes",
+      "stop_crowding": "+test=stop_crowding",
+      "strong_stopped": "+test=strong_stopped +case=build/lp/tree/tests/cases/strong_stopped",
+      "late_flags": "+test=late_flags +case=build/lp/tree/tests/cases/late_flags"
+    },
+    "instance": "dut.u_group0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/lp/tree/model/trk_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/trk_group.tcl",
+    "sdc": [
+      "constraints/trk_group.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

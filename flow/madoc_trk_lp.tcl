@@ -1,0 +1,13 @@
+# release 1.4 of the top: release 1.0's floorplan, pins, grid and routing settings, with the
+# changes below
+source [file dirname [info script]]/madoc_trk.tcl
+set level madoc_trk
+
+# clock tree
+# leaves sized for a slew of 180 ps at the slow corner, as in the partition
+set CTS_MAX_SLEW 0.18
+set CTS_CLUSTER_DIAMETER 100
+
+# decap
+# five times the capacitance switched in a cycle at release 1.4's estimate for the top's own logic
+set DECAP_TARGET 600

@@ -1,0 +1,16 @@
+# release 1.4 of the partition: release 1.0's floorplan, pins, grid and routing settings, with the
+# changes below
+source [file dirname [info script]]/trk_group.tcl
+set level trk_group
+
+# clock tree
+# Leaves aim at 180 ps at the slow corner in place of the libraries' 84 ps, so that each leaf drives
+# its eight registers with a smaller cell, and sink clusters may span 100 um. On release 1.0's
+# placement that took 1,558 clock cells to about 1,100 and the tree's power by a quarter (plan,
+# Power). Sign-off allows 150 ps at the typical corner.
+set CTS_MAX_SLEW 0.18
+set CTS_CLUSTER_DIAMETER 100
+
+# decap
+# five times the capacitance switched in a cycle at release 1.4's estimate of 34.3 mW
+set DECAP_TARGET 895
