@@ -27,7 +27,7 @@ TOP_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BU
         check-floorplan check-floorplan-top check-clocks check-flat-timing check-views \
         check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance ci-flow \
         equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco eco3-tree synth-eco3 eco3-connections metal-top final-top-eco3 views-top-eco3 scan-description-eco3 masks-eco3 targets-eco3 checks-eco3 pictures-eco3 picture-eco3 check-spares-eco3 \
-        lp-tree synth-lp-group synth-lp-top final-lp-group views-lp-group final-lp-top views-lp-top         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
+        power-tables power-tables-cases lp-tree synth-lp-group synth-lp-top final-lp-group views-lp-group final-lp-top views-lp-top         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
 
 all: place-group place-top
 
@@ -325,6 +325,12 @@ early: $(BUILD)/group/4_place.odb
 	fi
 
 ci-flow: place-group check-floorplan
+
+# release 1.4's partition through placement, with the floorplan check
+.PHONY: ci-flow-lp
+ci-flow-lp: $(BUILD)/lp/group_route/4_place.odb
+	$($(BUILD)/lp/group_route/env) FLOW_INPUT=4_place $(call layout,scripts/check_floorplan.tcl,$(BUILD)/lp/group_route/check_floorplan.log)
+	@grep -E '^(FAIL|PASS|    )' $(BUILD)/lp/group_route/check_floorplan.log
 
 equivalence-group: $(BUILD)/group/4_place.odb
 	$(call equivalence,trk_group,$(BUILD)/equivalence/trk_group,$(BUILD)/group/4_place.v,$(BUILD)/synth/trk_group,$(GROUP_RTL),core_clk)
@@ -663,15 +669,16 @@ lp-tree: $(LP_TREE)/done
 # flow/trk_group_lp.tcl and flow/madoc_trk_lp.tcl and the stage scripts of flow/lp, so that the
 # earlier releases' stages and results stay as they were. Spare clusters follow the route as in
 # release 1.2.
-# $(call layout_level_lp,FOLDER,LEVEL,NETLIST,SDC,BLOCK_LEF,BLOCK_LIB,BLOCK_GDS,SHIFT_SDC,ROUTE_INPUT,FINAL_INPUT,SETTINGS)
+# $(call layout_level_lp,FOLDER,LEVEL,NETLIST,SDC,BLOCK_LEF,BLOCK_LIB,BLOCK_GDS,SHIFT_SDC,ROUTE_INPUT,FINAL_INPUT,SETTINGS,PIN_SOURCE_DEF)
+# Every signal pin takes its place from PIN_SOURCE_DEF, the released level whose pins the chip holds.
 define layout_level_lp
 $(BUILD)/$(1)/env = FLOW_LEVEL=$(11) FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$(3) FLOW_SDC="$(4)" \
-    FLOW_BLOCK_LEF="$(5)" FLOW_BLOCK_LIB="$(6)" FLOW_THREADS=$(LAYOUT_THREADS)
+    FLOW_BLOCK_LEF="$(5)" FLOW_BLOCK_LIB="$(6)" FLOW_THREADS=$(LAYOUT_THREADS) FLOW_PIN_SOURCE=$(12)
 
 $(BUILD)/$(1)/1_floorplan.sha256: $(3) $(5) $(6) FORCE
-	$$(call digest,$(3) $(4) $(5) $(6) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/floorplan.tcl)
+	$$(call digest,$(3) $(4) $(5) $(6) $(12) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/lp/floorplan.tcl)
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.sha256
-	$$($(BUILD)/$(1)/env) FLOW_INPUT=netlist $$(call layout,flow/floorplan.tcl,$$(@D)/1_floorplan.log)
+	$$($(BUILD)/$(1)/env) FLOW_INPUT=netlist $$(call layout,flow/lp/floorplan.tcl,$$(@D)/1_floorplan.log)
 
 $(BUILD)/$(1)/2_scan.sha256: $(BUILD)/$(1)/1_floorplan.odb FORCE
 	$$(call digest,$(BUILD)/$(1)/1_floorplan.odb $(4) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/scan.tcl)
@@ -746,7 +753,7 @@ synth-lp-group: $(LP_GROUP_NETLIST)
 synth-lp-top: $(LP_TOP_NETLIST)
 
 # the partition
-$(eval $(call layout_level_lp,lp/group_route,trk_group,$(LP_GROUP_NETLIST),$(GROUP_SDC),,,,,5_cts,6_route,trk_group_lp))
+$(eval $(call layout_level_lp,lp/group_route,trk_group,$(LP_GROUP_NETLIST),$(GROUP_SDC),,,,,5_cts,6_route,trk_group_lp,$(BUILD)/group/final/trk_group.def))
 lp_group_env = $($(BUILD)/lp/group_route/env) FLOW_RESULTS=$(LP_GROUP)
 
 $(LP_GROUP)/clusters.sha256: $(LP)/group_route/7_final.odb FORCE
@@ -775,7 +782,7 @@ final-lp-group: $(LP_GROUP_GDS)
 views-lp-group: $(LP_GROUP_LEF) $(LP_GROUP_TIMING)
 
 # the top
-$(eval $(call layout_level_lp,lp/top_route,madoc_trk,$(LP_TOP_NETLIST),$(TOP_SDC),$(LP_GROUP_LEF),$(LP_GROUP)/abstract/trk_group_slow.lib,$(LP_GROUP_GDS),constraints/madoc_trk.scan_shift.sdc,5_shift,6_eco,madoc_trk_lp))
+$(eval $(call layout_level_lp,lp/top_route,madoc_trk,$(LP_TOP_NETLIST),$(TOP_SDC),$(LP_GROUP_LEF),$(LP_GROUP)/abstract/trk_group_slow.lib,$(LP_GROUP_GDS),constraints/madoc_trk.scan_shift.sdc,5_shift,6_eco,madoc_trk_lp,$(ECO3_TOP)/final/madoc_trk.def))
 lp_top_env = $($(BUILD)/lp/top_route/env) FLOW_RESULTS=$(LP_TOP)
 
 $(LP_TOP)/clusters.sha256: $(LP)/top_route/7_final.odb FORCE
@@ -805,6 +812,35 @@ $(LP_TOP_LEF): $(LP_TOP)/abstract/lef.sha256
 	$(lp_top_env) FLOW_INPUT=7_final $(call layout,flow/block_lef.tcl,$(LP_TOP)/block_lef.log)
 final-lp-top: $(LP_TOP)/final/madoc_trk.gds
 views-lp-top: $(LP_TOP_LEF) $(LP_TOP_TIMING)
+
+# power and placed-cell tables of a level from its sign-off run, for the plan's Power section
+# Release 1.3's routed top descends from release 1.0's synthesis and two ECOs, so its cells are
+# counted against that synthesis.
+POWER_TABLES := $(BUILD)/power_tables
+TOP_POWER_RUN ?= $(SIGNOFF_OUT)/madoc_trk_eco3
+power-tables:
+	python3 scripts/power_tables.py --level trk_group --run $(SIGNOFF_OUT)/trk_group_eco2 \
+	    --synth $(GROUP_NETLIST) --routed $(ECO2_GROUP)/final/trk_group.v \
+	    --title "trk_group, release 1.2 and 1.3, run G8" --out $(POWER_TABLES)/trk_group_g8.rst
+	python3 scripts/power_tables.py --level madoc_trk --run $(TOP_POWER_RUN) \
+	    --synth $(TOP_NETLIST) --routed $(ECO3_TOP)/final/madoc_trk.v \
+	    --title "madoc_trk, release 1.3, run T9" --out $(POWER_TABLES)/madoc_trk_t9.rst
+
+# every spoiled copy of the group's run must make the script fail
+POWER_TABLE_CASES := instances_cut instances_short activity_malformed activity_missing power_unbalanced
+power-tables-cases:
+	@status=0; \
+	for case in $(POWER_TABLE_CASES); do \
+	    python3 tests/cases/power_tables/spoil.py $$case $(SIGNOFF_OUT)/trk_group_eco2 $(POWER_TABLES)/cases/$$case || status=1; \
+	    if python3 scripts/power_tables.py --level trk_group --run $(POWER_TABLES)/cases/$$case \
+	        --synth $(GROUP_NETLIST) --routed $(ECO2_GROUP)/final/trk_group.v \
+	        --title $$case --out $(POWER_TABLES)/cases/$$case.rst; then \
+	        echo "FAIL $$case: the script passed"; status=1; \
+	    else \
+	        echo "PASS $$case: the script failed"; \
+	    fi; \
+	done; \
+	exit $$status
 
 ECO3_GROUP_TIMING := $(ECO2_GROUP)/abstract/trk_group_slow.lib
 $(ECO3)/synth/inputs.sha256: $(ECO3_TREE)/done $(ECO3_GROUP_TIMING) FORCE

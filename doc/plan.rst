@@ -427,7 +427,13 @@ The decap left is 1.0% and 1.4% under the plan's figure, which is itself a plann
 Power
 -----
 
-Release 1.3 draws 188.96 mW on the bench workload at the typical corner (run T9), of which each group takes 38.35 mW (run G8). Registers take most of it. A scan flip-flop whose clock runs every cycle costs about 5 uW even when its data never change, and one behind a closed clock gate costs almost nothing. The tables below give the figures by class, by unit and by register bank, and the cells that layout adds to synthesis.
+Release 1.3 draws 188.96 mW on the bench workload at the typical corner (run T9), of which each group takes 38.35 mW (run G8). Registers take most of it. A scan flip-flop whose clock runs every cycle costs about 5 uW even when its data never change, and one behind a closed clock gate costs almost nothing. The tables below give the figures by class, by unit and by register bank, and the cells that layout adds to synthesis. They are written by ``make power-tables`` from each level's sign-off run and committed under ``doc/power``.
+
+In the partition, the correlator rings take 24.3 mW of the 38.35 mW. Each engine's three stages of 609 bits load every cycle, since the three channels' contexts move round the ring, and their data change in about one cycle of six. The rest of the partition's registers either sit behind the dump store's clock gates already or load every cycle as input captures. The clock tree takes 8.46 mW. Its leaves aim at the libraries' 84 ps at the registers, so a leaf drives 4.7 registers on average and 1,291 of the tree's 1,537 buffers are leaves. At the top, 2,706 registers of the loop engine hold their value for most cycles on a free clock (14.3 mW), and the spine's stations pass idle words every cycle (4.7 mW). Of the 5,592 cells that layout adds to the partition's synthesis, 2,967 are repair buffers, 1,537 are the clock tree, 684 are spares and 460 are ties. Most repair buffers serve nets above the libraries' fanout limit of eight (the scan enable, the rings' step and fill selects, the ties of the rings' resets), so they stay. A trial placement of release 1.0's netlist on its own floorplan that removed the 687 synthesis buffers and buffered only at the final places ended with 285 cells fewer and 0.19 ns more setup slack.
+
+.. include:: power/trk_group_g8.rst
+
+.. include:: power/madoc_trk_t9.rst
 
 Clock gating of holding registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

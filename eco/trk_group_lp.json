@@ -29,6 +29,19 @@
   "bench": {
     "top": "madoc_trk_tb",
     "files": [
+      "build/lp/tree/rtl/trk_clock_mux.sv",
+      "build/lp/tree/rtl/trk_clock_div.sv",
+      "build/lp/tree/rtl/trk_sample_fifo.sv",
+      "build/lp/tree/rtl/trk_spine.sv",
+      "build/lp/tree/rtl/trk_multiplier.sv",
+      "build/lp/tree/rtl/trk_cordic.sv",
+      "build/lp/tree/rtl/trk_divider.sv",
+      "build/lp/tree/rtl/trk_phase_advance.sv",
+      "build/lp/tree/rtl/trk_event_queue.sv",
+      "build/lp/tree/rtl/trk_loop_engine.sv",
+      "build/lp/tree/rtl/trk_host.sv",
+      "build/lp/tree/rtl/trk_acq_link.sv",
+      "build/lp/tree/rtl/madoc_trk.sv",
       "build/lp/tree/tb/madoc_trk_tb.sv"
     ],
     "inc": [
