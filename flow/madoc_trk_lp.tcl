@@ -9,5 +9,6 @@ set CTS_MAX_SLEW 0.18
 set CTS_CLUSTER_DIAMETER 100
 
 # decap
-# five times the capacitance switched in a cycle at release 1.4's estimate for the top's own logic
-set DECAP_TARGET 600
+# five times the capacitance switched in a cycle at release 1.4's estimate of 23.3 mW for the top's
+# own logic
+set DECAP_TARGET 610

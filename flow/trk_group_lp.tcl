@@ -12,5 +12,5 @@ set CTS_MAX_SLEW 0.18
 set CTS_CLUSTER_DIAMETER 100
 
 # decap
-# five times the capacitance switched in a cycle at release 1.4's estimate of 34.3 mW
-set DECAP_TARGET 895
+# five times the capacitance switched in a cycle at release 1.4's estimate of 36.2 mW
+set DECAP_TARGET 945

@@ -12,14 +12,18 @@ gds = "build/lp/top/final/madoc_trk.gds"
 start = "build/eco3/top/final/madoc_trk.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# goals from the estimate in the run record
+# goals from the estimate in the run record (runs, G9 and T10)
 [[goal]]
 figure = "power_mw"
-max = 170.0
+max = 168.5
 
 [[goal]]
 figure = "cell_area_um2"
-max = 713589
+max = 660000
+
+[[goal]]
+figure = "placed_cells"
+max = 32800
 
 [[goal]]
 figure = "setup_slack_ns"
