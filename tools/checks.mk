@@ -11,7 +11,7 @@ kit_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 check_sim = poppy sim --seed 1 --threads $(CHECKS_THREADS) $(kit_models)
 
-.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final scan-sim-eco scan-sim-eco2 scan-sim-eco3 group-bench-sim top-bench-sim
+.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final scan-sim-eco scan-sim-eco2 scan-sim-eco3 scan-sim-lp group-bench-sim top-bench-sim
 
 # reset from x on the RTL
 # RESET_CASE is a folder of RTL files that replace those of the same name
@@ -77,6 +77,15 @@ scan-sim-eco3:
 	cat build/top/4_place.log build/eco2/top/spares.log > $(CHECKS_BUILD)/scan_eco3_stitching.log
 	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_ECO3) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_eco3_final \
 	    build/eco3/top/final/madoc_trk.v $(CHECKS_BUILD)/scan_eco3_stitching.log build/eco2/group/final/trk_group.v
+
+# the same on the routed netlists of release 1.4, whose clock gates open in both test modes
+SCAN_DESCRIPTION_LP ?= build/lp/top/final/madoc_trk_scan.csv
+SCAN_DESCRIPTION_LP_GROUP ?= build/lp/group/final/trk_group_scan.csv
+scan-sim-lp:
+	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_LP_GROUP) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_group_lp \
+	    build/lp/group/final/trk_group.v build/lp/group_route/4_place.log
+	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_LP) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top_lp \
+	    build/lp/top/final/madoc_trk.v build/lp/top_route/4_place.log build/lp/group/final/trk_group.v
 
 # BENCH_EXTRA adds sources to both bench targets below, such as a monitor bound into trk_group
 BENCH_EXTRA ?=
