@@ -27,7 +27,7 @@ TOP_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BU
         check-floorplan check-floorplan-top check-clocks check-flat-timing check-views \
         check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance ci-flow \
         equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco eco3-tree synth-eco3 eco3-connections metal-top final-top-eco3 views-top-eco3 scan-description-eco3 masks-eco3 targets-eco3 checks-eco3 pictures-eco3 picture-eco3 check-spares-eco3 \
-        power-tables power-tables-cases lp-tree synth-lp-group synth-lp-top final-lp-group views-lp-group final-lp-top views-lp-top         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
+        power-tables power-tables-cases scan-description-lp masks-lp check-spares-lp power-tables-lp targets-lp checks-lp lp-tree synth-lp-group synth-lp-top final-lp-group views-lp-group final-lp-top views-lp-top         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
 
 all: place-group place-top
 
@@ -341,18 +341,20 @@ test:
 
 # the whole sign-off from a clean checkout: both levels to GDS, the group's run before the top's,
 # which needs it, and the project's own checks; every step runs, and any failure fails the target
-SIGNOFF_THREADS := 7
+SIGNOFF_THREADS := 5
 SIGNOFF_OUT := $(BUILD)/signoff
 # Release 1.1's top, the ECO on release 1.0's routed top, follows with its own run and checks, then
-# both levels of release 1.2 and release 1.3's top with theirs. The runs go in two lanes side by
-# side, each lane's runs one after the other, and each run's summary is kept beside its report.
+# both levels of release 1.2 and release 1.3's top with theirs, and both levels of release 1.4.
+# The runs go in three lanes side by side, each lane's runs one after the other, and each run's
+# summary is kept beside its report.
 # Make runs a recipe line that names $(MAKE) even under -n, and the lanes' line would then start
 # real sign-off runs; it names its sub-makes through SUBMAKE, so that a dry run only prints it.
 SUBMAKE = $(MAKE)
-SIGNOFF_LANES := trk_group,madoc_trk,madoc_trk_eco1 trk_group_eco2,madoc_trk_eco2,madoc_trk_eco3
+SIGNOFF_LANES := trk_group,madoc_trk,madoc_trk_eco1 trk_group_eco2,madoc_trk_eco2,madoc_trk_eco3 trk_group_lp,madoc_trk_lp
 signoff:
 	$(MAKE) final-group views-group final-top views-top final-eco views-eco \
-	    final-group-eco2 views-group-eco2 final-top-eco2 views-top-eco2 synth-eco3 final-top-eco3 views-top-eco3
+	    final-group-eco2 views-group-eco2 final-top-eco2 views-top-eco2 synth-eco3 final-top-eco3 views-top-eco3 \
+	    final-lp-group views-lp-group final-lp-top views-lp-top
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; lanes=; \
 	for lane in $(SIGNOFF_LANES); do \
@@ -370,6 +372,7 @@ signoff:
 	$(SUBMAKE) --no-print-directory checks-eco || status=1; \
 	$(SUBMAKE) --no-print-directory checks-eco2 || status=1; \
 	$(SUBMAKE) --no-print-directory checks-eco3 || status=1; \
+	$(SUBMAKE) --no-print-directory checks-lp || status=1; \
 	exit $$status
 
 # scan description of each routed level for the tester, traced from its netlist
@@ -669,14 +672,15 @@ lp-tree: $(LP_TREE)/done
 # flow/trk_group_lp.tcl and flow/madoc_trk_lp.tcl and the stage scripts of flow/lp, so that the
 # earlier releases' stages and results stay as they were. Spare clusters follow the route as in
 # release 1.2.
-# $(call layout_level_lp,FOLDER,LEVEL,NETLIST,SDC,BLOCK_LEF,BLOCK_LIB,BLOCK_GDS,SHIFT_SDC,ROUTE_INPUT,FINAL_INPUT,SETTINGS,PIN_SOURCE_DEF)
-# Every signal pin takes its place from PIN_SOURCE_DEF, the released level whose pins the chip holds.
+# $(call layout_level_lp,FOLDER,LEVEL,NETLIST,SDC,BLOCK_LEF,BLOCK_LIB,BLOCK_GDS,SHIFT_SDC,ROUTE_INPUT,FINAL_INPUT,SETTINGS,PIN_SOURCE)
+# Every signal pin takes its place from the final DEF in PIN_SOURCE, the released level whose pins
+# the chip holds.
 define layout_level_lp
 $(BUILD)/$(1)/env = FLOW_LEVEL=$(11) FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$(3) FLOW_SDC="$(4)" \
-    FLOW_BLOCK_LEF="$(5)" FLOW_BLOCK_LIB="$(6)" FLOW_THREADS=$(LAYOUT_THREADS) FLOW_PIN_SOURCE=$(12)
+    FLOW_BLOCK_LEF="$(5)" FLOW_BLOCK_LIB="$(6)" FLOW_THREADS=$(LAYOUT_THREADS) FLOW_PIN_SOURCE=$(12)/final/$(2).def
 
-$(BUILD)/$(1)/1_floorplan.sha256: $(3) $(5) $(6) FORCE
-	$$(call digest,$(3) $(4) $(5) $(6) $(12) $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/lp/floorplan.tcl)
+$(BUILD)/$(1)/1_floorplan.sha256: $(3) $(5) $(6) $(12)/7_final.odb FORCE
+	$$(call digest,$(3) $(4) $(5) $(6) $(12)/final/$(2).def $(FLOW_COMMON) flow/$(2).tcl flow/$(11).tcl flow/lp/floorplan.tcl)
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.sha256
 	$$($(BUILD)/$(1)/env) FLOW_INPUT=netlist $$(call layout,flow/lp/floorplan.tcl,$$(@D)/1_floorplan.log)
 
@@ -753,7 +757,7 @@ synth-lp-group: $(LP_GROUP_NETLIST)
 synth-lp-top: $(LP_TOP_NETLIST)
 
 # the partition
-$(eval $(call layout_level_lp,lp/group_route,trk_group,$(LP_GROUP_NETLIST),$(GROUP_SDC),,,,,5_cts,6_route,trk_group_lp,$(BUILD)/group/final/trk_group.def))
+$(eval $(call layout_level_lp,lp/group_route,trk_group,$(LP_GROUP_NETLIST),$(GROUP_SDC),,,,,5_cts,6_route,trk_group_lp,$(BUILD)/group))
 lp_group_env = $($(BUILD)/lp/group_route/env) FLOW_RESULTS=$(LP_GROUP)
 
 $(LP_GROUP)/clusters.sha256: $(LP)/group_route/7_final.odb FORCE
@@ -782,7 +786,7 @@ final-lp-group: $(LP_GROUP_GDS)
 views-lp-group: $(LP_GROUP_LEF) $(LP_GROUP_TIMING)
 
 # the top
-$(eval $(call layout_level_lp,lp/top_route,madoc_trk,$(LP_TOP_NETLIST),$(TOP_SDC),$(LP_GROUP_LEF),$(LP_GROUP)/abstract/trk_group_slow.lib,$(LP_GROUP_GDS),constraints/madoc_trk.scan_shift.sdc,5_shift,6_eco,madoc_trk_lp,$(ECO3_TOP)/final/madoc_trk.def))
+$(eval $(call layout_level_lp,lp/top_route,madoc_trk,$(LP_TOP_NETLIST),$(TOP_SDC),$(LP_GROUP_LEF),$(LP_GROUP)/abstract/trk_group_slow.lib,$(LP_GROUP_GDS),constraints/madoc_trk.scan_shift.sdc,5_shift,6_eco,madoc_trk_lp,$(ECO3)/top))
 lp_top_env = $($(BUILD)/lp/top_route/env) FLOW_RESULTS=$(LP_TOP)
 
 $(LP_TOP)/clusters.sha256: $(LP)/top_route/7_final.odb FORCE
@@ -840,6 +844,60 @@ power-tables-cases:
 	        echo "PASS $$case: the script failed"; \
 	    fi; \
 	done; \
+	exit $$status
+
+# scan descriptions of both 1.4 levels
+SCAN_DESCRIPTION_LP_GROUP := $(LP_GROUP)/final/trk_group_scan.csv
+SCAN_DESCRIPTION_LP := $(LP_TOP)/final/madoc_trk_scan.csv
+$(SCAN_DESCRIPTION_LP_GROUP): $(LP_GROUP)/7_final.odb $(scan_tracing)
+	python3 scripts/scan_description.py $(LP_GROUP)/final/trk_group.v --cells $(@:.csv=_cells.csv) \
+	    --csv $@ --rst $(@:.csv=.rst) --title "Scan chains of trk_group, release 1.4"
+$(SCAN_DESCRIPTION_LP): $(LP_TOP)/7_final.odb $(LP_GROUP)/7_final.odb $(scan_tracing)
+	python3 scripts/scan_description.py $(LP_TOP)/final/madoc_trk.v --partition $(LP_GROUP)/final/trk_group.v \
+	    --cells $(@:.csv=_cells.csv) --csv $@ --rst $(@:.csv=.rst) --title "Scan chains of madoc_trk, release 1.4"
+scan-description-lp: $(SCAN_DESCRIPTION_LP_GROUP) $(SCAN_DESCRIPTION_LP)
+
+# spares of both 1.4 levels, placed as release 1.2's plan places them
+check-spares-lp:
+	@status=0; \
+	python3 scripts/check_spares.py --level trk_group --def $(LP_GROUP)/final/trk_group.def --lef $(KIT_LEFS) \
+	    --max-distance $(SPARE_DISTANCE) --max-utilization 52 --list $(LP_GROUP)/final/trk_group_spares.csv || status=1; \
+	python3 scripts/check_spares.py --level madoc_trk --def $(LP_TOP)/final/madoc_trk.def --lef $(KIT_LEFS) $(LP_GROUP_LEF) \
+	    --max-distance $(SPARE_DISTANCE) --list $(LP_TOP)/final/madoc_trk_spares.csv || status=1; \
+	exit $$status
+
+# power and placed-cell tables of both 1.4 levels, as for release 1.3
+power-tables-lp:
+	python3 scripts/power_tables.py --level trk_group --run $(SIGNOFF_OUT)/trk_group_lp \
+	    --synth $(LP_GROUP_NETLIST) --routed $(LP_GROUP)/final/trk_group.v \
+	    --title "trk_group, release 1.4, run G9" --out $(POWER_TABLES)/trk_group_g9.rst
+	python3 scripts/power_tables.py --level madoc_trk --run $(SIGNOFF_OUT)/madoc_trk_lp \
+	    --synth $(LP_TOP_NETLIST) --routed $(LP_TOP)/final/madoc_trk.v \
+	    --title "madoc_trk, release 1.4, run T10" --out $(POWER_TABLES)/madoc_trk_t10.rst
+
+# the project's own checks on both 1.4 levels, against their own sign-off runs
+lp_checks = GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group_lp TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk_lp \
+    TOP_DATABASE=$(LP_TOP)/7_final.odb TOP_RESULTS=$(LP_TOP) GROUP_RESULTS=$(LP_GROUP) TARGETS_OUT=$(BUILD)/targets_lp \
+    VIEWS_OUT=$(BUILD)/views_lp GROUP_VIEWS=$(LP_GROUP)/abstract BLOCK_VIEWS=$(LP_TOP)/abstract
+targets-lp: views-lp-top
+	$(MAKE) --no-print-directory targets $(lp_checks)
+# masks that change from release 1.3 to 1.4, by a layer-by-layer XOR of the two top GDS files; both
+# levels are laid out anew, so any layer may change
+LP_MASKS := $(LP_TOP)/final/madoc_trk_masks.csv
+$(LP_MASKS): $(LP_TOP)/final/madoc_trk.gds $(ECO3)/top/final/madoc_trk.gds scripts/gds_xor.py
+	$(PYTHON_EXE) scripts/gds_xor.py $(ECO3_TOP)/final/madoc_trk.gds $(LP_TOP)/final/madoc_trk.gds --top madoc_trk \
+	    --layer-properties $(PLATFORM)/sg13g2.lyp --threads 4 --csv $@ --rst $(@:.csv=.rst) \
+	    --title "Masks that change from release 1.3 to 1.4" > $(@:.csv=.log) 2>&1 || { cat $(@:.csv=.log); exit 1; }
+	grep -E '^masks that change|^PASS|^FAIL' $(@:.csv=.log)
+masks-lp: $(LP_MASKS)
+
+checks-lp: lp-tree views-lp-top scan-description-lp
+	@status=0; \
+	$(MAKE) --no-print-directory targets $(lp_checks) || status=1; \
+	$(MAKE) --no-print-directory reset-sim RESET_CASE=$(LP_TREE)/rtl || status=1; \
+	$(MAKE) --no-print-directory scan-sim-lp || status=1; \
+	$(MAKE) --no-print-directory check-spares-lp || status=1; \
+	$(MAKE) --no-print-directory power-tables-lp || status=1; \
 	exit $$status
 
 ECO3_GROUP_TIMING := $(ECO2_GROUP)/abstract/trk_group_slow.lib
@@ -983,19 +1041,22 @@ endef
 
 # configuration, module and partition of each handed-off level
 HANDOFF_LEVELS := trk_group:trk_group madoc_trk:madoc_trk:trk_group madoc_trk_eco1:madoc_trk:trk_group \
-    trk_group_eco2:trk_group madoc_trk_eco2:madoc_trk:trk_group_eco2 madoc_trk_eco3:madoc_trk:trk_group_eco2
+    trk_group_eco2:trk_group madoc_trk_eco2:madoc_trk:trk_group_eco2 madoc_trk_eco3:madoc_trk:trk_group_eco2 \
+    trk_group_lp:trk_group madoc_trk_lp:madoc_trk:trk_group_lp
 handoff_name = name=$${pair%%:*}; rest=$${pair\#*:}; level=$${rest%%:*}; partition=; \
     case $$rest in *:*) partition=$${rest\#*:};; esac
 
 handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top $(TOP_LEF) $(TOP_TIMING) scan-description \
          final-eco $(ECO_LEF) $(ECO_TIMING) scan-description-eco \
          final-group-eco2 $(ECO2_GROUP_LEF) $(ECO2_GROUP_TIMING) final-top-eco2 $(ECO2_TOP_LEF) $(ECO2_TOP_TIMING) scan-description-eco2 \
-         final-top-eco3 $(ECO3_TOP_LEF) $(ECO3_TOP_TIMING) scan-description-eco3 masks-eco3
+         final-top-eco3 $(ECO3_TOP_LEF) $(ECO3_TOP_TIMING) scan-description-eco3 masks-eco3 \
+         final-lp-group $(LP_GROUP_LEF) $(LP_GROUP_TIMING) final-lp-top $(LP_TOP_LEF) $(LP_TOP_TIMING) scan-description-lp masks-lp
 	@missing=0; \
 	for view in $(call handoff_views,group,trk_group,$(GROUP_VIEWS_LIB)) $(call handoff_views,top,madoc_trk,$(TOP_TIMING)) \
 	        $(call handoff_views,eco/top,madoc_trk,$(ECO_TIMING)) \
 	        $(call handoff_views,eco2/group,trk_group,$(ECO2_GROUP_TIMING)) $(call handoff_views,eco2/top,madoc_trk,$(ECO2_TOP_TIMING)) \
-	        $(call handoff_views,eco3/top,madoc_trk,$(ECO3_TOP_TIMING)); do \
+	        $(call handoff_views,eco3/top,madoc_trk,$(ECO3_TOP_TIMING)) \
+	        $(call handoff_views,lp/group,trk_group,$(LP_GROUP_TIMING)) $(call handoff_views,lp/top,madoc_trk,$(LP_TOP_TIMING)); do \
 	    [ -s $$view ] || { echo "missing: $$view"; missing=1; }; \
 	done; \
 	exit $$missing
@@ -1012,6 +1073,16 @@ handoff: final-group $(GROUP_LEF) $(GROUP_TIMING) final-top $(TOP_LEF) $(TOP_TIM
 	$(call handoff_level,eco3/top,madoc_trk,$(ECO2_GROUP_LEF),$(ECO3_TOP_TIMING),madoc_trk_eco3)
 	cp $(ECO3_TOP)/final/madoc_trk_spares.csv $(ECO3_TOP)/final/madoc_trk_scan_cells.csv $(HANDOFF)/madoc_trk_eco3/
 	cp $(ECO3_MASKS) $(ECO3_MASKS:.csv=.rst) $(HANDOFF)/madoc_trk_eco3/
+	$(call handoff_level,lp/group,trk_group,,$(LP_GROUP_TIMING),trk_group_lp)
+	cp $(LP_GROUP)/final/trk_group_spares.csv $(LP_GROUP)/final/trk_group_scan_cells.csv $(HANDOFF)/trk_group_lp/
+	$(call handoff_level,lp/top,madoc_trk,$(LP_GROUP_LEF),$(LP_TOP_TIMING),madoc_trk_lp)
+	cp $(LP_TOP)/final/madoc_trk_spares.csv $(LP_TOP)/final/madoc_trk_scan_cells.csv $(HANDOFF)/madoc_trk_lp/
+	cp $(LP_MASKS) $(LP_MASKS:.csv=.rst) $(HANDOFF)/madoc_trk_lp/
+	$(SUBMAKE) --no-print-directory clock-table $(lp_checks)
+	cp $(BUILD)/targets_lp/clocks.rst $(BUILD)/targets_lp/clocks_slow.tsv $(BUILD)/targets_lp/clocks_fast.tsv $(HANDOFF)/madoc_trk_lp/
+	$(SUBMAKE) --no-print-directory check-levels-group check-levels-top $(lp_checks)
+	$(call show_table,$(BUILD)/targets_lp/levels_group.log) > $(HANDOFF)/trk_group_lp/levels.txt
+	$(call show_table,$(BUILD)/targets_lp/levels_top.log) > $(HANDOFF)/madoc_trk_lp/levels.txt
 	@for pair in $(HANDOFF_LEVELS); do \
 	    $(handoff_name); \
 	    for corner in $(HANDOFF_CORNERS); do \
@@ -1030,6 +1101,8 @@ handoff-sdc:
 	$(call handoff_sdc_level,trk_group,trk_group_eco2)
 	$(call handoff_sdc_level,madoc_trk,madoc_trk_eco2)
 	$(call handoff_sdc_level,madoc_trk,madoc_trk_eco3)
+	$(call handoff_sdc_level,trk_group,trk_group_lp)
+	$(call handoff_sdc_level,madoc_trk,madoc_trk_lp)
 
 # every hand-off SDC read alone in a clean timing session with its level's hand-off netlist and
 # parasitics of the same corner, the top with the partition's view; an error, a warning or a query
@@ -1075,6 +1148,8 @@ check-pins:
 	    && echo "PASS trk_group_eco2's LEF equals trk_group's, obstructions included" || status=1; \
 	$(call check_pins,madoc_trk_eco2,madoc_trk,--released $(PINS_RELEASED)) || status=1; \
 	$(call check_pins,madoc_trk_eco3,madoc_trk,--released $(PINS_VIEWS)/madoc_trk_eco2/madoc_trk.lef) || status=1; \
+	$(call check_pins,trk_group_lp,trk_group,--released $(PINS_VIEWS)/trk_group/trk_group.lef) || status=1; \
+	$(call check_pins,madoc_trk_lp,madoc_trk,--released $(PINS_VIEWS)/madoc_trk_eco3/madoc_trk.lef) || status=1; \
 	exit $$status
 
 # pictures of the routed levels for the documents, drawn in the GUI without a display

@@ -443,3 +443,12 @@ Release 1.4 clocks every register bank of eight bits or more that holds its valu
 The enable must reach the gate's latch before the rising edge at the gate, which lies ahead of the registers' clock by the insertion delay of the gated branch. An enable is therefore taken from a register or from a few levels of logic, never from an SRAM's read data or a long arithmetic path. A bank whose enable fails that rule keeps its feedback multiplexer. The gate costs 30.8 um2 against 48.99 um2 for a scan flip-flop, and the multiplexer that it replaces is about 9 um2 a bit.
 
 In both test modes ``test_mode`` holds every gate open, so scan shift reaches every register and the chains keep their lengths.
+
+Clock tree and placement of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The leaves of both levels' trees are built for a slew of 180 ps at the slow corner instead of the libraries' 84 ps, and a sink cluster may span 100 um. A leaf then drives its eight registers with ``sg13g2_buf_2`` where it took ``sg13g2_buf_4``, and the partition's tree needs 1,069 cells instead of 1,537. Sign-off limits the slew at the registers to 150 ps at the typical corner, where 180 ps at the slow corner reads about 110 ps.
+
+The faster tree brings the registers' mean arrival in earlier than the SRAMs' own feed from the root can follow, so the scheduled offsets of -1.0 ns would shrink to about -0.6 ns. A delay cell (``sg13g2_dlygate4sd1_1``) ahead of the register tree restores them. It is placed at the root and toggles once a cycle, so it costs almost nothing.
+
+Placement removes the synthesis buffers before the first placement, and timing-driven placement weights nets by slack without buffering. Repair then buffers at the final places only.

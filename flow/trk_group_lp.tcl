@@ -10,6 +10,8 @@ set level trk_group
 # Power). Sign-off allows 150 ps at the typical corner.
 set CTS_MAX_SLEW 0.18
 set CTS_CLUSTER_DIAMETER 100
+# The faster tree needs delay cells ahead of it to keep the SRAMs' planned offset.
+set CTS_TREE_DELAY sg13g2_dlygate4sd1_1
 
 # decap
 # five times the capacitance switched in a cycle at release 1.4's estimate of 36.2 mW

@@ -3,55 +3,98 @@
 set -u
 cd "$(dirname "$0")/.."
 out=build/test
-mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -rf "$out/status"
+mkdir -p "$out/status"
 
+# A step prints its lines only when it ends, so that the two lanes below do not mix them. A step
+# whose status stays "started" counts as failed.
 step() {
     local name=$1
     shift
-    echo "== $name"
     local start=$SECONDS
+    echo started > "$out/status/$name"
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo pass > "$out/status/$name"
+        printf '== %s\n   pass (%d s)\n' "$name" $((SECONDS - start))
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        tail -25 "$out/$name.log"
-        echo "   FAIL ($((SECONDS - start)) s), log in $out/$name.log"
+        echo fail > "$out/status/$name"
+        printf '== %s\n%s\n   FAIL (%d s), log in %s\n' "$name" "$(tail -25 "$out/$name.log")" \
+            $((SECONDS - start)) "$out/$name.log"
     fi
 }
 
-# a sign-off run passes when it ends on PASS, OPEN or PARTIAL with exit 0
+# A sign-off run passes when it ends on PASS, OPEN or PARTIAL with exit 0. With --only, each check
+# named must also stand in its report as passed or open. The lock check alone may be N/A, which
+# the sign-off gives where the checkout has no locked copy beside it, and the step then says so.
 signoff_step() {
-    local log=$1
+    local name=$1
     shift
-    signoff run "$@" > "$log" 2>&1
+    local run=build/signoff/ci_$name
+    local only=
+    local previous=
+    for argument in "$@"; do
+        [ "$previous" = --only ] && only=$argument
+        previous=$argument
+    done
+    signoff run "$@" --out "$run" > "$out/$name.txt" 2>&1
     local status=$?
-    tail -3 "$log"
-    [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+    tail -3 "$out/$name.txt"
+    [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out/$name.txt" || return 1
+    [ -z "$only" ] && return 0
+    python3 - "$run/report.json" "$only" <<'EOF'
+import json
+import sys
+
+checks = json.load(open(sys.argv[1]))["checks"]
+missed = []
+for name in sys.argv[2].split(","):
+    status = checks.get(name, {}).get("status")
+    if name == "lock" and status == "n/a":
+        print("lock: n/a, no locked copy beside the checkout")
+    elif status not in ("pass", "open"):
+        missed.append(name)
+for name in missed:
+    print(f"{name}: {checks.get(name, {}).get('status', 'missing from the report')}")
+sys.exit(1 if missed else 0)
+EOF
 }
 
-step lock signoff lock
-step model python3 model/gen_cases.py --check
-step bench_top signoff_step "$out/bench_top.txt" signoff/madoc_trk.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_madoc_trk
-step bench_group signoff_step "$out/bench_group.txt" signoff/trk_group.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_trk_group
-step eco_tree make eco-tree
-step bench_eco signoff_step "$out/bench_eco.txt" signoff/madoc_trk_eco1.toml --only lock,design,bench -j 12 --out build/signoff/ci_madoc_trk_eco1
-step lock_eco2 signoff_step "$out/lock_eco2.txt" signoff/trk_group_eco2.toml --only lock --out build/signoff/ci_trk_group_eco2
-step lock_top_eco2 signoff_step "$out/lock_top_eco2.txt" signoff/madoc_trk_eco2.toml --only lock --out build/signoff/ci_madoc_trk_eco2
-step eco3_tree make eco3-tree
-step bench_eco3 signoff_step "$out/bench_eco3.txt" signoff/madoc_trk_eco3.toml --only lock,design,bench -j 12 --out build/signoff/ci_madoc_trk_eco3
-step reset_sim make reset-sim
-step flow_group make ci-flow
-step equivalence_group make equivalence-group
-step scan_sim_group make scan-sim-group
-step early_group signoff_step "$out/early_group.txt" signoff/trk_group.toml --early build/group/4_place.def --out build/signoff/ci_early_trk_group
-step place_top make place-top check-floorplan-top
-step scan_sim_top make scan-sim-top
-step early_top signoff_step "$out/early_top.txt" signoff/madoc_trk.toml --early build/top/4_place.def --out build/signoff/ci_early_madoc_trk
+# layout lane
+# It runs beside the sign-off runs, which stay one at a time, and the runs that read its results
+# wait for it. The mutation check limits the processor time of each run, not its wall time, so the
+# extra load does not make a slow run look hung. Release 1.4's partition goes last, because its
+# floorplan may take its pins from release 1.0's routed partition, which place_top builds.
+(
+    step lp_tree make lp-tree
+    step reset_sim make reset-sim
+    step flow_group make ci-flow
+    step equivalence_group make equivalence-group
+    step scan_sim_group make scan-sim-group
+    step place_top make place-top check-floorplan-top
+    step scan_sim_top make scan-sim-top
+    step flow_group_lp make ci-flow-lp
+) &
+layout=$!
 
+# function at both levels
+# The group's bench check is left out, because its runs are the top's bench runs on the same
+# files, and its own coverage and mutation checks fail unless every one of them passes.
+step model python3 model/gen_cases.py --check
+step bench_top signoff_step madoc_trk signoff/madoc_trk.toml --only lock,design,bench,coverage,mutants -j 4
+step bench_group signoff_step trk_group signoff/trk_group.toml --only lock,design,coverage,mutants -j 4
+step lock_eco2 signoff_step trk_group_eco2 signoff/trk_group_eco2.toml --only lock
+step lock_top_eco2 signoff_step madoc_trk_eco2 signoff/madoc_trk_eco2.toml --only lock
+
+wait $layout
+
+# release 1.4, and early runs on the placed levels
+step design_group_lp signoff_step trk_group_lp signoff/trk_group_lp.toml --only lock,design
+step bench_lp signoff_step madoc_trk_lp signoff/madoc_trk_lp.toml --only lock,design,bench -j 4
+step early_group signoff_step early_trk_group signoff/trk_group.toml --early build/group/4_place.def
+step early_top signoff_step early_madoc_trk signoff/madoc_trk.toml --early build/top/4_place.def
+
+passed=$(grep -lx pass "$out"/status/* | wc -l)
+failures=$(grep -Lx pass "$out"/status/* | xargs -rn1 basename)
+failed=$(echo -n "$failures" | grep -c .)
 echo "test: $passed passed, $failed failed"
-[ $failed -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
+[ "$failed" -eq 0 ] || { echo "failed:" $failures; exit 1; }

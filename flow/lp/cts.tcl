@@ -82,6 +82,41 @@ insert_buffer -buffer_cell $CTS_SRAM_BUFFER -net [$root_net getName] -load_pins 
 detailed_placement
 estimate_parasitics -placement
 
+# register tree later where the SRAMs fall short of their offset
+# Leaves sized for the slower slew bring the registers' tree in earlier than the SRAMs' feed from
+# the root can follow, so delay cells go ahead of the register tree until every SRAM clock leads
+# the registers' mean arrival by the planned offset.
+set tree_delays {}
+set sram_clock [get_property [lindex [get_pins $sram_pins] 0] clocks]
+for {set step 0} {$step < 8} {incr step} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -edge_triggered -clock $sram_clock] {
+        if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set latest [tcl::mathfunc::max {*}[lmap pin [get_pins $sram_pins] {get_property $pin arrival_max_rise}]]
+    if {$latest - $mean <= $CTS_SRAM_OFFSET + $CTS_SRAM_TOLERANCE} {
+        break
+    }
+    set tree_inputs {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sram_clock_root* [[$iterm getInst] getName]]} {
+            lappend tree_inputs [pin_name $iterm]
+        }
+    }
+    set delay [insert_buffer -buffer_cell $CTS_TREE_DELAY -load_pins $tree_inputs \
+        -buffer_name register_tree_delay -net_name register_tree_delay]
+    lappend tree_delays [get_cells [get_full_name $delay]]
+    detailed_placement
+    estimate_parasitics -placement
+}
+if {[llength $tree_delays]} {
+    set_dont_touch $tree_delays
+}
+puts "register tree: [llength $tree_delays] delay cells ahead of it"
+
 # offsets against the mean arrival of the SRAMs' clock at its registers, slow corner
 set arrivals {}
 set sram_clock [get_property [lindex [get_pins $sram_pins] 0] clocks]
@@ -107,6 +142,7 @@ foreach inst [dict keys $sram_clocks] {
         estimate_parasitics -placement
     }
 }
+
 # clocks that share a test clock
 # In scan shift every register runs on scan_clk, and the port registers of each tree must then
 # lie near one mean arrival. Each clock of CTS_ALIGN gets delay cells at its tree's root until its
