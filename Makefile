@@ -760,10 +760,17 @@ synth-lp-top: $(LP_TOP_NETLIST)
 $(eval $(call layout_level_lp,lp/group_route,trk_group,$(LP_GROUP_NETLIST),$(GROUP_SDC),,,,,5_cts,6_route,trk_group_lp,$(BUILD)/group))
 lp_group_env = $($(BUILD)/lp/group_route/env) FLOW_RESULTS=$(LP_GROUP)
 
+# Release 1.4's rows are fuller where clusters land, so that at release 1.2's radius of 160 um its
+# clusters spread up to 71 um from their sites and a placed cell lay 203.9 um from the nearest
+# complete cluster. At 150 um the spread stays under 50 um and every cell within 190 um.
+LP_SPARE_RADIUS := 150
+lp_spare_grid = python3 scripts/spare_grid.py --radius $(LP_SPARE_RADIUS) $(SPARE_ROOM) --lef $(KIT_LEFS) $(3) --def $(1) --tcl $(2) $(4) \
+    > $(2:.tcl=.txt) || { cat $(2:.tcl=.txt); exit 1; }
+
 $(LP_GROUP)/clusters.sha256: $(LP)/group_route/7_final.odb FORCE
-	$(call digest_settings,$(LP)/group_route/final/trk_group.def scripts/spare_grid.py,$(SPARE_RADIUS) $(SPARE_ROOM) $(SPARE_GROUP_SITES))
+	$(call digest_settings,$(LP)/group_route/final/trk_group.def scripts/spare_grid.py,$(LP_SPARE_RADIUS) $(SPARE_ROOM) $(SPARE_GROUP_SITES))
 $(LP_GROUP)/clusters.tcl: $(LP_GROUP)/clusters.sha256
-	$(call spare_grid,$(LP)/group_route/final/trk_group.def,$@,,$(SPARE_GROUP_SITES))
+	$(call lp_spare_grid,$(LP)/group_route/final/trk_group.def,$@,,$(SPARE_GROUP_SITES))
 $(LP_GROUP)/7_final.sha256: $(LP_GROUP)/clusters.tcl FORCE
 	$(call digest,$(LP)/group_route/7_final.odb $(LP_GROUP)/clusters.tcl $(GROUP_SDC) $(FLOW_COMMON) flow/trk_group.tcl flow/trk_group_lp.tcl flow/spares.tcl)
 $(LP_GROUP)/7_final.odb: $(LP_GROUP)/7_final.sha256
@@ -790,9 +797,9 @@ $(eval $(call layout_level_lp,lp/top_route,madoc_trk,$(LP_TOP_NETLIST),$(TOP_SDC
 lp_top_env = $($(BUILD)/lp/top_route/env) FLOW_RESULTS=$(LP_TOP)
 
 $(LP_TOP)/clusters.sha256: $(LP)/top_route/7_final.odb FORCE
-	$(call digest_settings,$(LP)/top_route/final/madoc_trk.def $(LP_GROUP_LEF) scripts/spare_grid.py,$(SPARE_RADIUS) $(SPARE_ROOM) $(SPARE_TOP_SITES))
+	$(call digest_settings,$(LP)/top_route/final/madoc_trk.def $(LP_GROUP_LEF) scripts/spare_grid.py,$(LP_SPARE_RADIUS) $(SPARE_ROOM) $(SPARE_TOP_SITES))
 $(LP_TOP)/clusters.tcl: $(LP_TOP)/clusters.sha256
-	$(call spare_grid,$(LP)/top_route/final/madoc_trk.def,$@,$(LP_GROUP_LEF),$(SPARE_TOP_SITES))
+	$(call lp_spare_grid,$(LP)/top_route/final/madoc_trk.def,$@,$(LP_GROUP_LEF),$(SPARE_TOP_SITES))
 $(LP_TOP)/7_final.sha256: $(LP_TOP)/clusters.tcl FORCE
 	$(call digest,$(LP)/top_route/7_final.odb $(LP_TOP)/clusters.tcl $(TOP_SDC) $(FLOW_COMMON) flow/madoc_trk.tcl flow/madoc_trk_lp.tcl \
 	    flow/spares.tcl $(LP_GROUP_LEF) $(LP_GROUP_TIMING))
