@@ -27,7 +27,7 @@ TOP_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BU
         check-floorplan check-floorplan-top check-clocks check-flat-timing check-views \
         check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance ci-flow \
         equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco eco3-tree synth-eco3 eco3-connections metal-top final-top-eco3 views-top-eco3 scan-description-eco3 masks-eco3 targets-eco3 checks-eco3 pictures-eco3 picture-eco3 check-spares-eco3 \
-        power-tables power-tables-cases scan-description-lp masks-lp check-spares-lp power-tables-lp targets-lp checks-lp lp-tree synth-lp-group synth-lp-top final-lp-group views-lp-group final-lp-top views-lp-top         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
+        power-tables power-tables-cases scan-description-lp masks-lp check-spares-lp chain-links-lp power-tables-lp targets-lp checks-lp lp-tree synth-lp-group synth-lp-top final-lp-group views-lp-group final-lp-top views-lp-top         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
 
 all: place-group place-top
 
@@ -873,6 +873,15 @@ check-spares-lp:
 	    --max-distance $(SPARE_DISTANCE) --list $(LP_TOP)/final/madoc_trk_spares.csv || status=1; \
 	exit $$status
 
+# longest link of every scan chain of both 1.4 levels, against the bound of its strip and bands
+chain-links-lp: $(SCAN_DESCRIPTION_LP_GROUP) $(SCAN_DESCRIPTION_LP)
+	@status=0; \
+	python3 scripts/chain_links.py --level trk_group --cells $(LP_GROUP)/final/trk_group_scan_cells.csv \
+	    --def $(LP_GROUP)/final/trk_group.def --band 30.24 || status=1; \
+	python3 scripts/chain_links.py --level madoc_trk --cells $(LP_TOP)/final/madoc_trk_scan_cells.csv \
+	    --def $(LP_TOP)/final/madoc_trk.def --band 30.24 || status=1; \
+	exit $$status
+
 # power and placed-cell tables of both 1.4 levels, as for release 1.3
 power-tables-lp:
 	python3 scripts/power_tables.py --level trk_group --run $(SIGNOFF_OUT)/trk_group_lp \
@@ -904,6 +913,7 @@ checks-lp: lp-tree views-lp-top scan-description-lp
 	$(MAKE) --no-print-directory reset-sim RESET_CASE=$(LP_TREE)/rtl || status=1; \
 	$(MAKE) --no-print-directory scan-sim-lp || status=1; \
 	$(MAKE) --no-print-directory check-spares-lp || status=1; \
+	$(MAKE) --no-print-directory chain-links-lp || status=1; \
 	$(MAKE) --no-print-directory power-tables-lp || status=1; \
 	exit $$status
 

@@ -60,6 +60,7 @@ foreach inst [$block getInsts] {
 }
 set band [expr {int($SCAN_BAND_HEIGHT * $dbu)}]
 set port_index $SCAN_FIRST_CHAIN
+set chain_members {}
 foreach domain $SCAN_DOMAINS {
     lassign $domain clocks chains
     set flops {}
@@ -112,6 +113,7 @@ foreach domain $SCAN_DOMAINS {
             }
         }
         $tail connect $previous
+        dict lappend chain_members $domain $port_index [lmap flop $ordered {lindex $flop 0}]
         puts "scan: chain $port_index holds [llength $ordered] flops of $clocks"
         incr port_index
     }
@@ -181,6 +183,94 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+detailed_placement
+
+# chains at the final places
+# Timing-driven placement moves registers after the chains were first ordered, which left links of
+# up to 1,461 um in release 1.0's partition. Each domain's registers are dealt into strips again and
+# walked in bands at their final places, and each chain keeps its scan_in and scan_out ends.
+# Buffers that repair put on the old links are removed with them.
+set link_buffers {}
+foreach {domain ports} $chain_members {
+    set ends {}
+    set flops {}
+    foreach {port_index members} $ports {
+        set head_net [[[lindex $members 0] findITerm SCD] getNet]
+        set last [lindex $members end]
+        set tail_port [$block findBTerm "$SCAN_OUT_PORT\[$port_index\]"]
+        set tail_load $tail_port
+        set port_driver [[$tail_port getNet] getFirstOutput]
+        if {$port_driver ne "NULL" && [string match "sg13g2_buf_*" [[[$port_driver getInst] getMaster] getName]]} {
+            set tail_load [[$port_driver getInst] findITerm A]
+        }
+        if {[[$tail_load getNet] getName] ne [[[$last findITerm Q] getNet] getName]} {
+            error "chain $port_index: scan_out is not on its last register"
+        }
+        lappend ends [list $port_index $head_net $tail_load]
+        foreach inst $members {
+            set scan_in [$inst findITerm SCD]
+            set driver [[$scan_in getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+                dict set link_buffers [[$driver getInst] getName] [$driver getInst]
+            }
+            lassign [$inst getLocation] x y
+            lappend flops [list $inst $x $y]
+        }
+    }
+    foreach flop $flops {
+        [[lindex $flop 0] findITerm SCD] disconnect
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set chains [llength $ends]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lassign [lindex $ends $chain] port_index head_net tail_load
+        set first [expr {$chain * [llength $flops] / $chains}]
+        set last [expr {($chain + 1) * [llength $flops] / $chains - 1}]
+        set ordered {}
+        foreach flop [lrange $flops $first $last] {
+            lassign $flop inst x y
+            set row [expr {$y / $band}]
+            lappend ordered [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+        }
+        set ordered [lsort -integer -index 1 $ordered]
+        set ordered [lsort -integer -index 2 $ordered]
+        set previous $head_net
+        foreach flop $ordered {
+            set inst [lindex $flop 0]
+            [$inst findITerm SCD] connect $previous
+            set previous [net_of [$inst findITerm Q]]
+        }
+        $tail_load disconnect
+        $tail_load connect $previous
+    }
+}
+set removed 0
+while {[dict size $link_buffers]} {
+    set left {}
+    foreach name [dict keys $link_buffers] {
+        set inst [dict get $link_buffers $name]
+        set output_net [[$inst findITerm X] getNet]
+        if {$output_net ne "NULL" && ([llength [$output_net getITerms]] > 1 || [llength [$output_net getBTerms]])} {
+            continue
+        }
+        set input_net [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        incr removed
+        foreach net [list $output_net $input_net] {
+            if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        set driver [expr {$input_net eq "NULL" ? "NULL" : [$input_net getFirstOutput]}]
+        if {$driver ne "NULL" && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+            dict set left [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    set link_buffers $left
+}
+puts "scan: chains walked again at the final places, $removed link buffers removed"
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement
 global_connect
