@@ -898,11 +898,12 @@ lp_checks = GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group_lp TOP_SIGNOFF_RUN=$(SIGN
 targets-lp: views-lp-top
 	$(MAKE) --no-print-directory targets $(lp_checks)
 # masks that change from release 1.3 to 1.4, by a layer-by-layer XOR of the two top GDS files; both
-# levels are laid out anew, so any layer may change
+# levels are laid out anew, so each layer stops at its first 50 um tile that differs, and only a layer
+# without a difference is compared in full
 LP_MASKS := $(LP_TOP)/final/madoc_trk_masks.csv
 $(LP_MASKS): $(LP_TOP)/final/madoc_trk.gds $(ECO3)/top/final/madoc_trk.gds scripts/gds_xor.py
 	$(PYTHON_EXE) scripts/gds_xor.py $(ECO3_TOP)/final/madoc_trk.gds $(LP_TOP)/final/madoc_trk.gds --top madoc_trk \
-	    --layer-properties $(PLATFORM)/sg13g2.lyp --threads 4 --csv $@ --rst $(@:.csv=.rst) \
+	    --layer-properties $(PLATFORM)/sg13g2.lyp --threads 4 --first-difference 50 --csv $@ --rst $(@:.csv=.rst) \
 	    --title "Masks that change from release 1.3 to 1.4" > $(@:.csv=.log) 2>&1 || { cat $(@:.csv=.log); exit 1; }
 	grep -E '^masks that change|^PASS|^FAIL' $(@:.csv=.log)
 masks-lp: $(LP_MASKS)

@@ -4,8 +4,8 @@ source [file dirname [info script]]/madoc_trk.tcl
 set level madoc_trk
 
 # clock tree
-# leaves sized for a slew of 180 ps at the slow corner, as in the partition
-set CTS_MAX_SLEW 0.18
+# leaves sized for a slew of 200 ps at the slow corner, as in the partition
+set CTS_MAX_SLEW 0.2
 set CTS_CLUSTER_DIAMETER 100
 # The faster tree needs delay cells ahead of it to keep the SRAMs' planned offset.
 set CTS_TREE_DELAY sg13g2_dlygate4sd1_1

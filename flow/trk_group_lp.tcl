@@ -4,11 +4,12 @@ source [file dirname [info script]]/trk_group.tcl
 set level trk_group
 
 # clock tree
-# Leaves aim at 180 ps at the slow corner in place of the libraries' 84 ps, so that each leaf drives
+# Leaves aim at 200 ps at the slow corner in place of the libraries' 84 ps, so that each leaf drives
 # its eight registers with a smaller cell, and sink clusters may span 100 um. On release 1.0's
-# placement that took 1,558 clock cells to about 1,100 and the tree's power by a quarter (plan,
-# Power). Sign-off allows 150 ps at the typical corner.
-set CTS_MAX_SLEW 0.18
+# placement a tree for 180 ps took the clock cells from 1,558 to 1,071, and on release 1.4's it cut
+# the tree's power from 8.46 to 7.28 mW, 0.17 mW short of the goal; 200 ps cuts it further. Sign-off
+# allows 150 ps at the typical corner.
+set CTS_MAX_SLEW 0.2
 set CTS_CLUSTER_DIAMETER 100
 # The faster tree needs delay cells ahead of it to keep the SRAMs' planned offset.
 set CTS_TREE_DELAY sg13g2_dlygate4sd1_1

@@ -170,9 +170,9 @@ def flat_texts(side, index, window):
     return texts
 
 
-def xor_layer(a, b, key, threads, tile, flat, cache):
+def xor_layer(a, b, key, threads, tile, flat, cache, first_difference=None):
     index_a, index_b = a.index(key), b.index(key)
-    if flat:
+    if flat or first_difference:
         window = kdb.Region(a.top.bbox() + b.top.bbox())
     else:
         boxes = suspects(a, b, a.top, b.top, index_a, index_b, {}, cache)
@@ -182,6 +182,26 @@ def xor_layer(a, b, key, threads, tile, flat, cache):
         for box in boxes:
             window.insert(box.enlarged(1, 1))
         window.merge()
+
+    # where the whole layer is laid out anew, the first tile that differs shows the change
+    if first_difference:
+        step = int(first_difference / a.layout.dbu)
+        bounds = window.bbox()
+        corners = [(x, y) for y in range(bounds.bottom, bounds.top, step) for x in range(bounds.left, bounds.right, step)]
+        # up to 200 tiles spread over the die, then the full comparison
+        for x, y in corners[::max(1, len(corners) // 200)]:
+            piece = window & kdb.Region(kdb.Box(x, y, x + step, y + step))
+            if piece.is_empty():
+                continue
+            parts = []
+            for side, index in ((a, index_a), (b, index_b)):
+                part = kdb.Region() if index is None else \
+                    kdb.Region(kdb.RecursiveShapeIterator(side.layout, side.top, index, piece, True))
+                parts.append(part & piece)
+            difference = parts[0] ^ parts[1]
+            if not difference.is_empty():
+                return difference.area() * a.layout.dbu ** 2, difference.count(), \
+                    f"first difference in the tile at ({x * a.layout.dbu:.0f}, {y * a.layout.dbu:.0f}) um"
 
     # polygons by tiles in threads, within the window only
     result = kdb.Region()
@@ -207,9 +227,9 @@ def xor_layer(a, b, key, threads, tile, flat, cache):
     return area, count, f"XOR over {window.area() * a.layout.dbu ** 2:.1f} um2"
 
 
-def rst_table(rows, title):
+def rst_table(rows, title, area_heading="XOR area (um2)"):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    lines.append("   * - " + "\n     - ".join(["Layer", "GDS", "Mask", "XOR area (um2)", "Polygons"]))
+    lines.append("   * - " + "\n     - ".join(["Layer", "GDS", "Mask", area_heading, "Polygons"]))
     for row in rows:
         lines.append("   * - " + "\n     - ".join([row["name"], row["gds"], row["mask"], f"{row['area']:,.3f}",
                                                    f"{row['polygons']:,}"]))
@@ -242,7 +262,7 @@ def run(args):
     for key in keys:
         started_layer = time.time()
         layer, purpose, mask = describe(key, names)
-        area, count, method = xor_layer(a, b, key, args.threads, args.tile, args.flat, cache)
+        area, count, method = xor_layer(a, b, key, args.threads, args.tile, args.flat, cache, args.first_difference)
         row = {"name": f"{layer}.{purpose}" if purpose != "unknown" else layer, "layer": layer,
                "gds": f"{key[0]}/{key[1]}", "mask": "yes" if mask else "no", "area": area, "polygons": count}
         print(f"{row['name']:<20} {row['gds']:>7} {row['mask']:>5} {'yes' if count else 'no':>8} {area:>14.3f} "
@@ -260,7 +280,8 @@ def run(args):
     if args.rst:
         with open(args.rst, "w") as handle:
             title = args.title or f"Layers of {top_a.name} that differ"
-            handle.write(rst_table(rows, title) if rows else f"{title}: none.\n")
+            heading = "XOR area in the first differing tile (um2)" if args.first_difference else "XOR area (um2)"
+            handle.write(rst_table(rows, title, heading) if rows else f"{title}: none.\n")
 
     changed = sorted({row["layer"] for row in rows if row["mask"] == "yes"})
     print(f"masks that change: {', '.join(changed) or 'none'}")
@@ -284,6 +305,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tile", type=float, default=200.0, help="tile size in um")
     parser.add_argument("--flat", action="store_true", help="XOR the whole die on every layer")
+    parser.add_argument("--first-difference", type=float, metavar="UM",
+                        help="stop a layer at the first tile of this size that differs; a layer that does not differ "
+                             "is compared in full")
     parser.add_argument("--expect-only", metavar="LAYERS", help="fail if a mask outside these layers changes")
     parser.add_argument("--csv")
     parser.add_argument("--rst")

@@ -200,8 +200,9 @@ foreach {domain ports} $chain_members {
         set tail_port [$block findBTerm "$SCAN_OUT_PORT\[$port_index\]"]
         set tail_load $tail_port
         set port_driver [[$tail_port getNet] getFirstOutput]
-        if {$port_driver ne "NULL" && [string match "sg13g2_buf_*" [[[$port_driver getInst] getMaster] getName]]} {
+        while {$port_driver ne "NULL" && [string match "sg13g2_buf_*" [[[$port_driver getInst] getMaster] getName]]} {
             set tail_load [[$port_driver getInst] findITerm A]
+            set port_driver [[$tail_load getNet] getFirstOutput]
         }
         if {[[$tail_load getNet] getName] ne [[[$last findITerm Q] getNet] getName]} {
             error "chain $port_index: scan_out is not on its last register"
