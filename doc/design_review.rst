@@ -152,3 +152,68 @@ Release 1.2 was reviewed before release 1.3 was planned. The findings and their 
      - minor
      - The links stay as they are until the next change that opens every layer, since release 1.3 may change metal only. The integration notes say so.
      - ``doc/integration.rst``, Release 1.3.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was reviewed before release 1.4 was planned. The findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The estimate of release 1.3 landed after trial runs of the stage's scripts, so the history did not show that the goals came before the layout.
+     - minor
+     - The estimate and goals of release 1.4 are commit 2b5e71a, before any layout run with the 1.4 settings. The two analysis runs behind it built a clock tree and a placement on release 1.0's placed partition.
+     - ``runs/24_release_1_4.rst`` and the commit history of ``signoff/trk_group_lp.toml``.
+   * - G2
+     - ``make -n signoff`` started real sign-off runs, because make runs a recipe line that names ``$(MAKE)`` even under ``-n``.
+     - moderate
+     - The lanes' line names its sub-makes through ``SUBMAKE``, so a dry run only prints it (a8da511).
+     - ``make -n signoff`` in the working build started no sign-off run.
+   * - G3
+     - The ``late_flags`` case takes its earlier record from dump bank 0 only, and the 1.3 bench's runs take 40 to 50 s against the 40 s that the sign-off's help asks for.
+     - minor
+     - None: the bench is locked. Both stay listed in the README. Release 1.4's gated clocks make the bench's runs slower still (64 s at the top).
+     - The sign-off's bench check, which notes the time.
+   * - G4
+     - CI took 27.0 min against an aim of about 20 min.
+     - moderate
+     - CI runs its layout steps beside the sign-off runs and drops steps that others repeat. The README names what it leaves out.
+     - CI on four cores, 20.0 min, 17 of 17 steps.
+
+Review of the release 1.4 change
+--------------------------------
+
+The RTL change of release 1.4 (plan, Clock gating of holding registers) was reviewed against the requirements and the plan. The review ran release 1.3 and 1.4 in lockstep in the same testbench, comparing 193 register banks and the ports every cycle over all eleven runs of the top and both runs of the partition, with no difference while ``test_mode`` is low, and it caught a planted fault. It found no fault of function. The findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Seven gates take their enable partly from registers of the other core clock: the spine's ``u_write_issue_gate`` and ``u_read_issue_gate`` and the four gates of ``trk_phase_advance`` read the host's axi_clk registers, and the host's ``u_rdata_gate`` reads ``u_spine.host_read_done`` on core_clk.
+     - minor
+     - None in the RTL. core_clk and axi_clk are synchronous and timed both ways (Clocks), and these enables were multiplexer selects on the same paths in release 1.3. The plan now names them.
+     - The sign-off's slack check of ``madoc_trk_lp`` (run T10), which passes. The review's own timing of the routed top read gate setup of 1.83 to 5.16 ns at the slow corner and hold of 0.47 to 1.00 ns at the fast one.
+   * - P2
+     - Six enables are deeper than the plan's few levels of logic, up to 15 levels (``u_return_high_gate``, 1.73 ns of slack), and the event queue's ``candidate_*`` keeps its multiplexer for an enable of the same depth.
+     - minor
+     - The plan now gives the deepest enables and their slack. They are the block's worst gate checks, and the review's timing of the routed top read 1.73 ns of slack on the deepest.
+     - The sign-off's slack check of ``madoc_trk_lp`` (run T10).
+   * - P3
+     - The top's hold cells rose from 1,074 (1.35% of its standard-cell area) to 1,623 (2.58%), on scan data pins between gated and free-running neighbours and on some functional data pins.
+     - minor
+     - None against the limit of 8%. The run record gives the figure.
+     - ``make targets-lp`` (levels), ``runs/24_release_1_4.rst``.

@@ -435,6 +435,10 @@ In the partition, the correlator rings take 24.3 mW of the 38.35 mW. Each engine
 
 .. include:: power/madoc_trk_t9.rst
 
+Release 1.4's partition, by the same script from its sign-off run (G9), follows. The top's tables of release 1.4 are not written yet, because the script takes the partitions' power from a passed partition run and G9 ends on a missed goal.
+
+.. include:: power/trk_group_g9.rst
+
 Clock gating of holding registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -444,10 +448,12 @@ The enable must reach the gate's latch before the rising edge at the gate, which
 
 In both test modes ``test_mode`` holds every gate open, so scan shift reaches every register and the chains keep their lengths.
 
+Seven gates take part of their enable from the other of the two synchronous core clocks: the spine's write and read issue gates and the four gates of the phase advance read the host's axi_clk registers, and the host's read data gate reads the spine's ``host_read_done`` on core_clk. Both clocks are timed both ways, and these enables were multiplexer selects on the same paths before. Six enables run through 11 to 15 levels of logic, the deepest being the loop engine's return gate, with 1.73 ns of slack at the slow corner in the review's timing of the routed top.
+
 Clock tree and placement of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The leaves of both levels' trees are built for a slew of 180 ps at the slow corner instead of the libraries' 84 ps, and a sink cluster may span 100 um. A leaf then drives its eight registers with ``sg13g2_buf_2`` where it took ``sg13g2_buf_4``, and the partition's tree needs 1,069 cells instead of 1,537. Sign-off limits the slew at the registers to 150 ps at the typical corner, where 180 ps at the slow corner reads about 110 ps.
+The leaves of both levels' trees are built for a slew of 200 ps at the slow corner instead of the libraries' 84 ps, and a sink cluster may span 100 um. A leaf then drives its eight registers with ``sg13g2_buf_2`` where it took ``sg13g2_buf_4``, and the partition's tree needs 1,084 cells instead of 1,537 (run G9). Sign-off limits the slew at the registers to 150 ps at the typical corner, where the partition reads 112.4 ps (run G9). Most of the tree's power is the switching of the registers' clock pins and of its wires, which the leaf cell does not change, so the tree draws 7.18 mW where it drew 8.46 mW.
 
 The faster tree brings the registers' mean arrival in earlier than the SRAMs' own feed from the root can follow, so the scheduled offsets of -1.0 ns would shrink to about -0.6 ns. A delay cell (``sg13g2_dlygate4sd1_1``) ahead of the register tree restores them. It is placed at the root and toggles once a cycle, so it costs almost nothing.
 

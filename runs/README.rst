@@ -256,3 +256,23 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - 713,589 cells (30,420 in spares, 8 of them used), none added, removed, moved or resized
      - ``23_release_1_3.rst``
+   * - G9
+     - trk_group
+     - release 1.4: clock gates on holding registers, leaves for 200 ps, chains at final places, signed off as ``trk_group_lp`` (FAIL on the power goal, 36.35 against 36.3 mW)
+     - +0.799
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 522,242 (13,252 in spares)
+     - ``24_release_1_4.rst``
+   * - T10
+     - madoc_trk
+     - release 1.4 with G9, signed off as ``madoc_trk_lp`` (FAIL on the cell-area and placed-cell goals and on the level check)
+     - +0.654
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 676,439 (33,131 in spares)
+     - ``24_release_1_4.rst``

@@ -75,6 +75,25 @@ madoc_trk_eco3,setup_slack_ns,0.942938
 madoc_trk_eco3,synth_cells,28049
 madoc_trk_eco3,timed_endpoints,29808
 madoc_trk_eco3,wire_length_um,3.18414e+06
+madoc_trk_lp,bench_channels_tracking,24
+madoc_trk_lp,bench_cycles,231726
+madoc_trk_lp,bench_engine_msps,44.338
+madoc_trk_lp,bench_records,136
+madoc_trk_lp,bench_tracking_from_ns,1.49508e+06
+madoc_trk_lp,bench_tracking_to_ns,1.70765e+06
+madoc_trk_lp,cell_area_um2,676439
+madoc_trk_lp,core_area_um2,8.79493e+06
+madoc_trk_lp,die_area_um2,8.97354e+06
+madoc_trk_lp,excepted_endpoints,72
+madoc_trk_lp,exceptions,14
+madoc_trk_lp,hold_slack_ns,0.088163
+madoc_trk_lp,max_delays_ns,12.518
+madoc_trk_lp,period_ns,7.518
+madoc_trk_lp,power_mw,164.327
+madoc_trk_lp,setup_slack_ns,0.654158
+madoc_trk_lp,synth_cells,21871
+madoc_trk_lp,timed_endpoints,29950
+madoc_trk_lp,wire_length_um,2.99848e+06
 trk_group,bench_channels_tracking,24
 trk_group,bench_cycles,231726
 trk_group,bench_engine_msps,44.338
@@ -113,3 +132,22 @@ trk_group_eco2,setup_slack_ns,0.980423
 trk_group_eco2,synth_cells,15913
 trk_group_eco2,timed_endpoints,24615
 trk_group_eco2,wire_length_um,1.41116e+06
+trk_group_lp,bench_channels_tracking,24
+trk_group_lp,bench_cycles,231726
+trk_group_lp,bench_engine_msps,44.338
+trk_group_lp,bench_records,136
+trk_group_lp,bench_tracking_from_ns,1.49508e+06
+trk_group_lp,bench_tracking_to_ns,1.70765e+06
+trk_group_lp,cell_area_um2,522242
+trk_group_lp,core_area_um2,1.39333e+06
+trk_group_lp,die_area_um2,1.44463e+06
+trk_group_lp,excepted_endpoints,8
+trk_group_lp,exceptions,8
+trk_group_lp,hold_slack_ns,0.104268
+trk_group_lp,max_delays_ns,5
+trk_group_lp,period_ns,7.518
+trk_group_lp,power_mw,36.3537
+trk_group_lp,setup_slack_ns,0.798507
+trk_group_lp,synth_cells,15514
+trk_group_lp,timed_endpoints,24623
+trk_group_lp,wire_length_um,1.40314e+06
