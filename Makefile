@@ -27,7 +27,7 @@ TOP_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BU
         check-floorplan check-floorplan-top check-clocks check-flat-timing check-views \
         check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance ci-flow \
         equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco eco3-tree synth-eco3 eco3-connections metal-top final-top-eco3 views-top-eco3 scan-description-eco3 masks-eco3 targets-eco3 checks-eco3 pictures-eco3 picture-eco3 check-spares-eco3 \
-        power-tables power-tables-cases scan-description-lp masks-lp check-spares-lp chain-links-lp power-tables-lp targets-lp checks-lp lp-tree synth-lp-group synth-lp-top final-lp-group views-lp-group final-lp-top views-lp-top         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
+        power-tables power-tables-cases pictures-lp scan-description-lp masks-lp check-spares-lp chain-links-lp power-tables-lp targets-lp checks-lp lp-tree synth-lp-group synth-lp-top final-lp-group views-lp-group final-lp-top views-lp-top         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
 
 all: place-group place-top
 
@@ -1205,6 +1205,11 @@ pictures-eco3: final-top-eco3
 picture-eco3: export PICTURE_AREA = 3100 150 3800 750
 picture-eco3:
 	$(call picture,placement,$(ECO3_TOP)/final/madoc_trk.def,$(ECO2_GROUP_LEF),doc/madoc_trk_eco3.png,1200)
+
+# both routed levels of release 1.4
+pictures-lp: final-lp-group final-lp-top
+	$(call picture,routed,$(LP_GROUP)/final/trk_group.def,,doc/trk_group_lp_routed.png,600)
+	$(call picture,routed,$(LP_TOP)/final/madoc_trk.def,$(LP_GROUP_LEF),doc/madoc_trk_lp_routed.png,1600)
 
 # delay and transition of the spare candidates into one lattice pitch at the slow corner
 spare-drive:
