@@ -435,9 +435,11 @@ In the partition, the correlator rings take 24.3 mW of the 38.35 mW. Each engine
 
 .. include:: power/madoc_trk_t9.rst
 
-Release 1.4's partition, by the same script from its sign-off run (G9), follows. The top's tables of release 1.4 are not written yet, because the script takes the partitions' power from a passed partition run and G9 ends on a missed goal.
+Release 1.4's levels, by the same script from their sign-off runs (G9 and T10), follow. In the top, the loop engine's registers now draw 6.90 mW where they drew 15.33 mW, and the spine's stations, which still load every cycle, are the largest banks left. Some banks of the event queue (``strong_epoch_latest``, ``strong_epoch_previous``, ``known``) load under a decode that is seldom high but is not a plain enable in the RTL, so they stay on a free clock in this release.
 
 .. include:: power/trk_group_g9.rst
+
+.. include:: power/madoc_trk_t10.rst
 
 Clock gating of holding registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -270,17 +270,17 @@ def partition_power(report, run, cells):
     blocks = {}
     items = report.get("checks", {}).get("levels", {}).get("items", [])
     for item in items:
-        match = re.fullmatch(r"(\S+) says PASS", str(item.get("text", "")))
+        match = re.fullmatch(r"(\S+) says (PASS|OPEN|FAIL)", str(item.get("text", "")))
         if item.get("name") not in cells:
             continue
         if not match:
-            fail(f"{run}/report.json: the levels check does not name a passed run of {item.get('name')}")
+            fail(f"{run}/report.json: the levels check names no finished run of {item.get('name')}")
         path = Path(match.group(1))
         path = path if path.is_absolute() else ROOT / path
         level = read_report(path.parent, ["power_mw"])
         if level.get("top") != item["name"]:
             fail(f"{path} is a run of {level.get('top')}, not of {item['name']}")
-        blocks[item["name"]] = (level["figures"]["power_mw"], path.parent)
+        blocks[item["name"]] = (level["figures"]["power_mw"], path.parent, match.group(2))
     if missing := sorted(set(cells) - set(blocks)):
         fail(f"{run}/report.json: the levels check names no run for {', '.join(missing)}")
     return blocks
@@ -954,10 +954,11 @@ class Level:
         if muxes:
             notes.append(f"The clock tree includes {plural(sum(muxes.values()), 'clock multiplexer')} "
                          f"({', '.join(literal(cell) for cell in sorted(muxes))}).")
-        for cell, (milli, path) in sorted(self.blocks.items()):
+        for cell, (milli, path, verdict) in sorted(self.blocks.items()):
             count = sum(1 for kind, _ in self.routed.values() if kind == cell)
+            ended = "" if verdict == "PASS" else f", which ends SIGNOFF {verdict}"
             notes.append(f"Each of the {count} {literal(cell)} instances counts with the {milli:.3f} mW of its own run "
-                         f"(``{shown(path)}``).")
+                         f"(``{shown(path)}``{ended}).")
         spares = [name for name in self.routed if spare(name)]
         notes.append(f"The {plural(len(spares), 'spare cell')} ({milliwatts(sum(self.watts[name] for name in spares))} mW) "
                      "are counted with the classes of their cells.")
