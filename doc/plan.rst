@@ -457,6 +457,6 @@ Clock tree and placement of release 1.4
 
 The leaves of both levels' trees are built for a slew of 200 ps at the slow corner instead of the libraries' 84 ps, and a sink cluster may span 100 um. A leaf then drives its eight registers with ``sg13g2_buf_2`` where it took ``sg13g2_buf_4``, and the partition's tree needs 1,084 cells instead of 1,537 (run G9). Sign-off limits the slew at the registers to 150 ps at the typical corner, where the partition reads 112.4 ps (run G9). Most of the tree's power is the switching of the registers' clock pins and of its wires, which the leaf cell does not change, so the tree draws 7.18 mW where it drew 8.46 mW.
 
-The faster tree brings the registers' mean arrival in earlier than the SRAMs' own feed from the root can follow, so the scheduled offsets of -1.0 ns would shrink to about -0.6 ns. A delay cell (``sg13g2_dlygate4sd1_1``) ahead of the register tree restores them. It is placed at the root and toggles once a cycle, so it costs almost nothing.
+The faster tree brings the registers' mean arrival in earlier than the SRAMs' own feed from the root can follow, so the scheduled offsets of -1.0 ns would shrink to about -0.6 ns. A delay cell (``sg13g2_dlygate4sd1_1``) ahead of the partition's register tree restores them. The top's SRAMs keep their offsets without one, because the top's tree is later behind the partitions' latency (run T10). It is placed at the root and toggles once a cycle, so it costs almost nothing.
 
 Placement removes the synthesis buffers before the first placement, and timing-driven placement weights nets by slack without buffering. Repair then buffers at the final places only.

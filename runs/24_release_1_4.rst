@@ -69,7 +69,7 @@ Decap follows the plan's rule at the estimated power: 0.945 nF in the partition 
 Runs
 ----
 
-Both levels were laid out from synthesis of the 1.4 copy (``make final-lp-group views-lp-group final-lp-top views-lp-top``, eight threads a stage), and each took about seven minutes to GDS. Every stage after the estimate is recorded here, in order.
+Both levels were laid out from synthesis of the 1.4 copy (``make final-lp-group views-lp-group final-lp-top views-lp-top``, eight threads a stage), the partition in about seven minutes to GDS and the top in about twelve. Every stage after the estimate is recorded here, in order.
 
 * The first partition (leaves for 180 ps) routed clean with +1.28 ns of setup slack, but its SRAM clocks led the registers' mean arrival by only 0.58 to 0.66 ns against the planned 1.0 ns. The faster tree brought the registers in at 1.18 ns, and the SRAMs' own feed from the root could not come earlier. ``flow/lp/cts.tcl`` now puts a delay cell ahead of the register tree until every SRAM leads by the planned offset; a ``sg13g2_dlygate4sd3_1`` overshot to -1.43 ns and the smaller ``sg13g2_dlygate4sd1_1`` gave -0.94 to -1.04 ns.
 * The spare check failed on both levels at release 1.2's lattice radius of 160 um: the partition's clusters spread up to 71 um from their sites where rows are full, and a placed cell lay 203.9 um from a complete cluster (213.2 um at the top). Three variants on the routed partition gave 188.4 um at 150 um, 177.1 um at 140 um and 203.9 um at 160 um with more room asked of each site, so release 1.4 uses 150 um. The first attempt set the radius as a target-specific make variable, which reached release 1.2's spare stage through the prerequisites of the 1.4 top's pin source and rebuilt release 1.2's spares at 150 um in the working build. The stage was stopped, the 1.4 rules got their own variable, and releases 1.2 and 1.3 were rebuilt; every DEF of releases 1.0 to 1.3 again equals run R3's byte for byte.
