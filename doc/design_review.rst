@@ -186,7 +186,7 @@ Release 1.3 was reviewed before release 1.4 was planned. The findings and their 
      - CI took 27.0 min against an aim of about 20 min.
      - moderate
      - CI runs its layout steps beside the sign-off runs and drops steps that others repeat. The README names what it leaves out.
-     - CI on four cores, 20.0 min, 17 of 17 steps.
+     - CI on four cores from a fresh clone of a9ebd06, 20.6 min, 17 of 17 steps.
 
 Review of the release 1.4 change
 --------------------------------

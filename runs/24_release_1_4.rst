@@ -156,4 +156,4 @@ The reset simulation of the 1.4 copy (3 runs), the scan shift simulation of both
 
 The bound is each chain's strip width, the widest run of bands without one of its registers, and two bands. The top's chains 16 and 17 are long because their strips hold the spine band's stations, which stand up to 1.2 mm apart along the band, so a walk in bands crosses the band more than once.
 
-Not run in this session: ``make signoff`` from a clean checkout with all eight configurations, ``signoff run --release`` on both 1.4 configurations, CI on the final commit. The 1.4 power tables of both levels are in the plan's Power section; the script now takes a partition's power from its run whatever that run's verdict, and says the verdict.
+CI ran from a fresh clone of a9ebd06 with an empty HOME on four cores and passed 17 of 17 steps in 20.6 min (bench_top 787 s, bench_group 299 s, place_top 209 s, bench_lp 51 s). Not run in this session: ``make signoff`` from a clean checkout with all eight configurations, and ``signoff run --release`` on both 1.4 configurations. The 1.4 power tables of both levels are in the plan's Power section; the script now takes a partition's power from its run whatever that run's verdict, and says the verdict.
