@@ -75,6 +75,7 @@ Both levels were laid out from synthesis of the 1.4 copy (``make final-lp-group 
 * The spare check failed on both levels at release 1.2's lattice radius of 160 um: the partition's clusters spread up to 71 um from their sites where rows are full, and a placed cell lay 203.9 um from a complete cluster (213.2 um at the top). Three variants on the routed partition gave 188.4 um at 150 um, 177.1 um at 140 um and 203.9 um at 160 um with more room asked of each site, so release 1.4 uses 150 um. The first attempt set the radius as a target-specific make variable, which reached release 1.2's spare stage through the prerequisites of the 1.4 top's pin source and rebuilt release 1.2's spares at 150 um in the working build. The stage was stopped, the 1.4 rules got their own variable, and releases 1.2 and 1.3 were rebuilt; every DEF of releases 1.0 to 1.3 again equals run R3's byte for byte.
 * The chains were first stitched after the first global placement, as in earlier releases, and timing-driven placement then moved their registers: the 1.2 and 1.3 partition had links of up to 1,460.9 um (``scripts/chain_links.py`` fails on it, chains 0 and 3 above their bounds). ``flow/lp/place.tcl`` now deals each domain's registers into strips again and walks them at their final places, and removes the buffers that repair had put on the old links.
 * The first full sign-off of the partition with leaves for 180 ps read 36.47 mW against the goal of 36.3 mW. The clock tree had dropped from 8.46 to 7.28 mW, less than the analysis run's 19%, because most of the tree's power is the switching of the registers' clock pins and wires (4.59 mW), which a smaller leaf cell does not change. Leaves for 200 ps took the tree to 7.18 mW and the partition to 36.35 mW (run G9), still 0.05 mW over the goal.
+* A second full run of ``trk_group_lp`` with the pending row and the recorded figures ended SIGNOFF OPEN: 30 checks passed, ``record`` equal, the power goal open. Its mutants were 28 of 30 (survivors 22 and 24, as in release 1.0) and 19 of 20 control mutants (survivor 109 on ``u_dump_store.write_collision``). The top was not run again, so its level check still reads G9's FAIL.
 * The top's first placement stopped in the chain walk: its ``scan_out`` ports sit behind two buffers, and the walk looked through one. It now follows every buffer.
 * The top's sign-off (run T10, with ``--record``) met the power goal and missed the estimate's goals on cell area (676,439 against 660,000 um2) and placed cells (33,213 against 32,800). Its level check fails because it reads G9's verdict. The partition's figures were recorded by a run of the checks that give them (``--only ... --record``).
 
