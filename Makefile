@@ -760,15 +760,21 @@ synth-lp-top: $(LP_TOP_NETLIST)
 $(eval $(call layout_level_lp,lp/group_route,trk_group,$(LP_GROUP_NETLIST),$(GROUP_SDC),,,,,5_cts,6_route,trk_group_lp,$(BUILD)/group))
 lp_group_env = $($(BUILD)/lp/group_route/env) FLOW_RESULTS=$(LP_GROUP)
 
-# Release 1.4's rows are fuller where clusters land, so that at release 1.2's radius of 160 um its
-# clusters spread up to 71 um from their sites and a placed cell lay 203.9 um from the nearest
-# complete cluster. At 150 um the spread stays under 50 um and every cell within 190 um.
-LP_SPARE_RADIUS := 150
-lp_spare_grid = python3 scripts/spare_grid.py --radius $(LP_SPARE_RADIUS) $(SPARE_ROOM) --lef $(KIT_LEFS) $(3) --def $(1) --tcl $(2) $(4) \
+# Release 1.4's clusters stand where the logic is. Sites are chosen greedily until every placed
+# cell lies within 170 um of one, preferring sites whose rows hold room for a cluster; a lattice
+# covers empty rows too, and at a radius of 150 um it took 110 clusters at the top and 44 in the
+# partition (runs T10 and G9), against 80 and 40 (runs T11 and G10).
+LP_SPARE_RADIUS := 170
+LP_SPARE_COVER := --cover --share 0.7
+# At the top, rows beside the SRAMs are full of logic, and a cluster at a site short of fill spread
+# up to 66 um from it, which left a cell 203.8 um from a complete cluster. There such a site counts
+# only the cells within 100 um.
+LP_TOP_SPARE_SPREAD := --spread 70
+lp_spare_grid = python3 scripts/spare_grid.py $(LP_SPARE_COVER) --radius $(LP_SPARE_RADIUS) $(SPARE_ROOM) --lef $(KIT_LEFS) $(3) --def $(1) --tcl $(2) $(4) \
     > $(2:.tcl=.txt) || { cat $(2:.tcl=.txt); exit 1; }
 
 $(LP_GROUP)/clusters.sha256: $(LP)/group_route/7_final.odb FORCE
-	$(call digest_settings,$(LP)/group_route/final/trk_group.def scripts/spare_grid.py,$(LP_SPARE_RADIUS) $(SPARE_ROOM) $(SPARE_GROUP_SITES))
+	$(call digest_settings,$(LP)/group_route/final/trk_group.def scripts/spare_grid.py,$(LP_SPARE_COVER) $(LP_SPARE_RADIUS) $(SPARE_ROOM) $(SPARE_GROUP_SITES))
 $(LP_GROUP)/clusters.tcl: $(LP_GROUP)/clusters.sha256
 	$(call lp_spare_grid,$(LP)/group_route/final/trk_group.def,$@,,$(SPARE_GROUP_SITES))
 $(LP_GROUP)/7_final.sha256: $(LP_GROUP)/clusters.tcl FORCE
@@ -797,9 +803,9 @@ $(eval $(call layout_level_lp,lp/top_route,madoc_trk,$(LP_TOP_NETLIST),$(TOP_SDC
 lp_top_env = $($(BUILD)/lp/top_route/env) FLOW_RESULTS=$(LP_TOP)
 
 $(LP_TOP)/clusters.sha256: $(LP)/top_route/7_final.odb FORCE
-	$(call digest_settings,$(LP)/top_route/final/madoc_trk.def $(LP_GROUP_LEF) scripts/spare_grid.py,$(LP_SPARE_RADIUS) $(SPARE_ROOM) $(SPARE_TOP_SITES))
+	$(call digest_settings,$(LP)/top_route/final/madoc_trk.def $(LP_GROUP_LEF) scripts/spare_grid.py,$(LP_SPARE_COVER) $(LP_SPARE_RADIUS) $(SPARE_ROOM) $(SPARE_TOP_SITES) $(LP_TOP_SPARE_SPREAD))
 $(LP_TOP)/clusters.tcl: $(LP_TOP)/clusters.sha256
-	$(call lp_spare_grid,$(LP)/top_route/final/madoc_trk.def,$@,$(LP_GROUP_LEF),$(SPARE_TOP_SITES))
+	$(call lp_spare_grid,$(LP)/top_route/final/madoc_trk.def,$@,$(LP_GROUP_LEF),$(SPARE_TOP_SITES) $(LP_TOP_SPARE_SPREAD))
 $(LP_TOP)/7_final.sha256: $(LP_TOP)/clusters.tcl FORCE
 	$(call digest,$(LP)/top_route/7_final.odb $(LP_TOP)/clusters.tcl $(TOP_SDC) $(FLOW_COMMON) flow/madoc_trk.tcl flow/madoc_trk_lp.tcl \
 	    flow/spares.tcl $(LP_GROUP_LEF) $(LP_GROUP_TIMING))
@@ -886,10 +892,10 @@ chain-links-lp: $(SCAN_DESCRIPTION_LP_GROUP) $(SCAN_DESCRIPTION_LP)
 power-tables-lp:
 	python3 scripts/power_tables.py --level trk_group --run $(SIGNOFF_OUT)/trk_group_lp \
 	    --synth $(LP_GROUP_NETLIST) --routed $(LP_GROUP)/final/trk_group.v \
-	    --title "trk_group, release 1.4, run G9" --out $(POWER_TABLES)/trk_group_g9.rst
+	    --title "trk_group, release 1.4, run G10" --out $(POWER_TABLES)/trk_group_g10.rst
 	python3 scripts/power_tables.py --level madoc_trk --run $(SIGNOFF_OUT)/madoc_trk_lp \
 	    --synth $(LP_TOP_NETLIST) --routed $(LP_TOP)/final/madoc_trk.v \
-	    --title "madoc_trk, release 1.4, run T10" --out $(POWER_TABLES)/madoc_trk_t10.rst
+	    --title "madoc_trk, release 1.4, run T11" --out $(POWER_TABLES)/madoc_trk_t11.rst
 
 # the project's own checks on both 1.4 levels, against their own sign-off runs
 lp_checks = GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group_lp TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk_lp \

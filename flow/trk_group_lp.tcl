@@ -10,7 +10,13 @@ set level trk_group
 # the tree's power from 8.46 to 7.28 mW, 0.17 mW short of the goal; 200 ps cuts it further. Sign-off
 # allows 150 ps at the typical corner.
 set CTS_MAX_SLEW 0.2
-set CTS_CLUSTER_DIAMETER 100
+# Leaves take up to 12 registers within 150 um. On run G9's placement the clock cells drew 6.53 mW
+# at the slow corner with 8 registers within 100 um, and 5.81 mW with 12 within 150 um, from 973
+# clock cells in place of 1,084: fewer leaves mean fewer levels above them, while the registers'
+# own pins and leaf wires stay. The register arrivals then spread over 0.18 ns against 0.08 ns,
+# well inside the specification's 0.7 ns across partitions.
+set CTS_CLUSTER_SIZE 12
+set CTS_CLUSTER_DIAMETER 150
 # The faster tree needs delay cells ahead of it to keep the SRAMs' planned offset.
 set CTS_TREE_DELAY sg13g2_dlygate4sd1_1
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Places the spare clusters of a routed level on a diamond lattice over its standard-cell rows.
+"""Places the spare clusters of a routed level on a diamond lattice over its standard-cell rows,
+or, with --cover, at sites chosen to reach every placed cell.
 
 The lattice holds a point every 2R along a row of points, with rows R apart and every second row
 shifted by R, so that every point of the plane lies within R (Manhattan) of a lattice point. A
@@ -172,6 +173,47 @@ def clusters(rows, intervals, radius, origin, margin):
     return list(placed.values())
 
 
+def covering_sites(cells, intervals, radius, margin, step, row_step, room, needed, share, spread):
+    """Chooses sites among the rows until every placed cell lies within radius of one, greedily.
+
+    Candidates stand every step um along every row_step-th row, clear of the macros by the margin.
+    A candidate whose rows lack the fill that a cluster needs counts only the cells within radius
+    less spread, since its cluster's cells land farther out. Each round takes the candidate that
+    reaches the most cells not yet reached, unless one with room reaches at least share of that
+    many, which is then taken. A tie goes to the first in row order, so that the choice repeats
+    exactly.
+    """
+    centres = numpy.array([(x, y) for _, _, x, y in cells])
+    bins = numpy.unique(numpy.round(centres / 5.0) * 5.0, axis=0)
+    candidates = []
+    for left, right, y in sorted(intervals, key=lambda i: (i[2], i[0])):
+        x = left + margin
+        while x <= right - margin:
+            candidates.append((x, y))
+            x += step
+    rows_y = sorted({y for _, y in candidates})
+    kept_rows = set(rows_y[row_step // 2::row_step])
+    candidates = numpy.array([c for c in candidates if c[1] in kept_rows])
+    if not len(candidates):
+        sys.exit("spare_grid: no candidate site")
+    roomy = numpy.array([room is None or room.area(x, y, 16.0, 2) >= needed for x, y in candidates])
+    limit = numpy.where(roomy, radius, radius - spread)
+    reach = (numpy.abs(candidates[:, None, 0] - bins[None, :, 0]) + numpy.abs(candidates[:, None, 1] - bins[None, :, 1])) <= limit[:, None]
+    open_bins = numpy.ones(len(bins), dtype=bool)
+    chosen = []
+    while open_bins.any():
+        gains = reach[:, open_bins].sum(axis=1)
+        best = int(numpy.argmax(gains))
+        best_roomy = int(numpy.argmax(numpy.where(roomy, gains, -1)))
+        if roomy[best_roomy] and gains[best_roomy] >= share * gains[best]:
+            best = best_roomy
+        if gains[best] == 0:
+            sys.exit(f"spare_grid: {int(open_bins.sum())} cell positions lie beyond {radius:g} um of every candidate")
+        chosen.append(tuple(candidates[best]))
+        open_bins &= ~reach[best]
+    return chosen
+
+
 def worst_distance(cells, sites):
     centres = numpy.array([(x, y) for _, _, x, y in cells])
     distance = numpy.full(len(centres), numpy.inf)
@@ -194,6 +236,14 @@ def main():
     parser.add_argument("--shift", type=float, default=40.0, help="farthest move of a site towards room, in um")
     parser.add_argument("--bound", type=float, default=175.0, help="distance from a cell to a site that a move may not exceed")
     parser.add_argument("--search", action="store_true", help="report every origin on a quarter-radius step")
+    parser.add_argument("--cover", action="store_true",
+                        help="choose sites with room that reach every placed cell within the radius, in place of the lattice")
+    parser.add_argument("--step", type=float, default=10.0, help="candidate pitch along a row with --cover, in um")
+    parser.add_argument("--row-step", type=int, default=5, help="every how many rows a candidate row stands with --cover")
+    parser.add_argument("--spread", type=float, default=0.0,
+                        help="with --cover, how much less a site short of fill reaches, in um")
+    parser.add_argument("--share", type=float, default=0.8,
+                        help="with --cover, least share of the best reach at which a site with room is preferred")
     parser.add_argument("--tcl")
     args = parser.parse_args()
 
@@ -212,8 +262,14 @@ def main():
                 print(f"origin {origin[0]:7.1f} {origin[1]:7.1f}  clusters {len(found):4d}  worst {worst:7.1f} um")
         return
 
-    found = clusters(rows, intervals, args.radius, args.origin, args.margin)
-    entries = [(f"c{index:02d}", "grid", site) for index, (_, site) in enumerate(sorted(found, key=lambda f: (f[1][1], f[1][0])))]
+    room = Room(rows, fills, 0.48) if args.room else None
+    if args.cover:
+        own = [cell for cell in cells if not cell[0].startswith("spare_")]
+        found = covering_sites(own, intervals, args.radius, args.margin, args.step, args.row_step, room, args.room, args.share, args.spread)
+        entries = [(f"c{index:02d}", "cover", site) for index, site in enumerate(sorted(found, key=lambda f: (f[1], f[0])))]
+    else:
+        found = clusters(rows, intervals, args.radius, args.origin, args.margin)
+        entries = [(f"c{index:02d}", "grid", site) for index, (_, site) in enumerate(sorted(found, key=lambda f: (f[1][1], f[1][0])))]
     for extra in args.extra:
         name, patterns = extra.split("=", 1)
         wanted = re.compile("|".join(re.escape(p).replace(r"\*", ".*") for p in patterns.split(",")) + "$")
@@ -226,12 +282,14 @@ def main():
         print(f"{entries[-1][0]} beside {name}: centroid of {len(members)} registers at {centre[0]:.1f} {centre[1]:.1f}")
 
     if args.room:
-        room = Room(rows, fills, 0.48)
         short = sum(room.area(*site, 16.0, 2) < args.room for _, _, site in entries)
         moved = roomy_sites(entries, cells, intervals, room, args.room, args.shift, args.margin, args.bound)
         print(f"{short} sites short of {args.room:g} um2 of fill, {len(moved)} moved by up to {max(moved, default=0):.1f} um")
     worst, cell = worst_distance(cells, [site for _, _, site in entries])
-    print(f"{len(entries)} clusters, radius {args.radius:g} um, origin {args.origin[0]:g} {args.origin[1]:g}")
+    if args.cover:
+        print(f"{len(entries)} clusters, sites chosen to reach every placed cell within {args.radius:g} um")
+    else:
+        print(f"{len(entries)} clusters, radius {args.radius:g} um, origin {args.origin[0]:g} {args.origin[1]:g}")
     print(f"worst distance from a placed cell to a cluster site {worst:.1f} um ({cell})")
     if args.tcl:
         with open(args.tcl, "w") as out:

@@ -210,6 +210,136 @@ append clock_summary "SRAM offsets from the mean:\n  [join $offsets "\n  "]\n"
 append clock_summary $align_summary
 puts $clock_summary
 
+# chains by clock leaf
+# A chain link between registers on different leaves of the tree sees their skew at its scan
+# input, and placement-ordered links are too short to cover it, so hold repair pads them. With
+# SCAN_LEAF_ORDER, each chain keeps its registers and its scan_in and scan_out ends, but takes
+# them leaf by leaf: the leaves in the order in which the placement walk first meets them, and
+# each leaf's registers in walk order. Buffers that served only the old links are removed.
+proc scan_successor {net} {
+    # the register whose scan input this net reaches, directly or through buffers
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found [list $inst $iterm]
+        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                lappend found {*}[scan_successor $out]
+            }
+        }
+    }
+    return $found
+}
+proc scan_tail {net} {
+    # the port, or the first buffer towards it, that a chain's last register drives
+    foreach bterm [$net getBTerms] {
+        if {[string match "$::SCAN_OUT_PORT*" [$bterm getName]]} {
+            return $bterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL" && [scan_tail $out] ne ""} {
+                return $iterm
+            }
+        }
+    }
+    return ""
+}
+if {[info exists SCAN_LEAF_ORDER] && $SCAN_LEAF_ORDER} {
+    set regrouped 0
+    set cross_before 0
+    set cross_after 0
+    foreach bterm [$block getBTerms] {
+        if {![string match "$SCAN_IN_PORT*" [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set members {}
+        set heads [scan_successor [$bterm getNet]]
+        if {[llength $heads] != 1} {
+            continue
+        }
+        set head_net [[lindex $heads 0 1] getNet]
+        set net $head_net
+        while {1} {
+            set next [scan_successor $net]
+            if {[llength $next] == 0} {
+                break
+            }
+            if {[llength $next] > 1} {
+                error "scan: [$net getName] reaches [llength $next] scan inputs"
+            }
+            set inst [lindex $next 0 0]
+            lappend members $inst
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {[llength $members] < 2} {
+            continue
+        }
+        set tail [scan_tail $net]
+        if {$tail eq ""} {
+            error "scan: the chain from [$bterm getName] does not end at a scan_out port"
+        }
+        set leaves {}
+        set previous_leaf ""
+        foreach inst $members {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            dict lappend leaves $leaf $inst
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+                incr cross_before
+            }
+            set previous_leaf $leaf
+        }
+        set ordered [concat {*}[dict values $leaves]]
+        incr cross_after [expr {[dict size $leaves] - 1}]
+        foreach inst $members {
+            [$inst findITerm SCD] disconnect
+        }
+        $tail disconnect
+        set previous $head_net
+        foreach inst $ordered {
+            [$inst findITerm SCD] connect $previous
+            set previous [[$inst findITerm Q] getNet]
+        }
+        $tail connect $previous
+        incr regrouped
+    }
+    # buffers left driving nothing
+    set removed 1
+    set buffers_removed 0
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+                continue
+            }
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} {
+                continue
+            }
+            set in [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            foreach net [list $out $in] {
+                if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr removed
+            incr buffers_removed
+        }
+    }
+    puts "scan: $regrouped chains taken leaf by leaf, links between leaves $cross_before -> $cross_after, $buffers_removed buffers removed"
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # timing with the tree
 set ::clock_tree_built 1
 read_constraints
