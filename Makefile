@@ -763,7 +763,7 @@ lp_group_env = $($(BUILD)/lp/group_route/env) FLOW_RESULTS=$(LP_GROUP)
 # Release 1.4's clusters stand where the logic is. Sites are chosen greedily until every placed
 # cell lies within 170 um of one, preferring sites whose rows hold room for a cluster; a lattice
 # covers empty rows too, and at a radius of 150 um it took 110 clusters at the top and 44 in the
-# partition (runs T10 and G9), against 80 and 40 (runs T11 and G10).
+# partition (runs T10 and G9), against 86 and 38 (runs T12 and G11).
 LP_SPARE_RADIUS := 170
 LP_SPARE_COVER := --cover --share 0.7
 # At the top, rows beside the SRAMs are full of logic, and a cluster at a site short of fill spread
@@ -892,10 +892,10 @@ chain-links-lp: $(SCAN_DESCRIPTION_LP_GROUP) $(SCAN_DESCRIPTION_LP)
 power-tables-lp:
 	python3 scripts/power_tables.py --level trk_group --run $(SIGNOFF_OUT)/trk_group_lp \
 	    --synth $(LP_GROUP_NETLIST) --routed $(LP_GROUP)/final/trk_group.v \
-	    --title "trk_group, release 1.4, run G10" --out $(POWER_TABLES)/trk_group_g10.rst
+	    --title "trk_group, release 1.4, run G11" --out $(POWER_TABLES)/trk_group_g11.rst
 	python3 scripts/power_tables.py --level madoc_trk --run $(SIGNOFF_OUT)/madoc_trk_lp \
 	    --synth $(LP_TOP_NETLIST) --routed $(LP_TOP)/final/madoc_trk.v \
-	    --title "madoc_trk, release 1.4, run T11" --out $(POWER_TABLES)/madoc_trk_t11.rst
+	    --title "madoc_trk, release 1.4, run T12" --out $(POWER_TABLES)/madoc_trk_t12.rst
 
 # the project's own checks on both 1.4 levels, against their own sign-off runs
 lp_checks = GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group_lp TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk_lp \

@@ -379,7 +379,7 @@ Count and pitch
 
 Every placed standard cell must lie within 200 um (Manhattan) of a complete cluster, measured from the cell's centre to the farthest cell of the cluster. The clusters stand on a diamond lattice of radius 160 um: a point every 320 um along a row, rows 160 um apart, and every second row shifted by 160 um, so that every point lies within 160 um of a lattice point. This covers an area with half the points of a square grid of the same reach, and leaves 40 um for the cluster's own spread and the moves below. ``scripts/spare_grid.py`` lays the lattice over the level's rows. A point on a macro, a partition or outside the rows moves to the nearest row site clear of them, or is dropped where that is more than 160 um away. A point whose block of rows (32 um by five rows) holds less than 300 um2 of fill moves, by up to 40 um, to the nearest place that does, but only while every placed cell stays within 175 um of a site. Extra clusters stand at the centroid of the registers named below. Of the lattice origins on quarter-radius steps, each level takes the one with the fewest sites that keeps every placed cell of its released layout within 170 um of a site (``spare_grid.py --search``).
 
-Release 1.4 places its clusters where its logic is, since a lattice covers empty rows as well and, at the radius of 150 um that release 1.4 first took, needed 110 clusters at the top and 44 in the partition (runs T10 and G9) while a cell of the top still lay 220.6 um from a complete cluster. ``spare_grid.py --cover`` takes candidate sites on every fifth row at a pitch of 10 um, clear of macros, and chooses them one at a time: each round takes the site that reaches the most placed cells not yet within 170 um of a chosen one, or a site with the 300 um2 of fill that a cluster needs where that reaches at least 70% as many. At the top, where rows beside the SRAMs are full of logic and a cluster at a site short of fill spread up to 66 um from it, such a site counts only the cells within 100 um (``--spread 70``). The extra clusters stand as before, and sites short of fill move towards room as before. The partition then takes 40 clusters and the top 80 (runs G10 and T11), and the farthest placed cell lies 192.4 um and 187.7 um from a complete cluster.
+Release 1.4 places its clusters where its logic is, since a lattice covers empty rows as well and, at the radius of 150 um that release 1.4 first took, needed 110 clusters at the top and 44 in the partition (runs T10 and G9) while a cell of the top still lay 220.6 um from a complete cluster. ``spare_grid.py --cover`` takes candidate sites on every fifth row at a pitch of 10 um, clear of macros, and chooses them one at a time: each round takes the site that reaches the most placed cells not yet within 170 um of a chosen one, or a site with the 300 um2 of fill that a cluster needs where that reaches at least 70% as many. A site that the others make redundant is then dropped. At the top, where rows beside the SRAMs are full of logic and a cluster at a site short of fill spread up to 66 um from it, such a site counts only the cells within 100 um (``--spread 70``). The extra clusters stand as before, and sites short of fill move towards room as before. The partition then takes 38 clusters and the top 86 (runs G11 and T12), and the farthest placed cell lies 192.4 um and 189.1 um from a complete cluster.
 
 .. list-table:: Spare clusters by level
    :header-rows: 1
@@ -459,9 +459,11 @@ Clock tree and placement of release 1.4
 
 The leaves of both levels' trees are built for a slew of 200 ps at the slow corner instead of the libraries' 84 ps, and a sink cluster may span 100 um. A leaf then drives its eight registers with ``sg13g2_buf_2`` where it took ``sg13g2_buf_4``, and the partition's tree needs 1,084 cells instead of 1,537 (run G9). Sign-off limits the slew at the registers to 150 ps at the typical corner, where the partition reads 112.4 ps (run G9). Most of the tree's power is the switching of the registers' clock pins and of its wires, which the leaf cell does not change, so the tree draws 7.18 mW where it drew 8.46 mW.
 
-In the partition a leaf takes up to twelve registers within 150 um (from run G10). At the CTS stage of run G9's placement, with placement parasitics and the slow corner, the clock cells drew 6.53 mW with eight registers within 100 um and 5.81 mW with twelve within 150 um, from 973 cells instead of 1,084: fewer leaves need fewer levels above them, while the registers' pins and the leaf wires stay. Five other pairs (ten within 100 um, twelve within 80 um, sixteen within 200 um, twenty within 150 um) drew 6.00 to 6.54 mW in the same comparison. The registers' arrivals then spread over 0.18 ns instead of 0.08 ns, inside the specification's 0.7 ns across partitions, and the skew moves no path below its margin (setup +0.95 ns at the end of the partition's flow). The top keeps eight registers within 100 um.
+Both levels' leaves take up to twelve registers within 150 um (from runs G10 and T12). At the CTS stage of run G9's placement, with placement parasitics and the slow corner, the partition's clock cells drew 6.53 mW with eight registers within 100 um and 5.81 mW with twelve within 150 um, from 973 cells instead of 1,084: fewer leaves need fewer levels above them, while the registers' pins and the leaf wires stay. Six other pairs (ten within 100 um, twelve within 80 and 100 um, sixteen within 100 and 200 um, twenty within 150 um) drew 6.00 to 6.54 mW in the same comparison. The partition's registers then arrive over 0.18 ns instead of 0.08 ns, inside the specification's 0.7 ns across partitions. At the top, on one placement of release 1.4, the same change took the clock cells from 1,817 to 1,354, the cell area from 625,342 to 615,455 um2 and the clock cells' power from 3.53 to 3.19 mW, with the registers' arrivals over 0.149 ns against 0.128 ns. The top's leaves then bring its registers in about 0.5 ns earlier, and repair after the tree aims at +0.3 ns of setup instead of +0.05 ns there (``flow/madoc_trk_lp.tcl`` gives the reason).
 
-Scan chains at the top take their registers leaf by leaf once the tree stands (``SCAN_LEAF_ORDER``). A chain keeps its registers, its ports and its walk through the strip, but takes the registers of one leaf one after another, the leaves in the order in which the walk first meets them. A link within a leaf sees no skew. In run T10 the top's chains linked registers of two different leaves 4,378 times, and at global routing every scan input that hold repair padded lay on such a link (72 of 72; none on a link within one leaf). Leaf by leaf the chains cross 1,295 times, and the top's hold cells fell from 1,668 to 849 with every other setting of that build the same. The partition's chains keep the placement walk, since its tree needed four hold cells in all (run G9).
+Scan chains at the top take their registers leaf by leaf once the tree stands (``SCAN_LEAF_ORDER``). A chain keeps its registers, its ports and its walk through the strip, but takes the registers of one leaf one after another, the leaves in the order in which the walk first meets them. A link within a leaf sees no skew. In run T10 the top's chains linked registers of two different leaves 4,378 times, and at global routing every scan input that hold repair padded lay on such a link (72 of 72; none on a link within one leaf). In two builds of the top that differed only in this, the chains crossed between leaves 4,378 and 1,295 times and the hold cells numbered 1,668 and 849. In run T12 the chains cross 1,062 times and the top has 810 hold cells. The partition's chains keep the placement walk, since its tree needed four hold cells in all (run G9).
+
+The clock multiplexers are kept single while the tree is built (``CTS_KEEP_GATES``): in one build the tree builder copied ``u_samp_clock_mux`` to drive part of the samp_clk tree, and that copy fed its registers ahead of the delay cells that align samp_clk with core_clk.
 
 The faster tree brings the registers' mean arrival in earlier than the SRAMs' own feed from the root can follow, so the scheduled offsets of -1.0 ns would shrink to about -0.6 ns. A delay cell (``sg13g2_dlygate4sd1_1``) ahead of the partition's register tree restores them. The top's SRAMs keep their offsets without one, because the top's tree is later behind the partitions' latency (run T10). It is placed at the root and toggles once a cycle, so it costs almost nothing.
 

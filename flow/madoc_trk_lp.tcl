@@ -6,9 +6,29 @@ set level madoc_trk
 # clock tree
 # leaves sized for a slew of 200 ps at the slow corner, as in the partition
 set CTS_MAX_SLEW 0.2
-set CTS_CLUSTER_DIAMETER 100
+# Leaves take up to 12 registers within 150 um, as in the partition. At the CTS stage of a release
+# 1.4 placement of the top, this took the clock cells from 1,817 to 1,354, the cell area from
+# 625,342 to 615,455 um2 and the clock cells' power from 3.53 to 3.19 mW (slow corner, placement
+# parasitics, default activity), with the register arrivals over 0.149 ns against 0.128 ns and
+# setup at +0.85 ns against +0.92 ns.
+set CTS_CLUSTER_SIZE 12
+set CTS_CLUSTER_DIAMETER 150
 # The faster tree needs delay cells ahead of it to keep the SRAMs' planned offset.
 set CTS_TREE_DELAY sg13g2_dlygate4sd1_1
+# The clock multiplexers stay single. In a build of release 1.4 the tree builder copied
+# u_samp_clock_mux to drive part of the samp_clk tree, and that copy fed its registers ahead of the
+# delay cells that align samp_clk with core_clk, 1.56 ns before the mean arrival of the sample port
+# registers against 0.75 ns allowed.
+set CTS_KEEP_GATES {u_core_clock_mux.u_cell u_samp_clock_mux.u_cell}
+
+# timing repair
+# Sign-off read the top's setup slack 0.14 ns below the flow's own figure at the end of a release
+# 1.4 build (+0.589 against +0.73 ns), and with the leaves above a path of the loop engine ended
+# the flow at +0.10 ns, where repair aimed at +0.05 ns. Repair after the tree and on global routes
+# therefore aims at +0.3 ns, so that sign-off keeps the goal of +0.15 ns. An aim of +0.5 ns put
+# 1,578 buffers into the tree stage for 41 ends and left 355 routing faults over the coefficient
+# SRAMs.
+set SETUP_SLACK_MARGIN 0.3
 
 # scan
 # Chains take their registers leaf by leaf once the tree stands. In run T10 the links between

@@ -209,9 +209,15 @@ def covering_sites(cells, intervals, radius, margin, step, row_step, room, neede
             best = best_roomy
         if gains[best] == 0:
             sys.exit(f"spare_grid: {int(open_bins.sum())} cell positions lie beyond {radius:g} um of every candidate")
-        chosen.append(tuple(candidates[best]))
+        chosen.append(best)
         open_bins &= ~reach[best]
-    return chosen
+    # A site that the others make redundant is dropped, the latest chosen tried first.
+    counts = reach[chosen].sum(axis=0)
+    for index in reversed(list(chosen)):
+        if (counts[reach[index]] > 1).all():
+            counts -= reach[index]
+            chosen.remove(index)
+    return [tuple(candidates[index]) for index in chosen]
 
 
 def worst_distance(cells, sites):

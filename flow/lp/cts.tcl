@@ -39,6 +39,11 @@ foreach iterm [concat {*}[dict values $sram_clocks]] {
 }
 
 # register tree
+# Cells named by CTS_KEEP_GATES are kept as they stand while the tree is built, so that no copy of
+# them takes part of the tree past the delay cells that later stages put behind them.
+if {[info exists CTS_KEEP_GATES]} {
+    set_dont_touch [get_cells $CTS_KEEP_GATES]
+}
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
     -max_slew $CTS_MAX_SLEW -max_skew $CTS_MAX_SKEW -apply_ndr none
 
@@ -236,7 +241,8 @@ proc scan_successor {net} {
     return $found
 }
 proc scan_tail {net} {
-    # the port, or the first buffer towards it, that a chain's last register drives
+    # the load on this net that starts the path to a scan_out port; a buffer on that path that
+    # also drives functional loads stays on its register, and the path is taken off below it
     foreach bterm [$net getBTerms] {
         if {[string match "$::SCAN_OUT_PORT*" [$bterm getName]]} {
             return $bterm
@@ -246,9 +252,20 @@ proc scan_tail {net} {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             set out [[$inst findITerm X] getNet]
-            if {$out ne "NULL" && [scan_tail $out] ne ""} {
-                return $iterm
+            if {$out eq "NULL"} {
+                continue
             }
+            set below [scan_tail $out]
+            if {$below eq ""} {
+                continue
+            }
+            set loads [llength [$out getBTerms]]
+            foreach load [$out getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                }
+            }
+            return [expr {$loads == 1 ? $iterm : $below}]
         }
     }
     return ""

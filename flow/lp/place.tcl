@@ -2,6 +2,17 @@ source [file dirname [info script]]/../load.tcl
 source [file dirname [info script]]/../scan_rules.tcl
 set dbu [$block getDbUnitsPerMicron]
 
+# loads of a net: its input pins and its ports
+proc sinks {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc net_of {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -198,14 +209,23 @@ foreach {domain ports} $chain_members {
         set head_net [[[lindex $members 0] findITerm SCD] getNet]
         set last [lindex $members end]
         set tail_port [$block findBTerm "$SCAN_OUT_PORT\[$port_index\]"]
+        # The chain's end is the load nearest to the last register on the path to the port that
+        # serves the port alone. A buffer that also drives functional loads stays on its register,
+        # and the path is taken off it below that buffer.
         set tail_load $tail_port
         set port_driver [[$tail_port getNet] getFirstOutput]
-        while {$port_driver ne "NULL" && [string match "sg13g2_buf_*" [[[$port_driver getInst] getMaster] getName]]} {
+        while {$port_driver ne "NULL" && [string match "sg13g2_buf_*" [[[$port_driver getInst] getMaster] getName]]
+               && [sinks [$port_driver getNet]] == 1} {
             set tail_load [[$port_driver getInst] findITerm A]
             set port_driver [[$tail_load getNet] getFirstOutput]
         }
-        if {[[$tail_load getNet] getName] ne [[[$last findITerm Q] getNet] getName]} {
-            error "chain $port_index: scan_out is not on its last register"
+        set source [$tail_load getNet]
+        while {[$source getName] ne [[[$last findITerm Q] getNet] getName]} {
+            set driver [$source getFirstOutput]
+            if {$driver eq "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+                error "chain $port_index: scan_out is not on its last register"
+            }
+            set source [[[$driver getInst] findITerm A] getNet]
         }
         lappend ends [list $port_index $head_net $tail_load]
         foreach inst $members {
