@@ -81,19 +81,19 @@ madoc_trk_lp,bench_engine_msps,44.338
 madoc_trk_lp,bench_records,136
 madoc_trk_lp,bench_tracking_from_ns,1.49508e+06
 madoc_trk_lp,bench_tracking_to_ns,1.70765e+06
-madoc_trk_lp,cell_area_um2,676439
+madoc_trk_lp,cell_area_um2,652279
 madoc_trk_lp,core_area_um2,8.79493e+06
 madoc_trk_lp,die_area_um2,8.97354e+06
 madoc_trk_lp,excepted_endpoints,72
 madoc_trk_lp,exceptions,14
-madoc_trk_lp,hold_slack_ns,0.088163
+madoc_trk_lp,hold_slack_ns,0.063156
 madoc_trk_lp,max_delays_ns,12.518
 madoc_trk_lp,period_ns,7.518
-madoc_trk_lp,power_mw,164.327
-madoc_trk_lp,setup_slack_ns,0.654158
-madoc_trk_lp,synth_cells,21871
+madoc_trk_lp,power_mw,160.763
+madoc_trk_lp,setup_slack_ns,0.595552
+madoc_trk_lp,synth_cells,21916
 madoc_trk_lp,timed_endpoints,29950
-madoc_trk_lp,wire_length_um,2.99848e+06
+madoc_trk_lp,wire_length_um,3.02634e+06
 trk_group,bench_channels_tracking,24
 trk_group,bench_cycles,231726
 trk_group,bench_engine_msps,44.338
@@ -138,16 +138,16 @@ trk_group_lp,bench_engine_msps,44.338
 trk_group_lp,bench_records,136
 trk_group_lp,bench_tracking_from_ns,1.49508e+06
 trk_group_lp,bench_tracking_to_ns,1.70765e+06
-trk_group_lp,cell_area_um2,522242
+trk_group_lp,cell_area_um2,516981
 trk_group_lp,core_area_um2,1.39333e+06
 trk_group_lp,die_area_um2,1.44463e+06
 trk_group_lp,excepted_endpoints,8
 trk_group_lp,exceptions,8
-trk_group_lp,hold_slack_ns,0.104268
+trk_group_lp,hold_slack_ns,0.094875
 trk_group_lp,max_delays_ns,5
 trk_group_lp,period_ns,7.518
-trk_group_lp,power_mw,36.3537
-trk_group_lp,setup_slack_ns,0.798507
+trk_group_lp,power_mw,35.5564
+trk_group_lp,setup_slack_ns,0.866285
 trk_group_lp,synth_cells,15514
 trk_group_lp,timed_endpoints,24623
-trk_group_lp,wire_length_um,1.40314e+06
+trk_group_lp,wire_length_um,1.3967e+06
