@@ -443,6 +443,12 @@ Release 1.4's levels, by the same script from their sign-off runs (G9 and T10), 
 
 .. include:: power/madoc_trk_t10.rst
 
+The signed-off layouts of release 1.4 (runs G11 and T12) follow, by the same script. Against G9 and T10 the partition's clock cells draw 6.37 mW where they drew 7.18 mW, from 977 cells instead of 1,088, and the top's draw 5.61 mW where they drew 5.95 mW, from 1,458 cells instead of 1,876; the top adds 828 hold cells instead of 1,650 and 1,548 spares instead of 1,980 (plan, Clock tree and placement of release 1.4, and Spare cells).
+
+.. include:: power/trk_group_g11.rst
+
+.. include:: power/madoc_trk_t12.rst
+
 Clock gating of holding registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

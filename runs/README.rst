@@ -276,3 +276,43 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - 676,439 (33,131 in spares)
      - ``24_release_1_4.rst``
+   * - G10
+     - trk_group
+     - release 1.4, second build: leaves of twelve within 150 um, clusters chosen to cover the placed cells (40), signed off as ``trk_group_lp`` (PASS, 35.556 mW)
+     - +0.866
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 517,583 (12,048 in spares)
+     - ``24_release_1_4.rst``
+   * - T11
+     - madoc_trk
+     - release 1.4 with G10, chains leaf by leaf at the top, signed off as ``madoc_trk_lp`` (FAIL: a scan_out buffer that also drove SRAM write data moved onto another register, and a copied clock multiplexer past the samp_clk alignment)
+     - +0.589
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 657,600
+     - ``24_release_1_4.rst``
+   * - G11
+     - trk_group
+     - release 1.4 as G10 with redundant cluster sites dropped (38), signed off as ``trk_group_lp`` (PASS, 35.556 mW)
+     - +0.866
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 516,981 (11,445 in spares)
+     - ``24_release_1_4.rst``
+   * - T12
+     - madoc_trk
+     - release 1.4 with G11: chain ends fixed, clock multiplexers kept single, leaves of twelve within 150 um, repair aiming at +0.3 ns, signed off as ``madoc_trk_lp`` (PASS, 160.76 mW)
+     - +0.596
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 652,279 (25,902 in spares)
+     - ``24_release_1_4.rst``
