@@ -89,7 +89,7 @@ Release 1.4
 Release 1.4 is a new implementation of both levels with release 1.3's function, outlines and pins (runs G11 and T12, ``runs/24_release_1_4.rst``). Its views are in ``build/handoff/trk_group_lp`` and ``build/handoff/madoc_trk_lp``, beside those of the earlier releases and with the same file names. Each folder adds the spare list and the scan cell list, the top's adds the masks that change (``madoc_trk_masks.csv`` and ``.rst``), the clock arrivals at both corners with the planned and achieved offsets (``clocks.rst``, ``clocks_slow.tsv``, ``clocks_fast.tsv``) and the level figures with the hold-cell area (``levels.txt``). For chip integration the following holds:
 
 * Masks: both levels are laid out anew. By a layer-by-layer XOR of release 1.3's and 1.4's top GDS (``make masks-lp``, ``madoc_trk_masks.rst``), Activ, pSD, NWell, GatPoly, Cont, Metal1 to Metal5, Via1 to Via4, TopVia1 and TopMetal1 change, and TopVia2 and TopMetal2 are release 1.3's. Each differing layer is stopped at its first 50 um tile that differs.
-* Pins: every signal pin takes its layer, shape and place from the released level's DEF (release 1.0's partition, release 1.3's top). The sign-off's frozen checks find ports, pins and pin order equal to release 1.2's partition and release 1.3's top, the XOR finds no change on the Metal3 and Metal4 pin layers that carry the block's ports, and ``make check-pins`` in ``make handoff`` finds each 1.4 LEF equal to those releases' in every pin, antenna values included.
+* Pins: every signal pin takes its layer, shape and place from the released level's DEF (release 1.0's partition, release 1.3's top). The sign-off's frozen checks find ports, pins and pin order equal to release 1.2's partition and release 1.3's top, the XOR finds no change on the Metal3 and Metal4 pin layers that carry the block's ports, and ``make check-pins`` in ``make handoff`` finds each 1.4 LEF's pins equal to those releases' in name, direction, layers and shapes (runs G11 and T12). Their antenna values come from the new routing and differ on 156 of the partition's 159 pins and 228 of the top's 244; ``runs/24_release_1_4_antenna.txt`` lists each change as the check printed it. The chip's antenna check must use the 1.4 abstracts.
 * Power: the block draws 160.76 mW on the bench workload at the typical corner against 188.96 mW in release 1.3, and each group 35.56 mW against 38.35 mW (runs T12 and G11). Most registers that hold their value now sit behind clock gates, so the block's current follows its activity more than before: a block that idles draws less, and a burst of loop-engine services draws in steps.
 * Decap: each level carries decap of five times the capacitance that it switches in a cycle at release 1.4's estimated power, 0.945 nF in a group and 0.610 nF at the top, against 1.000 and 0.925 nF before. No dynamic drop analysis was run.
 * Timing views: the netlists, Liberty views, SDC and SPEF of both levels must be those of release 1.4. The block's ports keep their budgets. The partition's tree is built for a slower slew, with leaves of up to twelve registers, and has a delay cell at its root, so its registers' clock arrives 1.42 to 1.60 ns after the pin at the slow corner, which the views carry. Across both levels the insertion delay is at most 3.037 ns against 5.1 ns, and the registers lie within 0.432 ns of each other against 0.7 ns (``make targets-lp``).
