@@ -300,4 +300,4 @@ Checks on G11 and T12 in the working build:
    madoc_trk      18   2119            712.7     792.5
    madoc_trk      19   2119            257.8     875.0
 
-With the top's chains taken leaf by leaf, every link of this layout still lies within the bound that the band walk sets (the check above). On G11 and T12, ``make handoff`` passed (12.7 min, 48 hand-off SDC files, every pin equal in name, direction, layers and shapes to release 1.0's partition and release 1.3's top; the antenna values that changed are in ``24_release_1_4_antenna.txt``), and ``signoff run --release`` gave SIGNOFF PASS on ``trk_group_lp`` (31 passed, ``record`` equal, folder ``build/signoff/trk_group_lp_release``) and on ``madoc_trk_lp`` (32 passed, ``record`` equal, ``build/signoff/madoc_trk_lp_release``). ``make signoff`` from a clean checkout with all eight configurations was not run. CI passed 17 of 17 steps in 23.4 min on four cores from a fresh clone of e6b8d5c with an empty HOME, beside a sign-off run on ten threads (bench_top 836 s, bench_group 388 s, place_top 218 s); d695b27 changed the placement stage of release 1.4, which CI runs, so CI was run again: 17 of 17 steps in 23.3 min from a fresh clone of d6efbb0, beside the ``--release`` run of ``madoc_trk_lp`` on ten threads.
+With the top's chains taken leaf by leaf, every link of this layout still lies within the bound that the band walk sets (the check above). On G11 and T12, ``make handoff`` passed (12.7 min, 48 hand-off SDC files, every pin equal in name, direction, layers and shapes to release 1.0's partition and release 1.3's top; the antenna values that changed are in ``24_release_1_4_antenna.txt``), and ``signoff run --release`` gave SIGNOFF PASS on ``trk_group_lp`` (31 passed, ``record`` equal, folder ``build/signoff/trk_group_lp_release``) and on ``madoc_trk_lp`` (32 passed, ``record`` equal, ``build/signoff/madoc_trk_lp_release``). ``make signoff`` from a clean checkout with all eight configurations was not run. A fresh clone of 083a711 with an empty build folder rebuilt both 1.4 levels with ``make final-lp-top views-lp-top`` in 12.7 min, with the layouts of releases 1.0 to 1.3 that release 1.4 takes its pins from: the DEF, LEF and routed netlist of both 1.4 levels, release 1.3's top DEF and release 1.0's partition DEF equal the working build's byte for byte, and the GDS files differ only in the date stamps of their library and structure headers. CI passed 17 of 17 steps in 23.4 min on four cores from a fresh clone of e6b8d5c with an empty HOME, beside a sign-off run on ten threads (bench_top 836 s, bench_group 388 s, place_top 218 s); d695b27 changed the placement stage of release 1.4, which CI runs, so CI was run again: 17 of 17 steps in 23.3 min from a fresh clone of d6efbb0, beside the ``--release`` run of ``madoc_trk_lp`` on ten threads.
