@@ -474,3 +474,32 @@ The clock multiplexers are kept single while the tree is built (``CTS_KEEP_GATES
 The faster tree brings the registers' mean arrival in earlier than the SRAMs' own feed from the root can follow, so the scheduled offsets of -1.0 ns would shrink to about -0.6 ns. A delay cell (``sg13g2_dlygate4sd1_1``) ahead of the partition's register tree restores them. The top's SRAMs keep their offsets without one, because the top's tree is later behind the partitions' latency (run T10). It is placed at the root and toggles once a cycle, so it costs almost nothing.
 
 Placement removes the synthesis buffers before the first placement, and timing-driven placement weights nets by slack without buffering. Repair then buffers at the final places only.
+
+Release 1.5 mends
+-----------------
+
+Release 1.5 keeps release 1.4's architecture, pins and layout flow, and mends five faults of its RTL in one patch (``eco/release_1_5/rtl.patch``). Each mend keeps the partition's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Mend
+     - Cost
+   * - A candidate event that its channel replaced after the scan read it could be served, and the replacing event was then lost (channels 0 to 2, whose next visit cleared the ``touched`` flag before the round's result was published)
+     - Each scan round ends with three empty slots, one for each stage behind the read, so a round's result is published before the next round clears any flag of its channels. A candidate whose channel accepted an event since the read is never taken.
+     - A round takes 27 cycles instead of 24.
+   * - ``KI``, ``KP`` and ``KC`` were read in the filter cycles, up to about 150 cycles after ``STRONG``
+     - The gains are taken with ``STRONG`` into the lead registers when a service starts.
+     - 48 registers at the top.
+   * - After four starts or stops of one channel within about 50 cycles, the two-bit generation came back to that of an event still on its way, which was then served
+     - The partition keeps each channel's generation from its last start go or stop, and a record of another generation reaches the dump buffer but sends no event. The loop engine takes the next start or stop only after the last one's writes have been granted and a further ten cycles, four to reach the group and four for an event that the group sent before it. No event of an earlier run is then on its way when the generation changes again.
+     - 12 registers in each partition. A start or stop waits up to about 18 cycles after the one before, and queued epochs wait with it.
+   * - A late service read a strong record that a later window of that channel had rewritten in the buffer
+     - The loop engine watches the strong channels' events for 32 cycles from the start of a service. If one announces the bank that holds a chosen record, the service starts again after its correction, from the epochs known then. The rewrite's event arrives at most 19 cycles after the service starts, plus one cycle for each collision of the drain with a read.
+     - A service that meets such a rewrite takes about 50 cycles more.
+   * - The RTL's two immediate assertions judged state that scan shift had left
+     - Each assertion rests from ``test_mode`` until the next reset, by a flag that only the assertion reads and that synthesis removes.
+     - None.
+
+The specification, the reference model and the bench follow these mends. The model drops an event by its run, not by its two-bit generation, and its loop engine reads a dump record as it stood when the record's event arrived. Each fault has a bench run of its own, which fails on release 1.4's RTL.
