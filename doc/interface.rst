@@ -1,7 +1,7 @@
 Interface and behaviour
 =======================
 
-Madoc-TRK tracks up to ``CHANNELS`` signals at once (24 with two engines a group, up to 48 with four). Each channel wipes its own carrier off a common complex baseband stream, correlates the result with a local copy of its spreading code at five code offsets, and hands the sums to a central loop engine once per code period. The loop engine closes the carrier and code loops, writes new NCO words back to the channel and leaves a measurement record for the host. This page gives every rule that is visible at the ports of ``madoc_trk`` and of the partition ``trk_group``, and the arithmetic that fixes each result to the bit. It describes release 1.3. Releases 1.0 to 1.2 differ in the rules given under Revisions. The reference model in ``model/`` implements the rules of release 1.0, and the models of releases 1.1 and 1.3 are made from it by the patches in ``eco/``.
+Madoc-TRK tracks up to ``CHANNELS`` signals at once (24 with two engines a group, up to 48 with four). Each channel wipes its own carrier off a common complex baseband stream, correlates the result with a local copy of its spreading code at five code offsets, and hands the sums to a central loop engine once per code period. The loop engine closes the carrier and code loops, writes new NCO words back to the channel and leaves a measurement record for the host. This page gives every rule that is visible at the ports of ``madoc_trk`` and of the partition ``trk_group``, and the arithmetic that fixes each result to the bit. It describes release 1.5. Earlier releases differ in the rules given under Revisions. The reference model in ``model/`` implements the rules of release 1.0, and the models of releases 1.1, 1.3 and 1.5 are made from it by the patches in ``eco/``.
 
 Numbers are two's complement where signed. Sample indices are 32 bits wide and are compared by their difference modulo 2^32, read as signed. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity. Widths wrap unless a rule says otherwise.
 
@@ -45,7 +45,7 @@ A sample is a pair of signed 4-bit values (``samp_i``, ``samp_q``), taken on eac
 
 After a reset the first sample taken is the one on the third rising edge of ``samp_clk`` after the later of ``rst_n`` and ``samp_rst_n`` rises, where that reset rises at least 2 ns before the next edge. Every later edge takes one sample. A sample taken on an edge is written into the FIFO on the next edge of ``samp_clk``, so the last sample before ``samp_clk`` stops stays in the input register, and a sample reaches the count ``T`` after the FIFO and the spine stations, about ten core_clk cycles after it is written when the FIFO holds no other sample.
 
-The broadcast spine takes at most one sample from the FIFO every three core_clk cycles and sends it to all four groups in the same cycle. The sample count ``T`` is the number of samples broadcast since ``rst_n`` was released. The sample broadcast as the ``k``-th after reset has index ``k`` (the first has index 0). Every group sees every sample, so all indices are common to the whole bank. An engine therefore takes at most one sample every three cycles, which is 44.33 Msps at 133 MHz.
+The broadcast spine takes at most one sample from the FIFO every three core_clk cycles and sends it to all four groups in the same cycle. The sample count ``T`` is the number of samples broadcast since ``rst_n`` was released. The sample broadcast as the ``k``-th after reset has index ``k`` (the first has index 0). Every group sees every sample, so all indices are common to the whole bank. An engine therefore takes at most one sample every three cycles, which is 44.33 Msps at 133 MHz. Samples arrive faster than the spine takes them only where ``samp_clk`` runs above a third of the core_clk frequency, which is outside its rating. Each sample that then meets a full FIFO is dropped and counted.
 
 Codes
 -----
@@ -236,9 +236,9 @@ Every input of ``trk_group`` is registered at its pin and every output comes fro
      - [21:20] generation
      - Stops the channel at once. No record or event follows for its window in progress.
 
-A channel write at the pins in cycle ``c`` takes effect after every sample at the pins before cycle ``c`` and before every sample at the pins in cycle ``c`` or later. Other kinds, and writes to a local channel above ``GROUP_CHANNELS - 1``, are ignored. From a start go on, the channel is inactive until its start sample, and a window in progress ends at the go without a record. An event carries the channel's generation at its epoch.
+A channel write at the pins in cycle ``c`` takes effect after every sample at the pins before cycle ``c`` and before every sample at the pins in cycle ``c`` or later. Other kinds, and writes to a local channel above ``GROUP_CHANNELS - 1``, are ignored. From a start go on, the channel is inactive until its start sample, and a window in progress ends at the go without a record. An event carries the channel's generation at its epoch. The group keeps each channel's generation from its last start go or stop, and a record of any other generation is written to the dump buffer but sends no event.
 
-A group accepts a start go only after a start phase and a start rate. The top sends the three writes of a start in that order, to one group, with no other start to that group in between. The top never sends a code image read and a code image write to one group in the same cycle. Host writes to the code RAM have priority over window refills, which use the remaining cycles. A refill has at least 61 chips of slack, so a code rate below 2^22 never lets a tap read a stale word, provided that code image reads to a group come at most once every eight cycles. Rewriting the image of a code that a channel is using leaves that channel's chips undefined for two words.
+A group accepts a start go only after a start phase and a start rate. The top sends the three writes of a start in that order, to one group, with no other start to that group in between. The top never sends a code image read and a code image write to one group in the same cycle. Host writes to the code RAM have priority over window refills, which use the remaining cycles. A refill has at least 61 chips of slack, so a code rate below 2^22 never lets a tap read a stale word, provided that code image reads to a group come at most once every eight cycles. Rewriting the image of a code that a channel is using leaves the chips of the two code words that the channel holds or is loading when the write lands from the old or the new image. Its later words come from the new image.
 
 The dump buffer has separate write and read ports. A read and a write of the same word in one cycle cannot occur, because the drain waits one cycle for each cycle in which the read port addresses the word it would write. Such a read returns the word's old contents.
 
@@ -378,12 +378,12 @@ The slave takes one write and one read at a time. A write completes when both th
      - RO
      - Measurement record word ``m`` (0 to 4) of channel ``n`` at ``0x4000 + 4 * (5n + m)``
 
-Registers reset to zero. Bits that the table does not name read as zero and ignore writes, and address bits 1:0 are ignored. Write-only registers read as zero, and writes to read-only registers are ignored, except that a write of any value clears ``OVERFLOW`` or ``OVERRUN``. ``MEAS`` addresses above the last channel read as zero. The low half of a ``COEF`` word is held in one staging register until a high half is written. A ``COEF_BANK`` write with [0] = 0 does nothing and answers at once. The response of a clear or of a ``COEF`` high-half write comes once the clear or the write is done. ``CODE_READ_LO`` and ``CODE_READ_HI`` read from the group in ``CODE_ADDR`` [9:8], whatever [15] holds. A start, stop or code write that arrives while another one is still in progress waits, so these commands keep their order.
+Registers reset to zero. Bits that the table does not name read as zero and ignore writes, and address bits 1:0 are ignored. Write-only registers read as zero, and writes to read-only registers are ignored, except that a write of any value clears ``OVERFLOW`` or ``OVERRUN``. ``MEAS`` addresses above the last channel read as zero. The low half of a ``COEF`` word is held in one staging register until a high half is written. A high-half write of word ``w`` takes the low half last written at any ``COEF`` address, and the staging register keeps that value. A ``COEF_BANK`` write with [0] = 0 does nothing and answers at once. The response of a clear or of a ``COEF`` high-half write comes once the clear or the write is done. ``CODE_READ_LO`` and ``CODE_READ_HI`` read from the group in ``CODE_ADDR`` [9:8], whatever [15] holds. A start, stop or code write that arrives while another one is still in progress waits, so these commands keep their order.
 
 Measurement reads
 ~~~~~~~~~~~~~~~~~
 
-A read of word 0 of a record copies all five words of that record into a snapshot, and the loop engine does not write any record while the copy is made. It returns word 0. A read of word 1 to 4 of the same channel returns the word from the snapshot, so the five words always come from one epoch. A read of word 1 to 4 of another channel reads the memory directly. A record that has never been written reads as whatever the memory holds after power-up.
+A read of word 0 of a record copies all five words of that record into a snapshot, and the loop engine does not write any record while the copy is made. It returns word 0. A read of word 1 to 4 of the same channel returns the word from the snapshot, so the five words always come from one epoch. A read of word 1 to 4 of another channel reads the memory directly. Until the first read of a word 0 after ``rst_n``, a read of word 1 to 4 reads the memory. A record that has never been written reads as whatever the memory holds after power-up.
 
 Coefficient banks
 ~~~~~~~~~~~~~~~~~
@@ -395,7 +395,7 @@ Starts and stops
 
 A start names a channel, a code number, a code phase, a carrier frequency, a code rate and a 16-bit tag. The phase and frequencies hold at the sample whose index has the tag as its low 16 bits, and which is the latest such index at or below ``T - 1``, with ``T`` read when the loop engine takes the start. That index is ``A``. The carrier phase at ``A`` is zero.
 
-The loop engine takes starts and stops before queued epochs. For a start of channel ``n`` it:
+The loop engine takes starts and stops before queued epochs, and a host start or stop before a hand-off that waits at the same time. Each is a start or stop of its own, so the one taken last stands. A start or stop is taken only once ten core_clk cycles have passed since the spine sent the last write of the start or stop before it, and queued epochs wait meanwhile. For a start of channel ``n`` it:
 
 1. increments the channel's generation and discards its queued event and its known epochs;
 2. writes the channel's loop state (integrator = carrier frequency, base rate = code rate, epoch count = 0);
@@ -405,10 +405,12 @@ The loop engine takes starts and stops before queued epochs. For a start of chan
 
 A stop increments the generation, discards the queued event and known epochs, and sends a stop to the group. A start or stop of a channel number above ``CHANNELS - 1`` is taken and then ignored, so its write response returns.
 
+A start or stop reaches its group within 128 samples of being taken. A window of the old run that has ended by then still writes its record to the dump buffer, and its event is dropped: the group sends none once the start or stop has arrived, and the loop engine drops by generation any that the group sent before. Because the next start or stop of any channel waits until those have arrived, an event of a run that a later start or stop has ended is never served, however many starts and stops follow.
+
 Acquisition hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-A hand-off is two beats. The first beat is [63:58] channel, [57:54] code number, [47:32] tag, [31:0] code phase, with the other bits zero. The second beat is [63:32] code rate, [31:0] carrier frequency. The link holds one hand-off. ``acq_ready`` is low while it holds a complete hand-off that the loop engine has not taken, and while ``rst_n`` or its synchronized release holds the core_clk domain in reset.
+A hand-off is two beats. The first beat is [63:58] channel, [57:54] code number, [47:32] tag, [31:0] code phase, with the other bits zero. The second beat is [63:32] code rate, [31:0] carrier frequency. The link holds one hand-off. ``acq_ready`` is low while it holds a complete hand-off that the loop engine has not taken, and while ``rst_n`` or its synchronized release holds the core_clk domain in reset, and it is high at every other time.
 
 Loop engine
 -----------
@@ -426,7 +428,7 @@ A queued event is ready unless it waits for a strong channel, as below. The loop
 Cancellation
 ~~~~~~~~~~~~
 
-For the served channel ``c`` with epoch ``E``, each enabled strong channel ``s`` other than ``c`` contributes the prompt of one of its dump records. That record is the one whose epoch ``Es`` is nearest to ``E`` among all of ``s``'s epochs in its current generation, the earlier one on a tie. It is found as follows, with ``e1`` the latest known epoch of ``s``:
+For the served channel ``c`` with epoch ``E``, each enabled strong channel ``s`` other than ``c`` contributes the prompt of one of its dump records. That record is the one whose epoch ``Es`` is nearest to ``E`` among the known epochs of ``s`` when the service starts, the earlier one on a tie, found as follows, with ``e1`` the latest known epoch of ``s``:
 
 * If some known epoch of ``s`` is at or after ``E``, the nearest known epoch is taken.
 * Otherwise the event waits. It stops waiting when an epoch of ``s`` at or after ``E`` becomes known, and the nearest known epoch is then taken. Where ``s`` has a known epoch, it also stops when ``T >= 2E - e1 + 256``, and ``e1`` is then taken. In any case it stops when ``T >= E + 24000 + 256``, and ``s`` then contributes the nearest of its known epochs that lie within 24,000 samples of ``E``, or nothing where none does.
@@ -435,7 +437,7 @@ An epoch becomes known when its event reaches the loop engine and is not dropped
 
 A strong channel takes part only while it runs. It runs from the cycle in which the loop engine takes its start until the cycle in which the loop engine takes its stop, and it does not run from reset until its first start. A strong channel that does not run counts as disabled in every rule of this section, whatever its enable bit holds, so no event waits for it and it contributes nothing. The host can therefore stop a strong channel without first clearing its enable, and the channel contributes again from its next start.
 
-The record of each strong channel is chosen when the service starts, from the known epochs of that moment, by the rules above. A service that has started keeps the records it has chosen, because the loop engine takes no start or stop until that service ends. A waiting event holds no record. Where a start or stop of ``s`` meets a service of another channel ``c``, the outcome is:
+The record of each strong channel is chosen when the service starts, from the known epochs of that moment, by the rules above. A later window of ``s`` can rewrite the bank that holds the chosen record before its event is known. Where the event of ``s`` for that bank becomes known within 32 core_clk cycles of the service's start, the service starts again, with ``STRONG``, the gains and the known epochs of that moment, so no service uses a record that a later window has replaced. A service that has started keeps the records it has chosen otherwise, because the loop engine takes no start or stop until that service ends. A waiting event holds no record. Where a start or stop of ``s`` meets a service of another channel ``c``, the outcome is:
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +569,8 @@ Revisions
 
    * - Release
      - Difference from the one before
+   * - 1.5
+     - An event whose channel has accepted a newer one since the scan read it is never served, on any channel. ``STRONG``, the gains and the bank in use are all read when a service starts, where release 1.4 read the gains in the filter cycles. The group sends no event for a record of another generation than its channel's last start go or stop, and a start or stop waits ten cycles after the last write of the one before, so an event of an ended run is never served, where release 1.4 served one after four starts or stops of a channel within about 50 cycles. A service whose chosen strong record is rewritten under it starts again. Release 1.4 changes the layout and the clocking of holding registers alone and has the function of release 1.3.
    * - 1.3
      - Word 1 of the measurement record carries the late flags of both strong channels in bits 3 and 2, which earlier releases hold at zero. Release 1.2 changes the layout alone and has the function of release 1.1.
    * - 1.1
