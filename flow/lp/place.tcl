@@ -219,13 +219,21 @@ foreach {domain ports} $chain_members {
             set tail_load [[$port_driver getInst] findITerm A]
             set port_driver [[$tail_load getNet] getFirstOutput]
         }
+        # Repair may have put a buffer or a pair of inverters on the way.
         set source [$tail_load getNet]
         while {[$source getName] ne [[[$last findITerm Q] getNet] getName]} {
             set driver [$source getFirstOutput]
-            if {$driver eq "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+            set inner "NULL"
+            if {$driver ne "NULL" && [string match "sg13g2_inv_*" [[[$driver getInst] getMaster] getName]]} {
+                set inner [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+            }
+            if {$driver ne "NULL" && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+                set source [[[$driver getInst] findITerm A] getNet]
+            } elseif {$inner ne "NULL" && [string match "sg13g2_inv_*" [[[$inner getInst] getMaster] getName]]} {
+                set source [[[$inner getInst] findITerm A] getNet]
+            } else {
                 error "chain $port_index: scan_out is not on its last register"
             }
-            set source [[[$driver getInst] findITerm A] getNet]
         }
         lappend ends [list $port_index $head_net $tail_load]
         foreach inst $members {
