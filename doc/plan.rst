@@ -478,7 +478,7 @@ Placement removes the synthesis buffers before the first placement, and timing-d
 Release 1.5 mends
 -----------------
 
-Release 1.5 keeps release 1.4's architecture, pins and layout flow, and mends five faults of its RTL in one patch (``eco/release_1_5/rtl.patch``). Each mend keeps the partition's ports.
+Release 1.5 keeps release 1.4's architecture, pins and layout flow, and mends five faults of its RTL in one patch (``eco/release_1_5/rtl.patch``). Each mend keeps the partition's ports, and one adds a rule at them.
 
 .. list-table::
    :header-rows: 1
@@ -493,13 +493,13 @@ Release 1.5 keeps release 1.4's architecture, pins and layout flow, and mends fi
      - The gains are taken with ``STRONG`` into the lead registers when a service starts.
      - 48 registers at the top.
    * - After four starts or stops of one channel within about 50 cycles, the two-bit generation came back to that of an event still on its way, which was then served
-     - The partition keeps each channel's generation from its last start go or stop, and a record of another generation reaches the dump buffer but sends no event. The loop engine takes the next start or stop only after the last one's writes have been granted and a further ten cycles, four to reach the group and four for an event that the group sent before it. No event of an earlier run is then on its way when the generation changes again.
-     - 12 registers in each partition. A start or stop waits up to about 18 cycles after the one before, and queued epochs wait with it.
+     - The partition keeps each channel's generation from its last start go or stop. A staged or draining record is marked old when a start go or stop of its channel arrives, or when it is staged with another generation than the channel's, and an old record reaches the dump buffer but sends no event. The loop engine takes a start or stop only when the last write of the one before has been granted by the spine and ten more cycles have passed: four cycles to the group's pin register and four more for an event that the group sent before it to reach the event queue. No event of an earlier run is then on its way when the generation changes again, however many starts and stops follow and however long the drain waits.
+     - 19 registers in each partition and 5 at the top. Each start or stop waits about 11 cycles after the grant of the last write of the one before. Queued epochs and hand-offs wait meanwhile, so a burst of host commands holds a hand-off and the services for the burst's length.
    * - A late service read a strong record that a later window of that channel had rewritten in the buffer
-     - The loop engine watches the strong channels' events for 32 cycles from the start of a service. If one announces the bank that holds a chosen record, the service starts again after its correction, from the epochs known then. The rewrite's event arrives at most 19 cycles after the service starts, plus one cycle for each collision of the drain with a read.
-     - A service that meets such a rewrite takes about 50 cycles more.
+     - The loop engine watches the strong channels' events from the start of a service for 32 cycles. A rewrite of a record that the service reads is announced by its event 14 to 17 cycles after the start (19 with collisions). If one announces the bank of a chosen record, the service starts again after its correction, with ``STRONG``, the gains and the known epochs of that moment, and waits in its first state until the strong channels' views are valid.
+     - 9 registers at the top. A restart costs 48 cycles with one contributing strong channel and 67 with two, at most once for each strong channel in a service.
    * - The RTL's two immediate assertions judged state that scan shift had left
      - Each assertion rests from ``test_mode`` until the next reset, by a flag that only the assertion reads and that synthesis removes.
      - None.
 
-The specification, the reference model and the bench follow these mends. The model drops an event by its run, not by its two-bit generation, and its loop engine reads a dump record as it stood when the record's event arrived. Each fault has a bench run of its own, which fails on release 1.4's RTL.
+The specification, the reference model and the bench follow these mends. The model drops an event by its run, not by its two-bit generation, and its loop engine reads a dump record as it stood when the record's event arrived. It has no restart and stops with a timing hazard where a chosen strong record's event arrives within 24 samples after a service starts, so the case generator keeps clear of such inputs. Each fault has a bench run of its own, which fails on release 1.4's RTL.
