@@ -11,18 +11,29 @@ kit_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 check_sim = poppy sim --seed 1 --threads $(CHECKS_THREADS) $(kit_models)
 
-.PHONY: reset-sim scan-sim scan-sim-group scan-sim-top scan-sim-final scan-sim-eco scan-sim-eco2 scan-sim-eco3 scan-sim-lp group-bench-sim top-bench-sim
+.PHONY: reset-sim reset-sim-lp scan-sim scan-sim-group scan-sim-top scan-sim-group-lp scan-sim-top-lp scan-sim-final scan-sim-eco scan-sim-eco2 scan-sim-eco3 scan-sim-lp group-bench-sim top-bench-sim
 
-# reset from x on the RTL
+# reset from x on the RTL of a design description: $(call reset_sim,DESIGN,OUT)
 # RESET_CASE is a folder of RTL files that replace those of the same name
 RESET_CASE ?=
-reset_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-reset_rtl = $(foreach file,$(reset_files),$(or $(if $(RESET_CASE),$(wildcard $(RESET_CASE)/$(notdir $(file)))),$(file)))
+reset_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+reset_rtl = $(foreach file,$(call reset_files,$(1)),$(or $(if $(RESET_CASE),$(wildcard $(RESET_CASE)/$(notdir $(file)))),$(file)))
+define reset_sim
+@test -z "$(RESET_CASE)" || test -d "$(RESET_CASE)" || { echo "missing: $(RESET_CASE)"; exit 1; }
+SIMULATE="$(check_sim) --top reset_tb" \
+    tests/reset/run.sh $(CHECKS_BUILD)/$(if $(RESET_CASE),$(notdir $(RESET_CASE)),$(2)) $(call reset_rtl,$(1))
+endef
 
 reset-sim:
-	@test -z "$(RESET_CASE)" || test -d "$(RESET_CASE)" || { echo "missing: $(RESET_CASE)"; exit 1; }
-	SIMULATE="$(check_sim) --top reset_tb" \
-	    tests/reset/run.sh $(CHECKS_BUILD)/$(if $(RESET_CASE),$(notdir $(RESET_CASE)),reset) $(reset_rtl)
+	$(call reset_sim,design.json,reset)
+
+# release 1.4's copy, every file that its design description names
+LP_TREE ?= build/lp/tree
+LP_DESIGN ?= eco/madoc_trk_lp.json
+
+reset-sim-lp:
+	@test -f $(LP_TREE)/done || { echo "$(LP_TREE) is not built: make lp-tree"; exit 1; }
+	$(call reset_sim,$(LP_DESIGN),reset_lp)
 
 # scan shift through every chain of the placed netlists
 # the kit's specify blocks hold only zero delays and are left out
@@ -39,6 +50,15 @@ scan-sim-group:
 scan-sim-top:
 	$(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top \
 	    build/top/4_place.v build/top/4_place.log build/group/4_place.v
+
+# the same on release 1.4's placed levels, the top with the routed 1.4 partition that it places
+scan-sim-group-lp:
+	$(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/$(if $(SCAN_CASE),$(notdir $(SCAN_CASE))_lp,scan_group_lp_placed) \
+	    build/lp/group_route/4_place.v build/lp/group_route/4_place.log
+
+scan-sim-top-lp:
+	$(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top_lp_placed \
+	    build/lp/top_route/4_place.v build/lp/top_route/4_place.log build/lp/group/final/trk_group.v
 
 # the same on the routed netlists, whose chains carry the hold buffers of scan shift, and whose
 # chains must agree with the scan description of the hand-off
@@ -86,6 +106,9 @@ scan-sim-lp:
 	    build/lp/group/final/trk_group.v build/lp/group_route/4_place.log
 	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_LP) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top_lp \
 	    build/lp/top/final/madoc_trk.v build/lp/top_route/4_place.log build/lp/group/final/trk_group.v
+
+# the partition as a black box in the reference of a top's equivalence check
+partition_box = --blackbox trk_group
 
 # BENCH_EXTRA adds sources to both bench targets below, such as a monitor bound into trk_group
 BENCH_EXTRA ?=
