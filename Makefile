@@ -25,7 +25,7 @@ TOP_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BU
 .PHONY: all synth-group synth-top floorplan-group floorplan-top place-group place-top \
         groute-group groute-top route-group route-top final-group final-top views-group views-top \
         check-floorplan check-floorplan-top check-clocks check-flat-timing check-views \
-        check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance ci-flow \
+        check-levels-group check-levels-top check-pins clock-table targets early decap-capacitance \
         equivalence-group test signoff scan-description handoff pictures model eco-tree synth-eco eco-top final-eco views-eco eco3-tree synth-eco3 eco3-connections metal-top final-top-eco3 views-top-eco3 scan-description-eco3 masks-eco3 targets-eco3 checks-eco3 pictures-eco3 picture-eco3 check-spares-eco3 \
         power-tables power-tables-cases pictures-lp scan-description-lp masks-lp check-spares-lp chain-links-lp power-tables-lp targets-lp checks-lp lp-tree synth-lp-group synth-lp-top final-lp-group views-lp-group final-lp-top views-lp-top         scan-description-eco targets-eco checks-eco pictures-eco clean FORCE
 
@@ -324,16 +324,31 @@ early: $(BUILD)/group/4_place.odb
 	    $(MAKE) synth-top && signoff run $(SIGNOFF)/madoc_trk.toml --early $(TOP_NETLIST); \
 	fi
 
-ci-flow: place-group check-floorplan
-
 # release 1.4's partition through placement, with the floorplan check
 .PHONY: ci-flow-lp
 ci-flow-lp: $(BUILD)/lp/group_route/4_place.odb
 	$($(BUILD)/lp/group_route/env) FLOW_INPUT=4_place $(call layout,scripts/check_floorplan.tcl,$(BUILD)/lp/group_route/check_floorplan.log)
 	@grep -E '^(FAIL|PASS|    )' $(BUILD)/lp/group_route/check_floorplan.log
 
+# release 1.4's top through placement, with the floorplan check
+# Its floorplan takes the pins of release 1.3's routed top and its synthesis the views of the routed
+# 1.4 partition, so it builds the layouts of releases 1.0 to 1.3 and the 1.4 partition first.
+.PHONY: ci-flow-top-lp equivalence-group-lp equivalence-top-lp
+ci-flow-top-lp: $(BUILD)/lp/top_route/4_place.odb
+	$($(BUILD)/lp/top_route/env) FLOW_INPUT=4_place $(call layout,scripts/check_floorplan.tcl,$(BUILD)/lp/top_route/check_floorplan.log)
+	@grep -E '^(FAIL|PASS|    )' $(BUILD)/lp/top_route/check_floorplan.log
+
 equivalence-group: $(BUILD)/group/4_place.odb
 	$(call equivalence,trk_group,$(BUILD)/equivalence/trk_group,$(BUILD)/group/4_place.v,$(BUILD)/synth/trk_group,$(GROUP_RTL),core_clk)
+
+# release 1.4's placed levels against the 1.4 copy's RTL, the top with its partitions as black boxes
+# LP_PLACED_GROUP and LP_PLACED_TOP may name a spoiled copy of a netlist, and the check must then fail
+LP_PLACED_GROUP ?= $(BUILD)/lp/group_route/4_place.v
+LP_PLACED_TOP ?= $(BUILD)/lp/top_route/4_place.v
+equivalence-group-lp: $(BUILD)/lp/group_route/4_place.odb
+	$(call equivalence,trk_group,$(BUILD)/equivalence/trk_group_lp,$(LP_PLACED_GROUP),$(LP)/synth/trk_group,$(LP_GROUP_RTL),core_clk)
+equivalence-top-lp: $(BUILD)/lp/top_route/4_place.odb
+	$(call equivalence,madoc_trk,$(BUILD)/equivalence/madoc_trk_lp,$(LP_PLACED_TOP),$(LP)/synth/madoc_trk,$(LP_TOP_RTL) $(partition_box),core_clk$(comma) samp_clk$(comma) scan_clk)
 
 # what CI runs
 test:
@@ -918,7 +933,7 @@ masks-lp: $(LP_MASKS)
 checks-lp: lp-tree views-lp-top scan-description-lp
 	@status=0; \
 	$(MAKE) --no-print-directory targets $(lp_checks) || status=1; \
-	$(MAKE) --no-print-directory reset-sim RESET_CASE=$(LP_TREE)/rtl || status=1; \
+	$(MAKE) --no-print-directory reset-sim-lp || status=1; \
 	$(MAKE) --no-print-directory scan-sim-lp || status=1; \
 	$(MAKE) --no-print-directory check-spares-lp || status=1; \
 	$(MAKE) --no-print-directory chain-links-lp || status=1; \

@@ -59,39 +59,42 @@ sys.exit(1 if missed else 0)
 EOF
 }
 
+# release 1.4's copy, which both lanes read
+step lp_tree make lp-tree
+
 # layout lane
-# It runs beside the sign-off runs, which stay one at a time, and the runs that read its results
-# wait for it. The mutation check limits the processor time of each run, not its wall time, so the
-# extra load does not make a slow run look hung. Release 1.4's partition goes last, because its
-# floorplan may take its pins from release 1.0's routed partition, which place_top builds.
+# It runs beside the sign-off runs, which stay one at a time, and the early runs wait for it. The
+# mutation check limits the processor time of each run, not its wall time, so the extra load does
+# not make a slow run look hung. The partition's floorplan takes its pins from release 1.0's routed
+# partition, and the top's from release 1.3's routed top, so both placements build those first.
 (
-    step lp_tree make lp-tree
-    step reset_sim make reset-sim
-    step flow_group make ci-flow
-    step equivalence_group make equivalence-group
-    step scan_sim_group make scan-sim-group
-    step place_top make place-top check-floorplan-top
-    step scan_sim_top make scan-sim-top
+    step reset_sim_lp make reset-sim-lp
     step flow_group_lp make ci-flow-lp
+    step equivalence_group_lp make equivalence-group-lp
+    step scan_sim_group_lp make scan-sim-group-lp
+    step place_top_lp make ci-flow-top-lp
+    step equivalence_top_lp make equivalence-top-lp
+    step scan_sim_top_lp make scan-sim-top-lp
 ) &
 layout=$!
 
-# function at both levels
+# function of release 1.4 at both levels
 # The group's bench check is left out, because its runs are the top's bench runs on the same
 # files, and its own coverage and mutation checks fail unless every one of them passes.
 step model python3 model/gen_cases.py --check
-step bench_top signoff_step madoc_trk signoff/madoc_trk.toml --only lock,design,bench,coverage,mutants -j 4
-step bench_group signoff_step trk_group signoff/trk_group.toml --only lock,design,coverage,mutants -j 4
-step lock_eco2 signoff_step trk_group_eco2 signoff/trk_group_eco2.toml --only lock
-step lock_top_eco2 signoff_step madoc_trk_eco2 signoff/madoc_trk_eco2.toml --only lock
+step bench_top_lp signoff_step madoc_trk_lp signoff/madoc_trk_lp.toml --only lock,design,bench,coverage,mutants -j 4
+step bench_group_lp signoff_step trk_group_lp signoff/trk_group_lp.toml --only lock,design,coverage,mutants -j 4
+
+# lock of the earlier releases
+for name in trk_group madoc_trk madoc_trk_eco1 trk_group_eco2 madoc_trk_eco2 madoc_trk_eco3; do
+    step lock_$name signoff_step $name signoff/$name.toml --only lock
+done
 
 wait $layout
 
-# release 1.4, and early runs on the placed levels
-step design_group_lp signoff_step trk_group_lp signoff/trk_group_lp.toml --only lock,design
-step bench_lp signoff_step madoc_trk_lp signoff/madoc_trk_lp.toml --only lock,design,bench -j 4
-step early_group signoff_step early_trk_group signoff/trk_group.toml --early build/group/4_place.def
-step early_top signoff_step early_madoc_trk signoff/madoc_trk.toml --early build/top/4_place.def
+# early runs on the placed levels
+step early_group_lp signoff_step early_trk_group_lp signoff/trk_group_lp.toml --early build/lp/group_route/4_place.def
+step early_top_lp signoff_step early_madoc_trk_lp signoff/madoc_trk_lp.toml --early build/lp/top_route/4_place.def
 
 passed=$(grep -lx pass "$out"/status/* | wc -l)
 failures=$(grep -Lx pass "$out"/status/* | xargs -rn1 basename)
