@@ -27,8 +27,9 @@ set CTS_KEEP_GATES {u_core_clock_mux.u_cell u_samp_clock_mux.u_cell}
 # the flow at +0.10 ns, where repair aimed at +0.05 ns. Repair after the tree and on global routes
 # therefore aims at +0.3 ns, so that sign-off keeps the goal of +0.15 ns. An aim of +0.5 ns put
 # 1,578 buffers into the tree stage for 41 ends and left 355 routing faults over the coefficient
-# SRAMs.
-set SETUP_SLACK_MARGIN 0.3
+# SRAMs. Release 1.5's loop engine, with 62 registers more, took 1,418 buffers at +0.3 ns and left
+# 347 faults there on TopMetal1, so repair aims at +0.2 ns.
+set SETUP_SLACK_MARGIN 0.2
 
 # scan
 # Chains take their registers leaf by leaf once the tree stands. In run T10 the links between

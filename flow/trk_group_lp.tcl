@@ -17,6 +17,12 @@ set CTS_MAX_SLEW 0.2
 # well inside the specification's 0.7 ns across partitions.
 set CTS_CLUSTER_SIZE 12
 set CTS_CLUSTER_DIAMETER 150
+# Within 0.1 ns of skew the tree builder balanced release 1.5's placement to 75 ps with larger cells
+# (28 sg13g2_buf_16 and 80 sg13g2_buf_8 against 7 and 29 in release 1.4's tree), 4.66 mW of clock
+# power against 3.86 mW by the timer at the slow corner, and it reported that no tree with skew on
+# purpose fitted. Within 0.3 ns it keeps such a tree, as release 1.4's was (170 ps), with 198 ps and
+# 3.79 mW. The specification allows 0.7 ns across partitions.
+set CTS_MAX_SKEW 0.3
 # The faster tree needs delay cells ahead of it to keep the SRAMs' planned offset.
 set CTS_TREE_DELAY sg13g2_dlygate4sd1_1
 
