@@ -16,6 +16,10 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+# A level that sets RECOVER_SLACK gives the setup slack above it back as smaller cells.
+if {[info exists RECOVER_SLACK]} {
+    repair_timing -recover_power 100 -setup_margin $RECOVER_SLACK
+}
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
 detailed_placement
 global_route -end_incremental

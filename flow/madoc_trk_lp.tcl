@@ -30,6 +30,14 @@ set CTS_KEEP_GATES {u_core_clock_mux.u_cell u_samp_clock_mux.u_cell}
 # SRAMs. Release 1.5's loop engine, with 62 registers more, took 1,418 buffers at +0.3 ns and left
 # 347 faults there on TopMetal1, so repair aims at +0.2 ns.
 set SETUP_SLACK_MARGIN 0.2
+# Release 1.5's loop engine took the top 2,170 um2 over its goal of 660,000 um2 (run T13) with +0.95
+# ns of setup at sign-off, so the slack above +0.4 ns goes back as smaller cells on the global routes.
+set RECOVER_SLACK 0.4
+
+# routed repair
+# In run T13 a gate and its load lay on either side of the loop state SRAM, and the wire round the
+# macro gave a slew of 2.514 ns where the libraries allow 2.507 ns.
+set ROUTED_DESIGN_REPAIR 1
 
 # scan
 # Chains take their registers leaf by leaf once the tree stands. In run T10 the links between

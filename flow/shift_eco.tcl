@@ -36,7 +36,12 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+# A level that sets ROUTED_DESIGN_REPAIR also repairs slew and load on the extracted routes, where
+# a net routed round a macro came out longer than its estimate.
 global_route -start_incremental
+if {[info exists ROUTED_DESIGN_REPAIR]} {
+    repair_design
+}
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
 detailed_placement
 check_placement
