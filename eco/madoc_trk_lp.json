@@ -78,7 +78,8 @@
       "writes": "+test=writes",
       "stop_crowding": "+test=stop_crowding",
       "strong_stopped": "+test=strong_stopped +case=build/lp/tree/tests/cases/strong_stopped",
-      "late_flags": "+test=late_flags +case=build/lp/tree/tests/cases/late_flags"
+      "late_flags": "+test=late_flags +case=build/lp/tree/tests/cases/late_flags",
+      "release_1_5": "+test=release_1_5 +case=build/lp/tree/tests/cases/strong_rewrite"
     }
   },
   "spec": "doc/interface.rst",
