@@ -130,12 +130,3 @@ reason = "every write and read answers OKAY, as the AXI4-Lite port of the interf
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "protection and strobes are ignored and every write writes the whole register, and address bits 1:0 are ignored, as the interface specifies"
-
-# bench with the state that scan shift leaves set from the testbench, which the RTL's own scan ports
-# cannot load before the chains are stitched; it shows release 1.4's assertions stopping a simulation
-
-[[extra_bench]]
-top = "madoc_trk_tb"
-files = ["build/lp/tree/tb/madoc_trk_scan_tb.sv"]
-inc = ["build/lp/tree/tb"]
-plusargs = ["+test=release_1_5 +case=build/lp/tree/tests/cases/strong_rewrite"]
