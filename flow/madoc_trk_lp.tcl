@@ -38,6 +38,10 @@ set RECOVER_SLACK 0.4
 # In run T13 a gate and its load lay on either side of the loop state SRAM, and the wire round the
 # macro gave a slew of 2.514 ns where the libraries allow 2.507 ns.
 set ROUTED_DESIGN_REPAIR 1
+# In the build after that, one leaf of the tree drove a register on either side of u_coef_ram1, and
+# the routed wire round the macro gave 0.275 ns at the slow corner and 174 ps at the typical one,
+# where sign-off allows 150 ps. Leaves over 0.22 ns at the slow corner take a larger cell.
+set CLOCK_LEAF_SLEW 0.22
 
 # scan
 # Chains take their registers leaf by leaf once the tree stands. In run T10 the links between

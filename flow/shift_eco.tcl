@@ -42,6 +42,39 @@ global_route -start_incremental
 if {[info exists ROUTED_DESIGN_REPAIR]} {
     repair_design
 }
+
+# A leaf of the clock tree whose routed wire goes round a macro can give its registers a slower edge
+# than the tree was built for. A level that sets CLOCK_LEAF_SLEW gives such a leaf the next larger
+# cell.
+if {[info exists CLOCK_LEAF_SLEW]} {
+    set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        set worst 0.0
+        set output "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            }
+        }
+        if {$output eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        set index [lsearch $stronger [[$inst getMaster] getName]]
+        if {$worst > $CLOCK_LEAF_SLEW && $index >= 0 && $index < [llength $stronger] - 1} {
+            replace_cell [$inst getName] [lindex $stronger [expr {$index + 1}]]
+            puts "clock leaf [$inst getName]: slew [format %.3f $worst] ns, now [lindex $stronger [expr {$index + 1}]]"
+        }
+    }
+}
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
 detailed_placement
 check_placement
