@@ -11,7 +11,7 @@ kit_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 check_sim = poppy sim --seed 1 --threads $(CHECKS_THREADS) $(kit_models)
 
-.PHONY: reset-sim reset-sim-lp scan-sim scan-sim-group scan-sim-top scan-sim-group-lp scan-sim-top-lp scan-sim-final scan-sim-eco scan-sim-eco2 scan-sim-eco3 scan-sim-lp group-bench-sim top-bench-sim
+.PHONY: reset-sim reset-sim-lp scan-state-sim-lp scan-sim scan-sim-group scan-sim-top scan-sim-group-lp scan-sim-top-lp scan-sim-final scan-sim-eco scan-sim-eco2 scan-sim-eco3 scan-sim-lp group-bench-sim top-bench-sim
 
 # reset from x on the RTL of a design description: $(call reset_sim,DESIGN,OUT)
 # RESET_CASE is a folder of RTL files that replace those of the same name
@@ -106,6 +106,22 @@ scan-sim-lp:
 	    build/lp/group/final/trk_group.v build/lp/group_route/4_place.log
 	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION_LP) $(scan_sim) tests/scan/run.sh $(CHECKS_BUILD)/scan_top_lp \
 	    build/lp/top/final/madoc_trk.v build/lp/top_route/4_place.log build/lp/group/final/trk_group.v
+
+# release 1.5's run with the state that scan shift can leave set from the testbench, on the lp copy
+# The sign-off's mutation check keeps no names inside the partition, so this bench is run here. A
+# failed assertion lets the simulator go on to its verdict and exit 1, so both must pass.
+scan_state_out = $(CHECKS_BUILD)/scan_state_lp
+scan-state-sim-lp:
+	@test -f $(LP_TREE)/done || test -f $(LP_TREE)/tb/madoc_trk_scan_tb.sv || { echo "$(LP_TREE) is not built: make lp-tree"; exit 1; }
+	rm -rf $(scan_state_out) && mkdir -p $(scan_state_out)
+	grep -v PDK_ROOT $(LP_TREE)/tb/madoc_trk_tb.f | sed -e 's#^+incdir+#+incdir+$(LP_TREE)/#' \
+	    -e 's#^tb/madoc_trk_tb.sv$$#tb/madoc_trk_scan_tb.sv#' -e 's#^\(rtl\|tb\)/#$(LP_TREE)/\1/#' > $(scan_state_out)/files.f
+	@$(check_sim) -f $(scan_state_out)/files.f --top madoc_trk_tb +test=release_1_5 \
+	    +case=$(LP_TREE)/tests/cases/strong_rewrite > $(scan_state_out)/release_1_5.log 2>&1; status=$$?; \
+	verdict=$$(grep '^BENCH' $(scan_state_out)/release_1_5.log | tail -1); \
+	grep 'assertion failed' $(scan_state_out)/release_1_5.log | head -5; \
+	echo "release_1_5 with scan-loaded state: $${verdict:-no verdict}, exit $$status"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]
 
 # the partition as a black box in the reference of a top's equivalence check
 partition_box = --blackbox trk_group
