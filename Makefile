@@ -934,6 +934,7 @@ checks-lp: lp-tree views-lp-top scan-description-lp
 	@status=0; \
 	$(MAKE) --no-print-directory targets $(lp_checks) || status=1; \
 	$(MAKE) --no-print-directory reset-sim-lp || status=1; \
+	$(MAKE) --no-print-directory scan-state-sim-lp || status=1; \
 	$(MAKE) --no-print-directory scan-sim-lp || status=1; \
 	$(MAKE) --no-print-directory check-spares-lp || status=1; \
 	$(MAKE) --no-print-directory chain-links-lp || status=1; \

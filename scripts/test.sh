@@ -69,6 +69,7 @@ step lp_tree make lp-tree
 # partition, and the top's from release 1.3's routed top, so both placements build those first.
 (
     step reset_sim_lp make reset-sim-lp
+    step scan_state_lp make scan-state-sim-lp
     step flow_group_lp make ci-flow-lp
     step equivalence_group_lp make equivalence-group-lp
     step scan_sim_group_lp make scan-sim-group-lp

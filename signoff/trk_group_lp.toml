@@ -95,10 +95,3 @@ top = "trk_group_tb"
 files = ["tb/trk_group_tb.sv"]
 plusargs = ["+test=events", "+test=stops"]
 
-# The state that scan shift leaves is set from the testbench, which the RTL's own scan ports cannot
-# load before the chains are stitched. It shows release 1.4's assertions stopping a simulation.
-[[extra_bench]]
-top = "madoc_trk_tb"
-files = ["build/lp/tree/rtl/trk_clock_mux.sv", "build/lp/tree/rtl/trk_clock_div.sv", "build/lp/tree/rtl/trk_sample_fifo.sv", "build/lp/tree/rtl/trk_spine.sv", "build/lp/tree/rtl/trk_multiplier.sv", "build/lp/tree/rtl/trk_cordic.sv", "build/lp/tree/rtl/trk_divider.sv", "build/lp/tree/rtl/trk_phase_advance.sv", "build/lp/tree/rtl/trk_event_queue.sv", "build/lp/tree/rtl/trk_loop_engine.sv", "build/lp/tree/rtl/trk_host.sv", "build/lp/tree/rtl/trk_acq_link.sv", "build/lp/tree/rtl/madoc_trk.sv", "build/lp/tree/tb/madoc_trk_scan_tb.sv"]
-inc = ["build/lp/tree/tb"]
-plusargs = ["+test=release_1_5 +case=build/lp/tree/tests/cases/strong_rewrite"]
