@@ -17,8 +17,29 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 # A level that sets RECOVER_SLACK gives the setup slack above it back as smaller cells.
+# The drivers of macro pins keep their size, since a smaller one missed an SRAM input's slew
+# limit, and a repair of the design after the recovery crowded the wires over the SRAMs.
 if {[info exists RECOVER_SLACK]} {
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch] && ![[[$driver getInst] getMaster] isBlock]} {
+                dict set kept [[$driver getInst] getName] 1
+            }
+        }
+    }
+    set kept [get_cells [dict keys $kept]]
+    set_dont_touch $kept
     repair_timing -recover_power 100 -setup_margin $RECOVER_SLACK
+    unset_dont_touch $kept
 }
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
 detailed_placement

@@ -31,8 +31,10 @@ set CTS_KEEP_GATES {u_core_clock_mux.u_cell u_samp_clock_mux.u_cell}
 # 347 faults there on TopMetal1, so repair aims at +0.2 ns.
 set SETUP_SLACK_MARGIN 0.2
 # Release 1.5's loop engine took the top 2,170 um2 over its goal of 660,000 um2 (run T13) with +0.95
-# ns of setup at sign-off, so the slack above +0.4 ns goes back as smaller cells on the global routes.
-set RECOVER_SLACK 0.4
+# ns of setup at sign-off, so the slack above +0.6 ns goes back as smaller cells on the global routes.
+# Above +0.4 ns the routed loop engine kept +0.17 ns, where the multiplier's operand select had lost
+# its drive.
+set RECOVER_SLACK 0.6
 
 # routed repair
 # In run T13 a gate and its load lay on either side of the loop state SRAM, and the wire round the

@@ -36,11 +36,12 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# A level that sets ROUTED_DESIGN_REPAIR also repairs slew and load on the extracted routes, where
-# a net routed round a macro came out longer than its estimate.
+# A level that sets ROUTED_DESIGN_REPAIR also repairs slew, load and setup on the extracted routes,
+# where a net routed round a macro came out longer than its estimate.
 global_route -start_incremental
 if {[info exists ROUTED_DESIGN_REPAIR]} {
     repair_design
+    repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 }
 
 # A leaf of the clock tree whose routed wire goes round a macro can give its registers a slower edge
