@@ -79,21 +79,21 @@ madoc_trk_lp,bench_channels_tracking,24
 madoc_trk_lp,bench_cycles,231726
 madoc_trk_lp,bench_engine_msps,44.338
 madoc_trk_lp,bench_records,136
-madoc_trk_lp,bench_tracking_from_ns,1.49508e+06
-madoc_trk_lp,bench_tracking_to_ns,1.70765e+06
-madoc_trk_lp,cell_area_um2,652279
+madoc_trk_lp,bench_tracking_from_ns,1.49559e+06
+madoc_trk_lp,bench_tracking_to_ns,1.70766e+06
+madoc_trk_lp,cell_area_um2,656410
 madoc_trk_lp,core_area_um2,8.79493e+06
 madoc_trk_lp,die_area_um2,8.97354e+06
 madoc_trk_lp,excepted_endpoints,72
 madoc_trk_lp,exceptions,14
-madoc_trk_lp,hold_slack_ns,0.063156
+madoc_trk_lp,hold_slack_ns,0.089505
 madoc_trk_lp,max_delays_ns,12.518
 madoc_trk_lp,period_ns,7.518
-madoc_trk_lp,power_mw,160.763
-madoc_trk_lp,setup_slack_ns,0.595552
-madoc_trk_lp,synth_cells,21916
-madoc_trk_lp,timed_endpoints,29950
-madoc_trk_lp,wire_length_um,3.02634e+06
+madoc_trk_lp,power_mw,161.074
+madoc_trk_lp,setup_slack_ns,0.297005
+madoc_trk_lp,synth_cells,22143
+madoc_trk_lp,timed_endpoints,30212
+madoc_trk_lp,wire_length_um,3.09068e+06
 trk_group,bench_channels_tracking,24
 trk_group,bench_cycles,231726
 trk_group,bench_engine_msps,44.338
@@ -136,18 +136,18 @@ trk_group_lp,bench_channels_tracking,24
 trk_group_lp,bench_cycles,231726
 trk_group_lp,bench_engine_msps,44.338
 trk_group_lp,bench_records,136
-trk_group_lp,bench_tracking_from_ns,1.49508e+06
-trk_group_lp,bench_tracking_to_ns,1.70765e+06
-trk_group_lp,cell_area_um2,516981
+trk_group_lp,bench_tracking_from_ns,1.49559e+06
+trk_group_lp,bench_tracking_to_ns,1.70766e+06
+trk_group_lp,cell_area_um2,521130
 trk_group_lp,core_area_um2,1.39333e+06
 trk_group_lp,die_area_um2,1.44463e+06
 trk_group_lp,excepted_endpoints,8
 trk_group_lp,exceptions,8
-trk_group_lp,hold_slack_ns,0.094875
+trk_group_lp,hold_slack_ns,0.088525
 trk_group_lp,max_delays_ns,5
 trk_group_lp,period_ns,7.518
-trk_group_lp,power_mw,35.5564
-trk_group_lp,setup_slack_ns,0.866285
-trk_group_lp,synth_cells,15514
-trk_group_lp,timed_endpoints,24623
-trk_group_lp,wire_length_um,1.3967e+06
+trk_group_lp,power_mw,35.6259
+trk_group_lp,setup_slack_ns,1.17358
+trk_group_lp,synth_cells,15668
+trk_group_lp,timed_endpoints,24717
+trk_group_lp,wire_length_um,1.37167e+06
