@@ -904,14 +904,14 @@ chain-links-lp: $(SCAN_DESCRIPTION_LP_GROUP) $(SCAN_DESCRIPTION_LP)
 	    --def $(LP_TOP)/final/madoc_trk.def --band 30.24 || status=1; \
 	exit $$status
 
-# power and placed-cell tables of both 1.4 levels, as for release 1.3
+# power and placed-cell tables of both lp levels, as for release 1.3
 power-tables-lp:
 	python3 scripts/power_tables.py --level trk_group --run $(SIGNOFF_OUT)/trk_group_lp \
 	    --synth $(LP_GROUP_NETLIST) --routed $(LP_GROUP)/final/trk_group.v \
-	    --title "trk_group, release 1.4, run G11" --out $(POWER_TABLES)/trk_group_g11.rst
+	    --title "trk_group, release 1.5, run G16" --out $(POWER_TABLES)/trk_group_g16.rst
 	python3 scripts/power_tables.py --level madoc_trk --run $(SIGNOFF_OUT)/madoc_trk_lp \
 	    --synth $(LP_TOP_NETLIST) --routed $(LP_TOP)/final/madoc_trk.v \
-	    --title "madoc_trk, release 1.4, run T12" --out $(POWER_TABLES)/madoc_trk_t12.rst
+	    --title "madoc_trk, release 1.5, run T15" --out $(POWER_TABLES)/madoc_trk_t15.rst
 
 # the project's own checks on both 1.4 levels, against their own sign-off runs
 lp_checks = GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group_lp TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk_lp \
@@ -926,7 +926,7 @@ LP_MASKS := $(LP_TOP)/final/madoc_trk_masks.csv
 $(LP_MASKS): $(LP_TOP)/final/madoc_trk.gds $(ECO3)/top/final/madoc_trk.gds scripts/gds_xor.py
 	$(PYTHON_EXE) scripts/gds_xor.py $(ECO3_TOP)/final/madoc_trk.gds $(LP_TOP)/final/madoc_trk.gds --top madoc_trk \
 	    --layer-properties $(PLATFORM)/sg13g2.lyp --threads 4 --first-difference 50 --csv $@ --rst $(@:.csv=.rst) \
-	    --title "Masks that change from release 1.3 to 1.4" > $(@:.csv=.log) 2>&1 || { cat $(@:.csv=.log); exit 1; }
+	    --title "Masks that change from release 1.3 to the lp release" > $(@:.csv=.log) 2>&1 || { cat $(@:.csv=.log); exit 1; }
 	grep -E '^masks that change|^PASS|^FAIL' $(@:.csv=.log)
 masks-lp: $(LP_MASKS)
 

@@ -449,6 +449,12 @@ The signed-off layouts of release 1.4 (runs G11 and T12) follow, by the same scr
 
 .. include:: power/madoc_trk_t12.rst
 
+The signed-off layouts of release 1.5 (runs G16 and T15) follow, by the same script.
+
+.. include:: power/trk_group_g16.rst
+
+.. include:: power/madoc_trk_t15.rst
+
 Clock gating of holding registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
