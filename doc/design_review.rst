@@ -221,7 +221,7 @@ The RTL change of release 1.4 (plan, Clock gating of holding registers) was revi
 Review of the release 1.5 mends
 -------------------------------
 
-The mends of release 1.5 (plan, Release 1.5 mends) were reviewed against the requirements, the plan and the specification, with the RTL of releases 1.4 and 1.5 in a testbench of the reviewer's own that drives ``madoc_trk`` at its ports. Each finding below came with a simulation that fails. The fixes went into the same RTL patch before any layout run was signed off, and the failing cases of R1 to R3 pass on the patch as committed.
+The mends of release 1.5 (plan, Release 1.5 mends) were reviewed against the requirements, the plan and the specification, with the RTL of releases 1.4 and 1.5 in a testbench of the review's own that drives ``madoc_trk`` at its ports. Each finding below came with a simulation that fails. The fixes went into the same RTL patch before any layout run was signed off, and the failing cases of R1 to R3 pass on the patch as committed.
 
 .. list-table::
    :header-rows: 1
@@ -236,17 +236,17 @@ The mends of release 1.5 (plan, Release 1.5 mends) were reviewed against the req
      - Four stops of a channel whose record waited behind five others in the drain still served that record, because the partition compared the two-bit generation only when the drain ended, and the generation had come round again by then. Release 1.4 fails the same input.
      - major
      - The partition marks a staged or draining record as old when a start go or stop of its channel arrives, or when it is staged with another generation than the channel's, and sends no event for an old record.
-     - The reviewer's case at offsets 6 to 16, and the bench run for the generation fault.
+     - The review's case at offsets 6 to 16, and the bench run for the generation fault.
    * - R2
      - A start followed by three stops served a record of the run that the start ended. The wait between commands was loaded only when the start was taken, and it had run out before the start's last write was granted.
      - major
      - The wait is loaded in every state of a start or stop and while its last write has not been granted.
-     - The reviewer's case with four and six channels at offsets 9 to 32.
+     - The review's case with four and six channels at offsets 9 to 32.
    * - R3
      - A service that started again just after a ``STRONG`` write named another channel read that channel's record with the old channel's epochs, from a bank never written.
      - major
      - A service that starts again waits in its first state until the strong channels' views are valid and no ``STRONG`` change is pending.
-     - The reviewer's case with the ``STRONG`` write swept over 30 cycles.
+     - The review's case with the ``STRONG`` write swept over 30 cycles.
    * - R4
      - The rules did not say what a restart takes again, and the reference model has no restart, so a restart where nothing was overwritten gives another record than the model.
      - moderate
@@ -256,7 +256,7 @@ The mends of release 1.5 (plan, Release 1.5 mends) were reviewed against the req
      - A burst of eight host stops holds a waiting hand-off for 119 cycles, where release 1.4 took it after 5, and holds the services for the burst.
      - minor
      - None. Host starts and stops go before a waiting hand-off by the specification, and each waits about 11 cycles after the one before. The plan gives the cost.
-     - The reviewer's timing case.
+     - The review's timing case.
    * - R6
      - The plan's costs missed a restart of 67 cycles with two strong channels, the wait after a start and 14 control registers at the top.
      - minor

@@ -86,7 +86,7 @@ Release 1.3 changes the top alone, in metal and vias, from release 1.2's spare c
 Release 1.4
 -----------
 
-Release 1.4 is a new implementation of both levels with release 1.3's function, outlines and pins (runs G11 and T12, ``runs/24_release_1_4.rst``). Its views are in ``build/handoff/trk_group_lp`` and ``build/handoff/madoc_trk_lp``, beside those of the earlier releases and with the same file names. Each folder adds the spare list and the scan cell list, the top's adds the masks that change (``madoc_trk_masks.csv`` and ``.rst``), the clock arrivals at both corners with the planned and achieved offsets (``clocks.rst``, ``clocks_slow.tsv``, ``clocks_fast.tsv``) and the level figures with the hold-cell area (``levels.txt``). For chip integration the following holds:
+Release 1.4 is a new implementation of both levels with release 1.3's function, outlines and pins (runs G11 and T12, ``runs/24_release_1_4.rst``). At commit f543370 its views are in ``build/handoff/trk_group_lp`` and ``build/handoff/madoc_trk_lp``, beside those of the earlier releases and with the same file names. Each folder adds the spare list and the scan cell list, the top's adds the masks that change (``madoc_trk_masks.csv`` and ``.rst``), the clock arrivals at both corners with the planned and achieved offsets (``clocks.rst``, ``clocks_slow.tsv``, ``clocks_fast.tsv``) and the level figures with the hold-cell area (``levels.txt``). For chip integration the following holds:
 
 * Masks: both levels are laid out anew. By a layer-by-layer XOR of release 1.3's and 1.4's top GDS (``make masks-lp``, ``madoc_trk_masks.rst``), Activ, pSD, NWell, GatPoly, Cont, Metal1 to Metal5, Via1 to Via4, TopVia1 and TopMetal1 change, and TopVia2 and TopMetal2 are release 1.3's. Each differing layer is stopped at its first 50 um tile that differs.
 * Pins: every signal pin takes its layer, shape and place from the released level's DEF (release 1.0's partition, release 1.3's top). The sign-off's frozen checks find ports, pins and pin order equal to release 1.2's partition and release 1.3's top, the XOR finds no change on the Metal3 and Metal4 pin layers that carry the block's ports, and ``make check-pins`` in ``make handoff`` finds each 1.4 LEF's pins equal to those releases' in name, direction, layers and shapes (runs G11 and T12). Their antenna values come from the new routing and differ on 156 of the partition's 159 pins and 228 of the top's 244; ``runs/24_release_1_4_antenna.txt`` lists each change as the check printed it. The chip's antenna check must use the 1.4 abstracts.
@@ -95,6 +95,19 @@ Release 1.4 is a new implementation of both levels with release 1.3's function, 
 * Timing views: the netlists, Liberty views, SDC and SPEF of both levels must be those of release 1.4. The block's ports keep their budgets. The partition's tree is built for a slower slew, with leaves of up to twelve registers, and has a delay cell at its root, so its registers' clock arrives 1.42 to 1.60 ns after the pin at the slow corner, which the views carry. Across both levels the insertion delay is at most 3.037 ns against 5.1 ns, and the registers lie within 0.432 ns of each other against 0.7 ns (``make targets-lp``).
 * Test: every register is on a chain, the 24 ``running`` registers of release 1.1 included, and the chains are walked at the registers' final places; at the top each chain then takes its registers leaf by leaf of the clock tree, so the order within a chain differs from release 1.3's. The partition's four chains hold 1,505 flops each with a longest link of 148.9 um, where releases 1.0 to 1.3 had 1,460.9 um. The top's chains 16 to 19 hold 93, 2,119, 2,119 and 2,119 flops. Chains 16 and 17 still link stations of the spine band up to 2.72 mm apart, since their strips hold the band's stations. The scan cell list in each level's hand-off folder gives the order. ``test_mode`` holds every clock gate open in both test modes. Pattern generation must use release 1.4's netlists.
 * Firmware: nothing changes. The registers, the record format and every timing that the interface specification states are release 1.3's.
+
+Release 1.5
+-----------
+
+Release 1.5 mends five faults of release 1.4's RTL (runs G16 and T15, ``runs/25_release_1_5.rst``), with release 1.4's pins and outlines. ``make handoff`` writes its views to ``build/handoff/trk_group_lp`` and ``build/handoff/madoc_trk_lp``, in place of release 1.4's, which rebuild at commit f543370; it was not run on release 1.5. For chip integration the following holds against release 1.4:
+
+* Masks: both levels are laid out again from synthesis, so every layer that release 1.4 changed against release 1.3 changes again (by ``make masks-lp``, every layer of the block's area but TopVia2 and TopMetal2 against release 1.3).
+* Pins: every signal pin keeps its layer, shape and place, and the sign-off's frozen checks find ports, pins and pin order equal to release 1.2's partition and release 1.3's top. The antenna values of the abstracts come from the new routing.
+* Power: the block draws 161.07 mW on the bench workload at the typical corner, and each group 35.63 mW (runs T15 and G16). Decap follows the same rule and targets as in release 1.4.
+* Timing views: the netlists, Liberty views, SDC and SPEF must be release 1.5's. The partition's clock tree may keep up to 0.3 ns of skew among its registers where release 1.4's kept 0.1 ns, which its views carry; across both levels the insertion delay is at most 2.945 ns against 5.1 ns, and the registers lie within 0.490 ns of each other against 0.7 ns (``make targets-lp``).
+* Test: every register is on a chain, with the same chain count and pins as release 1.4; the order within each chain follows the new placement, and the scan cell list in each hand-off folder gives it. Pattern generation must use release 1.5's netlists.
+* Partition ports: a record of another generation than its channel's last start go or stop reaches the dump buffer but sends no event (Interface and behaviour, Partition ports). The pins and their budgets are unchanged.
+* Firmware: the registers and the record format are unchanged. A start, stop or hand-off is taken ten core_clk cycles after the last write of the one before has been granted by the spine, so back-to-back commands are answered about 15 cycles apart and a burst of host commands holds a waiting hand-off and the services until it ends. ``STRONG`` and the gains are taken when a service starts, a service whose strong record is rewritten under it starts again (up to 67 cycles later), and no record of a run that a start or stop has ended is written after it (Interface and behaviour, Revisions).
 
 Pins and supplies
 -----------------

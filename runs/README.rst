@@ -316,3 +316,43 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - 652,279 (25,902 in spares)
      - ``24_release_1_4.rst``
+   * - G12
+     - trk_group
+     - release 1.5 after review, on release 1.4's flow: tree balanced to 75 ps with larger cells (FAIL on the power goal, 36.792 mW)
+     - +0.839
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 523,280
+     - ``25_release_1_5.rst``
+   * - T13
+     - madoc_trk
+     - release 1.5 on G13, repair aiming at +0.2 ns (FAIL on cell area, 662,170 um2, and two pins over the slew limit)
+     - +0.946
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 662,170
+     - ``25_release_1_5.rst``
+   * - G16
+     - trk_group
+     - release 1.5 with the tree's skew limit at 0.3 ns (as G13), signed off as ``trk_group_lp`` (PASS, 35.626 mW)
+     - +1.174
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 521,130 (12,048 in spares)
+     - ``25_release_1_5.rst``
+   * - T15
+     - madoc_trk
+     - release 1.5 with G16: slack above +0.6 ns given back as smaller cells, slew, setup and clock leaves repaired on the extracted routes, signed off as ``madoc_trk_lp`` (PASS, 161.07 mW)
+     - +0.297
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 656,410 (25,902 in spares)
+     - ``25_release_1_5.rst``
