@@ -99,7 +99,7 @@ Release 1.4 is a new implementation of both levels with release 1.3's function, 
 Release 1.5
 -----------
 
-Release 1.5 mends five faults of release 1.4's RTL (runs G16 and T15, ``runs/25_release_1_5.rst``), with release 1.4's pins and outlines. ``make handoff`` writes its views to ``build/handoff/trk_group_lp`` and ``build/handoff/madoc_trk_lp``, in place of release 1.4's, which rebuild at commit f543370; it was not run on release 1.5. For chip integration the following holds against release 1.4:
+Release 1.5 mends five faults of release 1.4's RTL (runs G16 and T15, ``runs/25_release_1_5.rst``), with release 1.4's pins and outlines. ``make handoff`` writes its views to ``build/handoff/trk_group_lp`` and ``build/handoff/madoc_trk_lp``, in place of release 1.4's, which rebuild at commit f543370. It needs the sign-off runs of every release and was not run on release 1.5. For chip integration the following holds against release 1.4:
 
 * Masks: both levels are laid out again from synthesis, so every layer that release 1.4 changed against release 1.3 changes again (by ``make masks-lp``, every layer of the block's area but TopVia2 and TopMetal2 against release 1.3).
 * Pins: every signal pin keeps its layer, shape and place, and the sign-off's frozen checks find ports, pins and pin order equal to release 1.2's partition and release 1.3's top. The antenna values of the abstracts come from the new routing.

@@ -116,4 +116,4 @@ On G16 and T15 in the working build, ``make checks-lp`` passed (2.3 min): flat t
 
 The sign-off's own notes: the twelve bench runs take 45 to 51 s against 40 s, which slows the gate-level and mutation checks. The bench's ``strong_rewrite`` check saw only e1's record taken (64 of 64 services), so the outcome with e0's record is not exercised; ``gain_moment`` checks that one service's values come from one moment, not that the moment is its start, and not the coefficient bank; ``stop_burst`` targets channels 5 and 23 only.
 
-CI from a fresh clone of e2b476d with an empty HOME passed 20 of 20 steps in 31.0 min on three cores beside sign-off runs on eleven threads (``bench_top_lp`` 1,216 s, ``bench_group_lp`` 551 s, ``place_top_lp`` 620 s); the commits after it change documents, the power tables' titles and the mask list's title. CI was not timed on four idle cores with release 1.5's bench. Not run: ``make signoff`` from a clean checkout and ``make handoff`` on release 1.5.
+CI from a fresh clone of e2b476d with an empty HOME passed 20 of 20 steps in 31.0 min on three cores beside sign-off runs on eleven threads (``bench_top_lp`` 1,216 s, ``bench_group_lp`` 551 s, ``place_top_lp`` 620 s). From a fresh clone of 793f759 on four otherwise idle cores it passed 20 of 20 in 21.2 min (``bench_top_lp`` 776 s, ``bench_group_lp`` 442 s, ``place_top_lp`` 418 s). After G16, ``signoff run signoff/trk_group_lp.toml --release`` gave SIGNOFF PASS (31 passed, ``record`` equal, folder ``build/signoff/trk_group_lp_release``); it was not run on ``madoc_trk_lp``. ``make handoff`` stopped at its first step, because it needs the sign-off runs of every release (``missing: one sign-off timing folder of scan_shift at typ under build/signoff/trk_group/timing``), which only ``make signoff`` makes on this machine. Not run: ``make signoff`` from a clean checkout. A fresh clone of 43c8301 failed ``make lp-tree``, because the added notes in ``tests/cases/README.rst`` broke the context of ``eco/model.patch``, which patches that file in the copy; the notes moved to ``tests/cases/scan_state_release_1_4/README.rst`` (793f759), and the copy built from the committed patches equals the working build's RTL and bench.
