@@ -665,13 +665,16 @@ $(ECO3_TREE)/done: $(ECO3)/tree.sha256
 	touch $@
 eco3-tree: $(ECO3_TREE)/done
 
-# release 1.4: power and area recovery of both levels, and release 1.5 on the same layout flow
-# The patches of eco/release_1_4 apply after release 1.3's to a copy of its own, and those of
+# release 1.4: power and area recovery of both levels, and releases 1.5 and 1.6 on the same layout
+# flow
+# The patches of eco/release_1_4 apply after release 1.3's to a copy of its own, those of
 # eco/release_1_5 (the mends of the loop engine, the event queue and the partition's events, with
-# the model and the bench runs that go with them) after them.
+# the model and the bench runs that go with them) after them, and those of eco/release_1_6 (the
+# loop engine's first service state) last.
 LP := $(BUILD)/lp
 LP_TREE := $(LP)/tree
-LP_PATCHES := $(ECO3_PATCHES) $(wildcard eco/release_1_4/*.patch) $(wildcard eco/release_1_5/rtl.patch eco/release_1_5/model.patch eco/release_1_5/bench.patch)
+LP_PATCHES := $(ECO3_PATCHES) $(wildcard eco/release_1_4/*.patch) $(wildcard eco/release_1_5/rtl.patch eco/release_1_5/model.patch eco/release_1_5/bench.patch) \
+    $(wildcard eco/release_1_6/rtl.patch eco/release_1_6/model.patch eco/release_1_6/bench.patch)
 
 $(LP)/tree.sha256: FORCE
 	$(call digest,$(LP_PATCHES) $(ECO_SOURCES) $(wildcard tests/cases/*/*.hex))

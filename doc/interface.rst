@@ -1,7 +1,7 @@
 Interface and behaviour
 =======================
 
-Madoc-TRK tracks up to ``CHANNELS`` signals at once (24 with two engines a group, up to 48 with four). Each channel wipes its own carrier off a common complex baseband stream, correlates the result with a local copy of its spreading code at five code offsets, and hands the sums to a central loop engine once per code period. The loop engine closes the carrier and code loops, writes new NCO words back to the channel and leaves a measurement record for the host. This page gives every rule that is visible at the ports of ``madoc_trk`` and of the partition ``trk_group``, and the arithmetic that fixes each result to the bit. It describes release 1.5. Earlier releases differ in the rules given under Revisions. The reference model in ``model/`` implements the rules of release 1.0, and the models of releases 1.1, 1.3 and 1.5 are made from it by the patches in ``eco/``.
+Madoc-TRK tracks up to ``CHANNELS`` signals at once (24 with two engines a group, up to 48 with four). Each channel wipes its own carrier off a common complex baseband stream, correlates the result with a local copy of its spreading code at five code offsets, and hands the sums to a central loop engine once per code period. The loop engine closes the carrier and code loops, writes new NCO words back to the channel and leaves a measurement record for the host. This page gives every rule that is visible at the ports of ``madoc_trk`` and of the partition ``trk_group``, and the arithmetic that fixes each result to the bit. It describes release 1.6. Earlier releases differ in the rules given under Revisions. The reference model in ``model/`` implements the rules of release 1.0, and the models of releases 1.1, 1.3 and 1.5 are made from it by the patches in ``eco/``.
 
 Numbers are two's complement where signed. Sample indices are 32 bits wide and are compared by their difference modulo 2^32, read as signed. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity. Widths wrap unless a rule says otherwise.
 
@@ -569,6 +569,8 @@ Revisions
 
    * - Release
      - Difference from the one before
+   * - 1.6
+     - A service reads ``STRONG``, the gains and the known epochs under which its event was found ready. Release 1.5 could read a ``STRONG`` written in the cycles after its event was taken, and then serve an event that waited under the new value with a strong channel's older record. The rules are those of release 1.5.
    * - 1.5
      - An event whose channel has accepted a newer one since the scan read it is never served, on any channel. ``STRONG``, the gains and the bank in use are all read when a service starts, where release 1.4 read the gains in the filter cycles. The group sends no event for a record of another generation than its channel's last start go or stop, and a start or stop waits ten cycles after the last write of the one before, so an event of an ended run is never served, where release 1.4 served one after four starts or stops of a channel within about 50 cycles. A service whose chosen strong record is rewritten under it starts again. Release 1.4 changes the layout and the clocking of holding registers alone and has the function of release 1.3.
    * - 1.3

@@ -508,4 +508,13 @@ Release 1.5 keeps release 1.4's architecture, pins and layout flow, and mends fi
      - Each assertion rests from ``test_mode`` until the next reset, by a flag that only the assertion reads and that synthesis removes.
      - None.
 
-The specification, the reference model and the bench follow these mends. The model drops an event by its run, not by its two-bit generation, and its loop engine reads a dump record as it stood when the record's event arrived. It has no restart and stops with a timing hazard where a chosen strong record's event arrives within 24 samples after a service starts, so the case generator keeps clear of such inputs. Each fault has a bench run of its own, which fails on release 1.4's RTL.
+The specification, the reference model and the bench follow these mends. The model drops an event by its run, not by its two-bit generation, and its loop engine reads a dump record as it stood when the record's event arrived. It has no restart and stops with a timing hazard where a chosen strong record's event arrives within 24 samples after a service starts, so the case generator keeps clear of such inputs. Each fault has a check of its own in the bench run ``release_1_5``, which fails on release 1.4's RTL.
+
+Release 1.6 mend
+----------------
+
+Release 1.6 keeps release 1.5's partition, pins and layout flow, and changes the first state of a service in the loop engine (``eco/release_1_6/rtl.patch``).
+
+In release 1.5 every service waited in its first state until the strong channels' views were valid, and the lead registers loaded ``STRONG``, the gains and the known epochs in each cycle of that state. A ``STRONG`` write clears both views until the scan has loaded them again, which takes up to a scan round. A write that reached the loop engine in the cycle after a service was taken therefore held the service for up to about 27 cycles, and the service then read the new ``STRONG``, not the one under which its event had been found ready. Where the new value enabled a strong channel that the event had to wait for, the service took that channel's older record at once, where the rules hold the event until a later epoch is known or ``T >= 2E - e1 + 256``.
+
+A service now leaves its first state after one cycle, in which the lead registers still hold the settings and views under which the event was taken, since a ``STRONG`` write reaches the views one cycle after the loop engine sees it. Only a service that starts again waits there for valid views, as in release 1.5, because a ``STRONG`` write since its start may have named other channels. The restart flag is set in the last cycle of the correction drain and cleared when the service leaves its first state. The cost is one register at the top, and the partition is unchanged.
