@@ -911,10 +911,10 @@ chain-links-lp: $(SCAN_DESCRIPTION_LP_GROUP) $(SCAN_DESCRIPTION_LP)
 power-tables-lp:
 	python3 scripts/power_tables.py --level trk_group --run $(SIGNOFF_OUT)/trk_group_lp \
 	    --synth $(LP_GROUP_NETLIST) --routed $(LP_GROUP)/final/trk_group.v \
-	    --title "trk_group, release 1.5, run G16" --out $(POWER_TABLES)/trk_group_g16.rst
+	    --title "trk_group, release 1.6, run G17" --out $(POWER_TABLES)/trk_group_g17.rst
 	python3 scripts/power_tables.py --level madoc_trk --run $(SIGNOFF_OUT)/madoc_trk_lp \
 	    --synth $(LP_TOP_NETLIST) --routed $(LP_TOP)/final/madoc_trk.v \
-	    --title "madoc_trk, release 1.5, run T15" --out $(POWER_TABLES)/madoc_trk_t15.rst
+	    --title "madoc_trk, release 1.6, run T16" --out $(POWER_TABLES)/madoc_trk_t16.rst
 
 # the project's own checks on both 1.4 levels, against their own sign-off runs
 lp_checks = GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group_lp TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk_lp \

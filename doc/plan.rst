@@ -455,6 +455,12 @@ The signed-off layouts of release 1.5 (runs G16 and T15) follow, by the same scr
 
 .. include:: power/madoc_trk_t15.rst
 
+Release 1.6 keeps release 1.5's partition, which its run G17 signs off again with release 1.6's bench and which gives the same tables as G16, and lays out the top again (run T16). Both follow, by the same script.
+
+.. include:: power/trk_group_g17.rst
+
+.. include:: power/madoc_trk_t16.rst
+
 Clock gating of holding registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
