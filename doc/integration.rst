@@ -109,6 +109,19 @@ Release 1.5 mends five faults of release 1.4's RTL (runs G16 and T15, ``runs/25_
 * Partition ports: a record of another generation than its channel's last start go or stop reaches the dump buffer but sends no event (Interface and behaviour, Partition ports). The pins and their budgets are unchanged.
 * Firmware: the registers and the record format are unchanged. A start, stop or hand-off is taken ten core_clk cycles after the last write of the one before has been granted by the spine, so back-to-back commands are answered about 15 cycles apart and a burst of host commands holds a waiting hand-off and the services until it ends. ``STRONG`` and the gains are taken when a service starts, a service whose strong record is rewritten under it starts again (up to 67 cycles later), and no record of a run that a start or stop has ended is written after it (Interface and behaviour, Revisions).
 
+Release 1.6
+-----------
+
+Release 1.6 mends one fault of release 1.5's loop engine (runs G17 and T16, ``runs/26_release_1_6.rst``), with release 1.5's pins and outlines. ``make handoff`` writes its views to ``build/handoff/trk_group_lp`` and ``build/handoff/madoc_trk_lp``, in place of release 1.5's, which rebuild at commit 10e6de9. It was not run on release 1.6, for the reason given for release 1.5. For chip integration the following holds against release 1.5:
+
+* Partition: ``trk_group`` is release 1.5's, with the same GDS, abstract, netlist and timing views.
+* Masks: the top is laid out again from synthesis. Against release 1.3, ``make masks-lp`` finds every layer but TopVia2 and TopMetal2 changed, as for release 1.5. The partitions' masks are release 1.5's.
+* Pins: every signal pin keeps its layer, shape and place, and the sign-off's frozen checks find ports, pins and pin order equal to release 1.3's top.
+* Power: the block draws 161.16 mW on the bench workload at the typical corner, and each group 35.63 mW (runs T16 and G17).
+* Timing views: the top's netlist, Liberty views, SDC and SPEF must be release 1.6's. Across both levels the insertion delay is at most 3.164 ns against 5.1 ns, and the registers lie within 0.548 ns of each other against 0.7 ns (``make targets-lp``).
+* Test: chain count and pins are release 1.5's. The order within the top's chains follows the new placement, and pattern generation must use release 1.6's top netlist.
+* Firmware: the registers, the record format and the rules are unchanged. A ``STRONG`` write takes effect from the next service that the loop engine takes after it (Interface and behaviour, Revisions).
+
 Pins and supplies
 -----------------
 

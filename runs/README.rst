@@ -356,3 +356,23 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - 656,410 (25,902 in spares)
      - ``25_release_1_5.rst``
+   * - G17
+     - trk_group
+     - release 1.6: G16's layout with release 1.6's bench, signed off as ``trk_group_lp`` (PASS, 35.626 mW)
+     - +1.174
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 521,130 (12,048 in spares)
+     - ``26_release_1_6.rst``
+   * - T16
+     - madoc_trk
+     - release 1.6 with G17: the top laid out again from the 1.6 synthesis by T15's flow, signed off as ``madoc_trk_lp`` (PASS, 161.16 mW)
+     - +0.262
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 654,507 (24,698 in spares)
+     - ``26_release_1_6.rst``
