@@ -1,19 +1,22 @@
 --- a/tb/madoc_trk_tb.sv
 +++ b/tb/madoc_trk_tb.sv
-@@ -149,6 +149,7 @@
+@@ -149,6 +149,8 @@
    `include "stop_burst.svh"
    `include "scan_assertions.svh"
    `include "strong_rewrite.svh"
 +  `include "strong_take.svh"
++  `include "strong_restart.svh"
    `include "release_checks.svh"
  
    // runs that drive the bank themselves, without a case
-@@ -166,13 +167,15 @@
+@@ -166,13 +168,18 @@
        return BURST_ROUNDS * BURST_ROUND_SAMPLES * 2.0 * samp_half;
      if (name == "scan_assertions")
        return 3 * (SCAN_EPISODE_SAMPLES * 2.0 * samp_half + (5000 + SCAN_ZERO_PULSES) * 2.0 * SCAN_HALF_NS);
 +    if (name == "strong_take")
 +      return (START_STEP_SAMPLES + TAKE_PERIOD * (TAKE_PERIODS + 1)) * 2.0 * samp_half;
++    if (name == "strong_restart")
++      return (START_STEP_SAMPLES + RESTART_PERIOD * (RESTART_PERIODS + 1)) * 2.0 * samp_half;
      return 0.0;
    endfunction
  
@@ -21,16 +24,19 @@
      if (test_name == "release_1_5")
        return check_length("event_replace") + check_length("gain_moment") + check_length("stop_burst")
 -             + check_length("scan_assertions") + 4 * CHECK_GAP_NS;
-+             + check_length("scan_assertions") + check_length("strong_take") + 5 * CHECK_GAP_NS;
++             + check_length("scan_assertions") + check_length("strong_take") + check_length("strong_restart")
++             + 6 * CHECK_GAP_NS;
      return check_length(test_name);
    endfunction
  
-@@ -193,6 +196,8 @@
+@@ -193,6 +200,10 @@
        check_moment_record(channel, record);
      else if (name == "stop_burst")
        check_burst_record(channel, record);
 +    else if (name == "strong_take")
 +      check_take_record(channel, record);
++    else if (name == "strong_restart")
++      check_restart_record(channel, record);
      else
        fail($sformatf("run %s has no rule for the record of channel %0d", test_name, channel));
    endfunction
@@ -42,7 +48,7 @@
  // The case goes first, since its samples and records are loaded at the start.
  localparam real CHECK_GAP_NS = 20000.0;
  
-@@ -73,4 +73,9 @@
+@@ -73,4 +73,14 @@
    begin_check("scan_assertions");
    scan_assertions();
    end_check();
@@ -50,6 +56,11 @@
 +  fresh_bank();
 +  begin_check("strong_take");
 +  strong_take();
++  end_check();
++
++  fresh_bank();
++  begin_check("strong_restart");
++  strong_restart();
 +  end_check();
  endtask
 --- a/tb/strong_take.svh
@@ -248,4 +259,158 @@
 +    if (take_plain[period] == 0)
 +      fail($sformatf("no record of period %0d was served while the enable was off, so the turns did not reach the services",
 +                     period));
++endtask
+--- a/tb/strong_restart.svh
++++ b/tb/strong_restart.svh
+@@ -0,0 +1,151 @@
++// STRONG written while a service starts again
++// The served channel runs at a code period of 2,046 samples and the first strong channel at a
++// third of it, its epochs 100 samples before each served epoch E, so a service chooses the record
++// of E - 100 while E + 582 is known. The second strong channel runs but reaches no epoch before
++// the check ends, so an event waits while that channel is enabled. In each period the host clears
++// the second enable, naming the first strong channel in its place, just before the epoch
++// E + 1264 of the first strong channel becomes known. The service then starts about 20 cycles
++// before that event, which announces the bank of its chosen record, so it starts again. A second
++// write, timed from the acceptance of the first and four cycles later in each period, enables the
++// second strong channel again, and the sweep crosses the restart. Where that write meets the
++// service, the restart may read either value of STRONG. Both are legal and give the same flags:
++// the first strong channel applies and is never late, and the second, which has no known epoch,
++// contributes nothing. A third write clears the second enable again, so that an event that the
++// second write holds is served.
++localparam int RESTART_SERVED = 9;
++localparam int RESTART_STRONG = 2;
++localparam int RESTART_FRESH = 23;
++localparam logic [31:0] RESTART_RATE = 32'h0020_0000;
++localparam logic [31:0] RESTART_STRONG_RATE = 32'h0060_0000;
++localparam logic [31:0] RESTART_FRESH_RATE = 32'h0002_0000;
++localparam int RESTART_PERIOD = 2046;
++localparam int RESTART_STRONG_PERIOD = 682;
++localparam int RESTART_FIRST_WINDOW = 300;
++localparam int RESTART_STRONG_LAG = 100;
++localparam int RESTART_FRESH_WINDOW = 30000;
++localparam int RESTART_PERIODS = 10;
++localparam int RESTART_RELEASE_LEAD = 8;
++localparam int RESTART_FIRST_GAP = 36;
++localparam int RESTART_GAP_STEP = 4;
++localparam int RESTART_SETTLE_CYCLES = 150;
++// both enabled, and the second cleared with the first strong channel in its place
++localparam logic [31:0] RESTART_HOLD = 32'h0000_8080 | (RESTART_FRESH << 8) | RESTART_STRONG;
++localparam logic [31:0] RESTART_RELEASE = 32'h0000_0080 | (RESTART_STRONG << 8) | RESTART_STRONG;
++
++longint restart_first_epoch;
++
++function automatic string restart_rule();
++  return "a strong channel contributes the record of one of its known epochs, and a service that starts again reads STRONG and the known epochs of that moment";
++endfunction
++
++function automatic longint restart_epoch(int period);
++  return restart_first_epoch + longint'(RESTART_PERIOD) * period;
++endfunction
++
++function automatic void check_restart_record(int channel, logic [159:0] record);
++  longint epoch;
++  longint count;
++  logic [3:0] flags;
++  count = record[127:112];
++  if (count != probe_count[channel]) begin
++    fail($sformatf("channel %0d record %s has epoch count %0d, expected %0d, so the bench missed a record", channel,
++                   record_text(record), count, probe_count[channel]));
++    probe_count[channel] = count;
++  end
++  epoch = probe_advance(channel);
++  probe_count[channel]++;
++  probe_records[channel]++;
++  if (count >= RESTART_PERIODS)
++    return;
++  flags = record[101:98];
++
++  if (flags[3] !== 1'b0)
++    fail($sformatf("channel %0d epoch %0d record %s applies the second strong channel %0d, which has no known epoch (%s)",
++                   channel, epoch, record_text(record), RESTART_FRESH, restart_rule()));
++  else if (record[159:128] !== epoch[31:0] || record[127:112] !== 16'(count) || record[111:102] !== 10'd0
++           || record[97:96] !== probe_generation[channel] || record[95:64] !== probe_frequency[channel]
++           || record[63:32] !== probe_rate[channel])
++    fail($sformatf("channel %0d record %s, expected %08h %04hxxx%01h %08h %08h with zero gains", channel,
++                   record_text(record), epoch[31:0], count[15:0], probe_generation[channel], probe_frequency[channel],
++                   probe_rate[channel]));
++  else if (flags !== 4'b0100)
++    fail($sformatf("channel %0d epoch %0d record %s: word 1 flags %04b, where the first strong channel applies and is never late (%s)",
++                   channel, epoch, record_text(record), flags, restart_rule()));
++endfunction
++
++// presented just after an s_axi_aclk edge, so that the sweep moves by whole cycles
++task automatic restart_write(input logic [31:0] value, output longint accepted_cycle);
++  ticket_t ticket;
++  bit accepted;
++  bit ok;
++  @(posedge s_axi_aclk);
++  #(host_delay);
++  host_write_issue(ADDR_STRONG, value, 1'b1, ticket, accepted);
++  accepted_cycle = core_cycle;
++  ok = 1'b0;
++  if (accepted)
++    host_write_wait(ticket, ADDR_STRONG, ok);
++  if (!ok)
++    fail($sformatf("write of STRONG %08h did not complete", value));
++endtask
++
++task automatic restart_period(input int period);
++  longint epoch;
++  longint accepted_cycle;
++  longint hold_cycle;
++  int gap;
++  epoch = restart_epoch(period);
++  gap = RESTART_FIRST_GAP + RESTART_GAP_STEP * period;
++  wait_for_index(epoch - RESTART_STRONG_LAG + 2 * RESTART_STRONG_PERIOD - RESTART_RELEASE_LEAD);
++  restart_write(RESTART_RELEASE, accepted_cycle);
++  wait_core_cycles(gap - int'(core_cycle - accepted_cycle));
++  restart_write(RESTART_HOLD, hold_cycle);
++
++  wait_core_cycles(RESTART_SETTLE_CYCLES);
++  host_write_checked(ADDR_STRONG, RESTART_RELEASE, "STRONG after the sweep");
++  if (period < RESTART_PERIODS - 1) begin
++    wait_for_index(epoch + RESTART_PERIOD - 300);
++    host_write_checked(ADDR_STRONG, RESTART_HOLD, "STRONG that holds the events");
++  end
++endtask
++
++task automatic strong_restart();
++  longint count;
++  logic [15:0] tag;
++  int channels [$];
++  own_records = 1'b1;
++  write_probe_code();
++  channels.push_back(RESTART_SERVED);
++  clear_coefficients(channels);
++  host_write_checked(ADDR_STRONG, RESTART_HOLD, "STRONG that holds the events");
++
++  count = stream_index();
++  tag = 16'(count - 16);
++  restart_first_epoch = count - 16 + START_STEP_SAMPLES + RESTART_FIRST_WINDOW - 1;
++  start_channel(RESTART_FRESH, tag, first_window_phase(RESTART_FRESH_RATE, RESTART_FRESH_WINDOW), RESTART_FRESH_RATE,
++                PROBE_FREQUENCY);
++  probe_active[RESTART_FRESH] = 1'b0;
++  start_channel(RESTART_STRONG, tag, first_window_phase(RESTART_STRONG_RATE, RESTART_FIRST_WINDOW - RESTART_STRONG_LAG),
++                RESTART_STRONG_RATE, PROBE_FREQUENCY);
++  probe_active[RESTART_STRONG] = 1'b0;
++  start_channel(RESTART_SERVED, tag, first_window_phase(RESTART_RATE, RESTART_FIRST_WINDOW), RESTART_RATE,
++                PROBE_FREQUENCY + (32'(RESTART_SERVED) << 20));
++  if (probe_next_index[RESTART_SERVED] + RESTART_FIRST_WINDOW - 1 != restart_first_epoch)
++    fail($sformatf("bench: channel %0d starts at sample %0d, not with the strong channels", RESTART_SERVED,
++                   probe_next_index[RESTART_SERVED]));
++  probe_active[RESTART_SERVED] = 1'b0;
++  arm_quietly(RESTART_SERVED);
++  polled[RESTART_SERVED] = 1'b1;
++  poll_gap_ns = 3000.0;
++  polling = 1'b1;
++
++  for (int period = 0; period < RESTART_PERIODS; period++)
++    restart_period(period);
++  wait_for_index(restart_epoch(RESTART_PERIODS - 1) + RESTART_PERIOD - 300);
++  stop_polling();
++  final_sweep();
++
++  if (probe_records[RESTART_SERVED] < RESTART_PERIODS)
++    fail($sformatf("channel %0d gave %0d records, expected %0d", RESTART_SERVED, probe_records[RESTART_SERVED],
++                   RESTART_PERIODS));
 +endtask
