@@ -246,7 +246,7 @@ The mends of release 1.5 (plan, Release 1.5 mends) were reviewed against the req
      - A service that started again just after a ``STRONG`` write named another channel read that channel's record with the old channel's epochs, from a bank never written.
      - major
      - A service that starts again waits in its first state until the strong channels' views are valid and no ``STRONG`` change is pending.
-     - The review's case with the ``STRONG`` write swept over 30 cycles.
+     - The review's case with the ``STRONG`` write swept over 30 cycles, and from release 1.6 the check ``strong_restart`` of the bench run ``release_1_5``.
    * - R4
      - The rules did not say what a restart takes again, and the reference model has no restart, so a restart where nothing was overwritten gives another record than the model.
      - moderate

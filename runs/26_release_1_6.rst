@@ -13,7 +13,7 @@ The wait for valid views belongs to the restart of release 1.5, in which a ``STR
 Bench
 -----
 
-The bench patch of release 1.6 (``eco/release_1_6/bench.patch``) adds the check ``strong_take`` to the run ``release_1_5``, after its five checks, so the design description keeps twelve runs. Twelve channels and strong channel 16 run at a code period of 2,046 samples, channel 16's epochs 999 samples after theirs, with zero gains and coefficients. In each of four periods the host clears and sets the strong channel's enable up to six times while the events wait (24 times in all, the second entry in two periods and the first in two). The write that sets the enable again is timed from the acceptance of the one that cleared it and lands two cycles later in each turn, 106 to 126 cycles after the clearing write was accepted, across the second take after it. Every record must have the expected epoch, count, frequency and rate, and either no strong flag or that period's applied flag alone. A late flag is never legal, because channel 16's epoch at or after ``E`` is known by ``E + 1254`` and the limit is ``E + 1303``, and an applied record must not be read before that epoch. Where a service meets a write, both outcomes are legal, and the bench does not tell which value the service read.
+The bench patch of release 1.6 (``eco/release_1_6/bench.patch``) adds two checks to the run ``release_1_5``, after its five checks, so the design description keeps twelve runs. The first, ``strong_take``, drives the fault. Twelve channels and strong channel 16 run at a code period of 2,046 samples, channel 16's epochs 999 samples after theirs, with zero gains and coefficients. In each of four periods the host clears and sets the strong channel's enable up to six times while the events wait (24 times in all, the second entry in two periods and the first in two). The write that sets the enable again is timed from the acceptance of the one that cleared it and lands two cycles later in each turn, 106 to 126 cycles after the clearing write was accepted, across the second take after it. Every record must have the expected epoch, count, frequency and rate, and either no strong flag or that period's applied flag alone. A late flag is never legal, because channel 16's epoch at or after ``E`` is known by ``E + 1254`` and the limit is ``E + 1303``, and an applied record must not be read before that epoch. Where a service meets a write, both outcomes are legal, and the bench does not tell which value the service read.
 
 On release 1.5's RTL the run fails in ``strong_take`` alone, with four records in the simulator (``tests/cases/strong_take_release_1_5``), and also when built by the sign-off's simulator:
 
@@ -23,7 +23,16 @@ On release 1.5's RTL the run fails in ``strong_take`` alone, with four records i
      channel is late, read at T = 8290, where its epoch 8770 at or after E becomes known before the limit
      2E - e1 + 256 = 9074
 
-On release 1.6 every check of the run and every other run passes. In the simulator, the twelve records of the first period all apply the strong channel, and 10, 11, 10 and 10 of those of the next four were served while the enable was clear. The run takes about 3 s more than before. In scratch copies of the RTL, not committed, run through ``make top-bench-sim-eco3`` on the lp copy: with the new flag held at 1, which is release 1.5's behaviour, the run fails as above. With it held at 0, so that a service that starts again no longer waits for valid views, all twelve runs pass: no bench run starts a service again just after a ``STRONG`` write.
+On release 1.6 every check of the run and every other run passes. In the simulator, the twelve records of the first period all apply the strong channel, and 10, 11, 10 and 10 of those of the next four were served while the enable was clear. The run takes about 3 s more than before. In a scratch copy of the RTL, not committed, run through ``make top-bench-sim-eco3`` on the lp copy, the new flag held at 1, which is release 1.5's behaviour, fails the run as above. Held at 0, so that a service that starts again no longer waits for valid views, it passed all twelve runs with ``strong_take`` alone, since no run then started a service again just after a ``STRONG`` write.
+
+The bench patch therefore adds a second check, ``strong_restart``, after ``strong_take``. Served channel 9 runs at a code period of 2,046 samples and strong channel 2 at a third of it, its epochs 100 samples before each served epoch ``E``. Strong channel 23 runs at a period of 32,736 samples and reaches no epoch before the check ends, so an event waits while it is enabled. In each of ten periods the host clears channel 23's enable and names channel 2 in its place just before channel 2's epoch ``E + 1264`` becomes known. The service takes channel 2's record of ``E - 100`` about 20 cycles before that event, which announces the bank of that record, so the service starts again about 48 cycles after its start, in all ten periods. A second write, timed from the acceptance of the first and four cycles later in each period, enables channel 23 again and crosses the restart, from about 35 cycles before it to one cycle after. A restart may read either value of ``STRONG``, and both give the same flags: channel 2 applies and is never late, and channel 23, which has no known epoch, contributes nothing. Without the restart's wait the run fails in this check alone, in the simulator and in the sign-off's, on six periods (``tests/cases/strong_restart_no_wait``):
+
+.. code-block:: text
+
+   strong_restart: channel 9 epoch 10846 record 00002a5e 00030031 01b34567 00200000 03950b11 applies the
+     second strong channel 23, which has no known epoch
+
+The check adds about 2.5 s to the run. Its records do not show a restart at the ports, since the coefficients are zero, so only the failing copy shows that the sweep still reaches the restarts. A change of the service's length or of the scan's timing could move them out of its reach.
 
 Layout and sign-off
 -------------------
@@ -34,6 +43,7 @@ Layout and sign-off
 * The first whole run of the partition with the new bench failed: the sign-off's simulator does not assign a fixed array of channel numbers to a queue argument, so the bench did not build. The check now builds its queue channel by channel.
 * Run G17 (the partition of G16 with release 1.6's bench) gave SIGNOFF PASS with G16's figures. Its mutation check leaves 12, 17, 27 and 29 as before.
 * Run T16 (the new top, ``--record``) gave SIGNOFF PASS. Its mutation check leaves 20 of all the mutants and 90 of the control mutants, as in T15, and drew none in the new flag. ``26_release_1_6_signoff.txt`` holds excerpts of the output of both runs and of the release runs below.
+* After ``strong_restart`` was added, both levels were signed off again on the same layouts by ``signoff run --release``, the partition first, since the top's level check reads its run. Both gave SIGNOFF PASS with the same figures and survivors (``trk_group_lp`` 31 passed, ``madoc_trk_lp`` 32 passed, ``record`` equal in both).
 
 Results
 -------
@@ -94,10 +104,10 @@ Checks
 
 On G17 and T16 in the working build, ``make checks-lp`` passed: flat timing of both levels (hold +0.057 ns in func and +0.045 ns in scan_shift at the fast corner), clocks (insertion at most 3.164 ns against 5.1 ns, registers within 0.548 ns against 0.7 ns, SRAM offsets within 0.25 ns of plan), views against flat timing, levels (partition 51.00% against 52%, hold cells 0.02% and 1.18% of standard-cell area against 8%), the reset simulation of the 1.6 copy (3 runs), the scan-loaded run, the scan shift simulation of both routed levels (4 chains, 4,659 shifts, and 20 chains, 6,549 shifts), both spare checks (farthest cell 192.6 um and 190.6 um from a complete cluster), the chain links (the top's chain 16 at 2,436.2 um against its bound of 2,609.8 um, chain 17 at 2,631.1 um against 3,160.8 um) and the power tables (``doc/power/trk_group_g17.rst``, ``doc/power/madoc_trk_t16.rst``). ``make masks-lp`` finds every layer but TopVia2 and TopMetal2 changed against release 1.3, as for release 1.5.
 
-CI from a fresh clone of d35791c with an empty HOME passed 20 of 20 steps in 21.2 min on four cores beside a sign-off run on ten threads (``bench_top_lp`` 800 s). After T16, ``signoff run signoff/madoc_trk_lp.toml --release`` gave SIGNOFF PASS (32 passed, ``record`` equal, folder ``build/signoff/madoc_trk_lp_release``). After G17, ``signoff run signoff/trk_group_lp.toml --release`` gave SIGNOFF PASS (31 passed, ``record`` equal, folder ``build/signoff/trk_group_lp_release``). ``make handoff`` and ``make signoff`` from a clean checkout were not run, for the reasons given for release 1.5.
+CI from a fresh clone of d35791c with an empty HOME passed 20 of 20 steps in 21.2 min on four cores beside a sign-off run on ten threads (``bench_top_lp`` 800 s), and from c26c64d, with ``strong_restart``, in 23.3 min beside sign-off runs on ten and eleven threads (``bench_top_lp`` 942 s). The release runs on the final bench are in ``build/signoff/trk_group_lp_release`` and ``build/signoff/madoc_trk_lp_release``. ``make handoff`` and ``make signoff`` from a clean checkout were not run, for the reasons given for release 1.5.
 
 Open
 ----
 
 * A service that starts again reads ``STRONG`` of that moment, as the specification's restart rule says. Where a ``STRONG`` write between its start and the restart has enabled a strong channel with no known epoch at or after ``E``, the restart takes that channel's nearest known record at once, where the order of service would hold a waiting event. The specification does not say which rule governs such a restart, and release 1.6 does not change it.
-* No bench run covers the restart's wait for valid views (the flag held at 0 passes every run). The review of release 1.5 covered it with a case of its own, which is not part of the bench.
+* ``strong_restart`` judges a restart only where the newly enabled channel has no known epoch. A channel whose known epochs all lie before ``E`` (the case above) is not judged.
