@@ -665,16 +665,18 @@ $(ECO3_TREE)/done: $(ECO3)/tree.sha256
 	touch $@
 eco3-tree: $(ECO3_TREE)/done
 
-# release 1.4: power and area recovery of both levels, and releases 1.5 and 1.6 on the same layout
+# release 1.4: power and area recovery of both levels, and releases 1.5 to 1.7 on the same layout
 # flow
 # The patches of eco/release_1_4 apply after release 1.3's to a copy of its own, those of
 # eco/release_1_5 (the mends of the loop engine, the event queue and the partition's events, with
-# the model and the bench runs that go with them) after them, and those of eco/release_1_6 (the
-# loop engine's first service state) last.
+# the model and the bench runs that go with them) after them, then those of eco/release_1_6 (the
+# loop engine's first service state) and last those of eco/release_1_7 (STRONG held while the loop
+# engine is busy).
 LP := $(BUILD)/lp
 LP_TREE := $(LP)/tree
 LP_PATCHES := $(ECO3_PATCHES) $(wildcard eco/release_1_4/*.patch) $(wildcard eco/release_1_5/rtl.patch eco/release_1_5/model.patch eco/release_1_5/bench.patch) \
-    $(wildcard eco/release_1_6/rtl.patch eco/release_1_6/model.patch eco/release_1_6/bench.patch)
+    $(wildcard eco/release_1_6/rtl.patch eco/release_1_6/model.patch eco/release_1_6/bench.patch) \
+    $(wildcard eco/release_1_7/rtl.patch eco/release_1_7/model.patch eco/release_1_7/bench.patch)
 
 $(LP)/tree.sha256: FORCE
 	$(call digest,$(LP_PATCHES) $(ECO_SOURCES) $(wildcard tests/cases/*/*.hex))
@@ -911,10 +913,10 @@ chain-links-lp: $(SCAN_DESCRIPTION_LP_GROUP) $(SCAN_DESCRIPTION_LP)
 power-tables-lp:
 	python3 scripts/power_tables.py --level trk_group --run $(SIGNOFF_OUT)/trk_group_lp \
 	    --synth $(LP_GROUP_NETLIST) --routed $(LP_GROUP)/final/trk_group.v \
-	    --title "trk_group, release 1.6, run G17" --out $(POWER_TABLES)/trk_group_g17.rst
+	    --title "trk_group, release 1.7, run G18" --out $(POWER_TABLES)/trk_group_g18.rst
 	python3 scripts/power_tables.py --level madoc_trk --run $(SIGNOFF_OUT)/madoc_trk_lp \
 	    --synth $(LP_TOP_NETLIST) --routed $(LP_TOP)/final/madoc_trk.v \
-	    --title "madoc_trk, release 1.6, run T16" --out $(POWER_TABLES)/madoc_trk_t16.rst
+	    --title "madoc_trk, release 1.7, run T17" --out $(POWER_TABLES)/madoc_trk_t17.rst
 
 # the project's own checks on both 1.4 levels, against their own sign-off runs
 lp_checks = GROUP_SIGNOFF_RUN=$(SIGNOFF_OUT)/trk_group_lp TOP_SIGNOFF_RUN=$(SIGNOFF_OUT)/madoc_trk_lp \

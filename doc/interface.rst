@@ -437,7 +437,7 @@ An epoch becomes known when its event reaches the loop engine and is not dropped
 
 A strong channel takes part only while it runs. It runs from the cycle in which the loop engine takes its start until the cycle in which the loop engine takes its stop, and it does not run from reset until its first start. A strong channel that does not run counts as disabled in every rule of this section, whatever its enable bit holds, so no event waits for it and it contributes nothing. The host can therefore stop a strong channel without first clearing its enable, and the channel contributes again from its next start.
 
-The record of each strong channel is chosen when the service starts, from the known epochs of that moment, by the rules above. A later window of ``s`` can rewrite the bank that holds the chosen record before its event is known. Where the event of ``s`` for that bank becomes known within 32 core_clk cycles of the service's start, the service starts again, with ``STRONG``, the gains and the known epochs of that moment, so no service uses a record that a later window has replaced. A service that has started keeps the records it has chosen otherwise, because the loop engine takes no start or stop until that service ends. A waiting event holds no record. Where a start or stop of ``s`` meets a service of another channel ``c``, the outcome is:
+The record of each strong channel is chosen when the service starts, from the known epochs of that moment, by the rules above. A later window of ``s`` can rewrite the bank that holds the chosen record before its event is known. Where the event of ``s`` for that bank becomes known within 32 core_clk cycles of the service's start, the service starts again, with the ``STRONG`` of its start and the gains and the known epochs of that moment, so no service uses a record that a later window has replaced. A ``STRONG`` write that lands while a service runs, or between its start and its restart, takes effect from the next service. A service that has started keeps the records it has chosen otherwise, because the loop engine takes no start or stop until that service ends. A waiting event holds no record. Where a start or stop of ``s`` meets a service of another channel ``c``, the outcome is:
 
 .. list-table::
    :header-rows: 1
@@ -569,6 +569,8 @@ Revisions
 
    * - Release
      - Difference from the one before
+   * - 1.7
+     - A service that starts again keeps the ``STRONG`` of its start. Release 1.6 read the ``STRONG`` of the restart, so a write between start and restart that enabled a strong channel whose known epochs all lay before ``E`` gave that channel's older record at once, flagged late, where its event should have waited.
    * - 1.6
      - A service reads ``STRONG``, the gains and the known epochs under which its event was found ready. Release 1.5 could read a ``STRONG`` written in the cycles after its event was taken, and then serve an event that waited under the new value with a strong channel's older record. The rules are those of release 1.5.
    * - 1.5

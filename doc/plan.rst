@@ -508,7 +508,7 @@ Release 1.5 keeps release 1.4's architecture, pins and layout flow, and mends fi
      - The partition keeps each channel's generation from its last start go or stop. A staged or draining record is marked old when a start go or stop of its channel arrives, or when it is staged with another generation than the channel's, and an old record reaches the dump buffer but sends no event. The loop engine takes a start or stop only when the last write of the one before has been granted by the spine and ten more cycles have passed: four cycles to the group's pin register and four more for an event that the group sent before it to reach the event queue. No event of an earlier run is then on its way when the generation changes again, however many starts and stops follow and however long the drain waits.
      - 19 registers in each partition and 5 at the top. Each start or stop waits about 11 cycles after the grant of the last write of the one before. Queued epochs and hand-offs wait meanwhile, so a burst of host commands holds a hand-off and the services for the burst's length.
    * - A late service read a strong record that a later window of that channel had rewritten in the buffer
-     - The loop engine watches the strong channels' events from the start of a service for 32 cycles. A rewrite of a record that the service reads is announced by its event 14 to 17 cycles after the start (19 with collisions). If one announces the bank of a chosen record, the service starts again after its correction, with ``STRONG``, the gains and the known epochs of that moment, and waits in its first state until the strong channels' views are valid.
+     - The loop engine watches the strong channels' events from the start of a service for 32 cycles. A rewrite of a record that the service reads is announced by its event 14 to 17 cycles after the start (19 with collisions). If one announces the bank of a chosen record, the service starts again after its correction, with the gains and the known epochs of that moment and the ``STRONG`` that Release 1.6 and 1.7 mends describe.
      - 9 registers at the top. A restart costs 48 cycles with one contributing strong channel and 67 with two, at most once for each strong channel in a service.
    * - The RTL's two immediate assertions judged state that scan shift had left
      - Each assertion rests from ``test_mode`` until the next reset, by a flag that only the assertion reads and that synthesis removes.
@@ -516,11 +516,11 @@ Release 1.5 keeps release 1.4's architecture, pins and layout flow, and mends fi
 
 The specification, the reference model and the bench follow these mends. The model drops an event by its run, not by its two-bit generation, and its loop engine reads a dump record as it stood when the record's event arrived. It has no restart and stops with a timing hazard where a chosen strong record's event arrives within 24 samples after a service starts, so the case generator keeps clear of such inputs. Each fault has a check of its own in the bench run ``release_1_5``, which fails on release 1.4's RTL.
 
-Release 1.6 mend
-----------------
+Release 1.6 and 1.7 mends
+-------------------------
 
-Release 1.6 keeps release 1.5's partition, pins and layout flow, and changes the first state of a service in the loop engine (``eco/release_1_6/rtl.patch``).
+Releases 1.6 and 1.7 keep release 1.5's partition, pins and layout flow, and change how a service takes ``STRONG`` in the loop engine (``eco/release_1_6/rtl.patch`` and ``eco/release_1_7/rtl.patch``).
 
-In release 1.5 every service waited in its first state until the strong channels' views were valid, and the lead registers loaded ``STRONG``, the gains and the known epochs in each cycle of that state. A ``STRONG`` write clears both views until the scan has loaded them again, which takes up to a scan round. A write that reached the loop engine in the cycle after a service was taken therefore held the service for up to about 27 cycles, and the service then read the new ``STRONG``, not the one under which its event had been found ready. Where the new value enabled a strong channel that the event had to wait for, the service took that channel's older record at once, where the rules hold the event until a later epoch is known or ``T >= 2E - e1 + 256``.
+The event queue keeps its own copy of ``STRONG``, from which the scan judges whether an event is ready and from which the loop engine reads the strong channels' settings and views. The copy takes a write only while the loop engine is idle. A write that lands during a service, a start or a stop waits until the loop engine is idle again, and then restarts the scan and reloads the views as any write does, so no event is taken before the scan has judged it under the new value. A service reads, in its first state, the ``STRONG`` under which its event was found ready, and a service that starts again reads the same value with the gains and the known epochs of its restart. The first state lasts one cycle in both cases, since the views stay valid while the copy is held.
 
-A service now leaves its first state after one cycle, in which the lead registers still hold the settings and views under which the event was taken, since a ``STRONG`` write reaches the views one cycle after the loop engine sees it. Only a service that starts again waits there for valid views, as in release 1.5, because a ``STRONG`` write since its start may have named other channels. The restart flag is set in the last cycle of the correction drain and cleared when the service leaves its first state. The cost is one register at the top, and the partition is unchanged.
+Release 1.5 kept a service in its first state until the views were valid, so a write in the cycle after a take made the service read the new value. Release 1.6 let a service leave that state after one cycle and kept the wait for a restart, which then read the ``STRONG`` of its own moment. Release 1.7 holds the copy and drops the restart's wait with its flag, so the top has one register fewer than in release 1.6, and the partition is unchanged.
