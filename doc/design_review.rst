@@ -245,12 +245,12 @@ The mends of release 1.5 (plan, Release 1.5 mends) were reviewed against the req
    * - R3
      - A service that started again just after a ``STRONG`` write named another channel read that channel's record with the old channel's epochs, from a bank never written.
      - major
-     - A service that starts again waits in its first state until the strong channels' views are valid and no ``STRONG`` change is pending.
-     - The review's case with the ``STRONG`` write swept over 30 cycles, and from release 1.6 the check ``strong_restart`` of the bench run ``release_1_5``.
+     - The event queue takes a ``STRONG`` write only while the loop engine is idle, so a service that starts again reads the ``STRONG`` of its start, whose views stay valid (release 1.7, plan, Release 1.6 and 1.7 mends).
+     - The review's case with the ``STRONG`` write swept over 30 cycles, and the checks ``strong_restart`` and ``strong_restart_late`` of the bench run ``release_1_5``.
    * - R4
      - The rules did not say what a restart takes again, and the reference model has no restart, so a restart where nothing was overwritten gives another record than the model.
      - moderate
-     - The specification states that a restart takes ``STRONG``, the gains and the known epochs again. The model stops with a timing hazard where a chosen strong record's event arrives within 24 samples after a service starts, and the bench run for the fault accepts either record.
+     - The specification states that a restart keeps the ``STRONG`` of its start and takes the gains and the known epochs again. The model stops with a timing hazard where a chosen strong record's event arrives within 24 samples after a service starts, and the bench run for the fault accepts either record.
      - The case generator over all its timings, and the bench run for the strong record fault.
    * - R5
      - A burst of eight host stops holds a waiting hand-off for 119 cycles, where release 1.4 took it after 5, and holds the services for the burst.
