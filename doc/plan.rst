@@ -461,6 +461,12 @@ Release 1.6 keeps release 1.5's partition, which its run G17 signs off again wit
 
 .. include:: power/madoc_trk_t16.rst
 
+Release 1.7 keeps the same partition, which its run G18 signs off again with release 1.7's bench and which gives the same tables as G16, and lays out the top again (run T17). Both follow, by the same script.
+
+.. include:: power/trk_group_g18.rst
+
+.. include:: power/madoc_trk_t17.rst
+
 Clock gating of holding registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

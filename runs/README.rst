@@ -376,3 +376,23 @@ Every run that decided something has a record beside this table. Slacks are at t
      - 0
      - 654,507 (24,698 in spares)
      - ``26_release_1_6.rst``
+   * - G18
+     - trk_group
+     - release 1.7: G16's layout with release 1.7's bench, signed off as ``trk_group_lp`` with ``--release`` (PASS, 35.626 mW)
+     - +1.174
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 521,130 (12,048 in spares)
+     - ``27_release_1_7.rst``
+   * - T17
+     - madoc_trk
+     - release 1.7 with G18: the top laid out again from the 1.7 synthesis by T15's flow, signed off as ``madoc_trk_lp`` (PASS, 160.99 mW)
+     - +0.413
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 655,944 (26,204 in spares)
+     - ``27_release_1_7.rst``

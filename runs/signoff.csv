@@ -81,19 +81,19 @@ madoc_trk_lp,bench_engine_msps,44.338
 madoc_trk_lp,bench_records,136
 madoc_trk_lp,bench_tracking_from_ns,1.49559e+06
 madoc_trk_lp,bench_tracking_to_ns,1.70766e+06
-madoc_trk_lp,cell_area_um2,654507
+madoc_trk_lp,cell_area_um2,655944
 madoc_trk_lp,core_area_um2,8.79493e+06
 madoc_trk_lp,die_area_um2,8.97354e+06
 madoc_trk_lp,excepted_endpoints,72
 madoc_trk_lp,exceptions,14
-madoc_trk_lp,hold_slack_ns,0.055927
+madoc_trk_lp,hold_slack_ns,0.076443
 madoc_trk_lp,max_delays_ns,12.518
 madoc_trk_lp,period_ns,7.518
-madoc_trk_lp,power_mw,161.158
-madoc_trk_lp,setup_slack_ns,0.261879
-madoc_trk_lp,synth_cells,22073
-madoc_trk_lp,timed_endpoints,30217
-madoc_trk_lp,wire_length_um,3.08029e+06
+madoc_trk_lp,power_mw,160.994
+madoc_trk_lp,setup_slack_ns,0.412573
+madoc_trk_lp,synth_cells,22138
+madoc_trk_lp,timed_endpoints,30212
+madoc_trk_lp,wire_length_um,3.06449e+06
 trk_group,bench_channels_tracking,24
 trk_group,bench_cycles,231726
 trk_group,bench_engine_msps,44.338
