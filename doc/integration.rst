@@ -122,6 +122,19 @@ Release 1.6 mends one fault of release 1.5's loop engine (runs G17 and T16, ``ru
 * Test: chain count and pins are release 1.5's. The order within the top's chains follows the new placement, and pattern generation must use release 1.6's top netlist.
 * Firmware: the registers, the record format and the rules are unchanged. A ``STRONG`` write takes effect from the next service that the loop engine takes after it (Interface and behaviour, Revisions).
 
+Release 1.7
+-----------
+
+Release 1.7 mends one fault of release 1.6's loop engine (runs G18 and T17, ``runs/27_release_1_7.rst``), with release 1.6's pins and outlines. ``make handoff`` writes its views to ``build/handoff/trk_group_lp`` and ``build/handoff/madoc_trk_lp``, in place of release 1.6's, which rebuild at commit 90f27cd. It was not run on release 1.7, for the reason given for release 1.5. For chip integration the following holds against release 1.6:
+
+* Partition: ``trk_group`` is release 1.5's, with the same GDS, abstract, netlist and timing views.
+* Masks: the top is laid out again from synthesis. Against release 1.3, ``make masks-lp`` finds every layer but TopVia2 and TopMetal2 changed, as for release 1.6. The partitions' masks are release 1.5's.
+* Pins: every signal pin keeps its layer, shape and place, and the sign-off's frozen checks find ports, pins and pin order equal to release 1.3's top.
+* Power: the block draws 160.99 mW on the bench workload at the typical corner, and each group 35.63 mW (runs T17 and G18).
+* Timing views: the top's netlist, Liberty views, SDC and SPEF must be release 1.7's. Across both levels the insertion delay is at most 2.973 ns against 5.1 ns, and the registers lie within 0.561 ns of each other against 0.7 ns (``make targets-lp``).
+* Test: chain count and pins are release 1.5's. The order within the top's chains follows the new placement, and pattern generation must use release 1.7's top netlist.
+* Firmware: the registers and the record format are unchanged. A ``STRONG`` write takes effect from the next service that the loop engine takes after it, and a service that starts again keeps the ``STRONG`` of its start (Interface and behaviour, Cancellation and Revisions).
+
 Pins and supplies
 -----------------
 
