@@ -529,4 +529,4 @@ Releases 1.6 and 1.7 keep release 1.5's partition, pins and layout flow, and cha
 
 The event queue keeps its own copy of ``STRONG``, from which the scan judges whether an event is ready and from which the loop engine reads the strong channels' settings and views. The copy takes a write only while the loop engine is idle. A write that lands during a service, a start or a stop waits until the loop engine is idle again, and then restarts the scan and reloads the views as any write does, so no event is taken before the scan has judged it under the new value. A service reads, in its first state, the ``STRONG`` under which its event was found ready, and a service that starts again reads the same value with the gains and the known epochs of its restart. The first state lasts one cycle in both cases, since the views stay valid while the copy is held.
 
-Release 1.5 kept a service in its first state until the views were valid, so a write in the cycle after a take made the service read the new value. Release 1.6 let a service leave that state after one cycle and kept the wait for a restart, which then read the ``STRONG`` of its own moment. Release 1.7 holds the copy and drops the restart's wait with its flag, so the top has one register fewer than in release 1.6, and the partition is unchanged.
+Release 1.6 gave a service a first state of one cycle and kept a wait for valid views for a restart alone. Release 1.7 adds the hold and removes that wait with its flag, so the top has one register fewer than in release 1.6. The partition is unchanged.
