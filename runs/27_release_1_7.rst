@@ -98,11 +98,11 @@ Checks
 
 On G18 and T17 in the working build, ``make checks-lp`` passed: flat timing of both levels (setup +0.412 ns, hold +0.078 ns in func and +0.059 ns in scan_shift at the fast corner), clocks (insertion at most 2.973 ns against 5.1 ns, registers within 0.561 ns against 0.7 ns, SRAM offsets within 0.25 ns of plan), views against flat timing, levels (partition 51.00% against 52%, hold cells 0.02% and 1.61% of standard-cell area against 8%), the reset simulation of the 1.7 copy (3 runs), the scan-loaded run, the scan shift simulation of both routed levels (4 chains, 4,659 shifts, and 20 chains, 6,549 shifts), both spare checks (farthest cell 192.6 um and 188.7 um from a complete cluster), the chain links (the top's chain 16 at 2,712.7 um against its bound of 2,771.0 um, chain 17 at 2,665.9 um against 3,111.8 um) and the power tables (``doc/power/trk_group_g18.rst``, ``doc/power/madoc_trk_t17.rst``). ``make masks-lp`` finds every layer but TopVia2 and TopMetal2 changed against release 1.3, as for release 1.6.
 
-CI from a fresh clone of d55f339 with an empty HOME passed 20 of 20 steps in 25.9 min on four cores beside a sign-off run on ten threads (``bench_top_lp`` 903 s, ``place_top_lp`` 460 s). ``make handoff`` and ``make signoff`` from a clean checkout were not run, for the reasons given for release 1.5.
+CI from a fresh clone of d55f339 with an empty HOME passed 20 of 20 steps in 25.9 min on four cores beside a sign-off run on ten threads (``bench_top_lp`` 903 s, ``place_top_lp`` 460 s), and from 92fcb7a, whose later commits change documents alone, in 27.5 min on four otherwise idle cores (``bench_top_lp`` 962 s, ``bench_group_lp`` 609 s, ``place_top_lp`` 518 s). ``make handoff`` and ``make signoff`` from a clean checkout were not run, for the reasons given for release 1.5.
 
 Open
 ----
 
 * Both restart checks judge only what reaches the records. Their trials reach the cycles between a start and its restart with the RTL's present timing, as the failing copies show, and a change of the service's length or of the scan's timing could move them out of reach.
-* The bench runs take 60 to 67 s in the sign-off's simulator against 40 s, and CI took 25.9 min against about 20.
+* The bench runs take 60 to 67 s in the sign-off's simulator against 40 s, and CI took 25.9 and 27.5 min against about 20.
 * Control mutant 95 at the top survives, with the argument above.
